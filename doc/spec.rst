@@ -1,0 +1,641 @@
+=====================================
+Bontebok-PIA block specification
+=====================================
+
+Bontebok-PIA is the pair interaction array of a molecular dynamics node. It evaluates a
+single-element embedded-atom (EAM) potential over a half-shell neighborhood in two passes,
+a density pass and a force pass. The array is eight copies of one hardened tile,
+``pia_tile``, under a top level, ``pia_top``, which holds nine SRAMs, the halo port and the
+units that feed and drain the tiles. It runs from one clock, ``core_clk``, at 1.125 GHz on
+ASAP7.
+
+Each tile holds four home atoms and one pair pipeline. Atom records stream from the
+injector through tile 0 to tile 7 and back to the collector. A record enters each tile
+every eight cycles and the pipeline takes a pair every two, so the array evaluates four
+pairs per cycle.
+
+The port and register tables are in ``interface.rst``. Notes for chip integration are in
+``integration.rst``.
+
+Operation
+=========
+
+The node's software loads positions, tables and parameters through the halo port, then
+runs the following steps for each time step.
+
+#. ``CLEAR`` zeroes the density, force and F′ fields of every atom.
+#. A density pass (``PASS`` with kind 0) adds ρ(r) of every pair within the cutoff to
+   both atoms.
+#. The software reads the partial densities of ghost atoms (``READ``), trades them with
+   the neighbor nodes and adds the neighbors' partials into the local atoms
+   (``ADDRHO``).
+#. ``FEVAL`` computes F′(ρ) of every local atom from the F′ table and writes it beside ρ.
+   F′ of ghost atoms is written by ``WFPRIME``.
+#. A force pass (``PASS`` with kind 1) adds s·d to the home atom's force and subtracts it
+   from the record's force, where s = φ′(r)/r + (F′i + F′j)·ρ′(r)/r and d is the
+   difference vector.
+#. Forces are read out by ``READ`` and ghost reactions are traded as in step 3
+   (``ADDFORCE``).
+
+Atoms are numbered in cell order, local atoms first (indices below ``n_local``) and ghost
+atoms after them. Home atoms are taken in batches of 32 consecutive local atoms. For each
+batch the configuration holds a list of index ranges, the cells within the cutoff of the
+batch's cells, clipped by the software to indices at or above the batch's first atom. The
+injector streams those ranges.
+
+Pair rule
+---------
+
+A tile evaluates the pair of home atom i and streamed atom j only when all of these
+hold:
+
+* the home slot is valid,
+* index(j) > index(i),
+* each component of d = pos(j) − pos(i) lies in −2048 to 2047,
+* r² = dx² + dy² + dz² is below the cutoff ``rc2``,
+* the segment r² >> shift is below ``N_SEG``.
+
+Every unordered pair within the cutoff is then evaluated exactly once, in the batch of its
+lower-indexed atom, provided each index appears at most once in a batch's range list.
+A record never meets itself, and a cell split between two batches needs no special case.
+
+Arithmetic
+==========
+
+Every quantity is a two's-complement integer. Two operations narrow values:
+
+* rnd\ :sub:`k`\ (x) = floor((x + 2\ :sup:`k−1`) / 2\ :sup:`k`), round to nearest with
+  ties toward +∞, done as an add and an arithmetic right shift;
+* sat\ :sub:`n`\ (x) clamps x to −2\ :sup:`n−1` … 2\ :sup:`n−1` − 1.
+
+Fields
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - width
+     - format
+   * - x, y, z
+     - 16
+     - signed position, one unit of length per LSB
+   * - index
+     - 10
+     - atom index, 0 to 1023
+   * - F′
+     - 16
+     - signed embedding derivative
+   * - ρ (record, home slot, SRAM)
+     - 24
+     - signed partial density, saturating
+   * - Fx, Fy, Fz (record, home slot)
+     - 24
+     - signed partial force, saturating
+   * - Fx, Fy, Fz (force SRAM)
+     - 29
+     - signed force sum, saturating at 29 bits
+   * - table coefficients c0, c1, c2
+     - 16
+     - signed
+   * - F′ table coefficients
+     - 16, 15, 15
+     - signed c0, c1, c2
+   * - rc2
+     - 24
+     - unsigned cutoff on r²
+   * - u
+     - 12
+     - unsigned segment offset, a fraction of 2\ :sup:`12`
+
+Tile tables
+-----------
+
+Each tile holds three tables of ``N_SEG`` segments, each segment three coefficients:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - table
+     - used in
+   * - 0
+     - ρ(r)
+     - density pass
+   * - 1
+     - φ′(r)/r
+     - force pass
+   * - 2
+     - ρ′(r)/r
+     - force pass
+
+With the shift s = 12 + ``tab_shift`` (12 to 19), a pair's segment and offset are
+seg = r² >> s and u = (r² >> (s − 12)) mod 4096. The interpolation of bank b is
+
+.. code-block:: text
+
+   p1 = c2 * u
+   a1 = c1 + rnd12(p1)
+   p2 = a1 * u
+   y  = sat16(c0 + rnd12(p2))
+
+The software keeps ``rc2`` at or below ``N_SEG`` << s so that no pair inside the cutoff
+falls past the last segment. A pair whose segment is ``N_SEG`` or more is skipped.
+
+Density pass
+------------
+
+The contribution of a pair is c = max(0, y\ :sub:`ρ`). A density contribution is never
+negative, so every in-pass sum of densities is a saturated sum of non-negative terms and
+does not depend on the order of its terms. Then
+
+.. code-block:: text
+
+   home.rho   = sat24(home.rho + c)
+   record.rho = sat24(record.rho + c)
+
+Force pass
+----------
+
+.. code-block:: text
+
+   q  = (home.fprime + record.fprime) * y_rhop
+   s  = sat16(y_phi + rnd12(q))
+   fx = rnd8(s * dx)                     (likewise fy, fz)
+   home.fx   = sat24(home.fx + fx)
+   record.fx = sat24(record.fx - fx)
+
+Each of fx, fy and fz lies within ±2\ :sup:`18`, because \|s\| ≤ 2\ :sup:`15` and
+\|d\| ≤ 2\ :sup:`11`.
+
+Order of accumulation
+---------------------
+
+A record meets home slots 0, 1, 2 and 3 of one set, in that order. Saturating adds are
+applied one pair at a time: into the record in slot order, and into each home slot in
+stream order. The reference model applies them in the same order, so the two agree bit
+for bit even where a sum saturates.
+
+F′ evaluator
+------------
+
+With the shift t = 12 + ``fp_shift`` and r = max(0, ρ), the segment is
+seg = r >> t and u = (r >> (t − 12)) mod 4096. When seg exceeds 31, seg = 31 and
+u = 4095. The interpolation is the tile's, with c1 and c2 sign-extended from 15 bits, and
+its result F′ = sat16(…) is written to the atom's F′ field.
+
+Record and link
+===============
+
+The tile-to-tile link carries at most one item a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``rec_valid``
+     - 1
+     - an item is on the link this cycle
+   * - ``rec_kind``
+     - 2
+     - 0 density record, 1 force record, 2 home item, 3 configuration item
+   * - ``rec_data``
+     - 176
+     - the item
+
+Atom record
+-----------
+
+Kinds 0 and 1 carry an atom record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 175:160
+     - x
+   * - 159:144
+     - y
+   * - 143:128
+     - z
+   * - 127:112
+     - tag
+   * - 111:96
+     - F′
+   * - 95:72
+     - ρ
+   * - 71:48
+     - Fx
+   * - 47:24
+     - Fy
+   * - 23:0
+     - Fz
+
+The tag of an atom record holds the index in bits 9:0, the batch parity in bit 14 and the
+ghost flag in bit 15. Bits 13:10 are zero. A record leaves the injector with ρ, Fx, Fy and
+Fz at zero, and with F′ at zero in a density pass.
+
+Home items
+----------
+
+Kind 2 is a home load or a home result, told apart by tag bit 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - tag bit 13
+     - contents
+   * - load
+     - 0
+     - x, y, z, index (tag 9:0) and F′ of the new home atom. Bits 4:0 of the ρ field hold
+       the address 4·k + slot, bit 5 the set, bit 6 the empty flag. Every other bit is zero.
+   * - result
+     - 1
+     - the slot's x, y, z, index, F′, ρ, Fx, Fy and Fz, with tag bit 13 set and the other
+       tag bits above 9 zero
+
+A load is an exchange. A tile that receives a load with an address of 4 or more subtracts
+4 from the address and forwards it. A tile that receives a load with an address below 4
+writes the new atom into that slot of the named set, with ρ and the forces at zero, and
+in the same link slot sends the slot's old contents on as a result. A load with the empty
+flag set marks the slot empty instead. An empty slot returns no result, and the link slot
+stays idle. Results pass the remaining tiles unchanged.
+
+Configuration items
+-------------------
+
+Kind 3 carries configuration. Bits 175:172 give the subtype, and every other bit not
+listed is zero. Each tile applies a configuration item and forwards it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - subtype
+     - name
+     - fields
+   * - 1
+     - ``TABLE``
+     - bank (169:168), segment (164:160), c0 (47:32), c1 (31:16), c2 (15:0)
+   * - 2
+     - ``CUTOFF``
+     - ``tab_shift`` (26:24), ``rc2`` (23:0)
+   * - 3
+     - ``END``
+     - none; marks the end of a pass for the collector
+
+A ``TABLE`` item with a segment of ``N_SEG`` or more is ignored.
+
+Tile latencies
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - meaning
+   * - forwarding latency L\ :sub:`f`
+     - 2 cycles
+     - a home or configuration item on ``rec_in`` in cycle n is on ``rec_out`` in cycle
+       n + 2 (for a load taken here, its result)
+   * - record latency L\ :sub:`r`
+     - 26 cycles
+     - an atom record on ``rec_in`` in cycle n is on ``rec_out`` in cycle n + 26
+   * - home settle time
+     - 25 cycles
+     - the last home-slot update of a record that arrived in cycle n is made by the end of
+       cycle n + 24
+
+L\ :sub:`r` equals L\ :sub:`f` modulo 8 (26 = 2 + 3·8). Records occupy slot 0 of each
+eight-cycle frame and every other item slots 1 to 7, so a record leaves a tile in the
+frame slot where a forwarded item entering in slot 0 would have left, and that slot is
+free. Nothing meets on the link, at any tile, however far the items have come.
+
+The pair pipeline issues the pairs of a record arriving in cycle n at cycles n + 1,
+n + 3, n + 5 and n + 7, which leaves up to 17 stages to the record's last accumulate.
+
+Pass schedule
+=============
+
+The injector works in frames of eight cycles, counted from the start of the pass. In each
+frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame slot
+     - item
+   * - 0
+     - an atom record of the current batch, or nothing
+   * - 1 to 4
+     - the four exchanges of one tile, slots 0 to 3 in order
+   * - 5
+     - the ``END`` item
+   * - 6, 7
+     - nothing
+
+A pass has B = ceil(``n_local`` / 32) batches. Batch b holds home atom 32·b + 4·k + s in
+slot s of tile k, in set b mod 2. Load group g (g = 0 to B + 1) writes set g mod 2 of
+every tile: for g < B it loads batch g's atoms, and a home atom at or past ``n_local`` is
+an empty load. Groups B and B + 1 are empty loads throughout and form the drain, which
+returns the last two batches' results and leaves every slot empty.
+
+* Group 0 is sent for tile k in frame k. Batch 0 starts in frame f\ :sub:`0` = 8.
+* Batch b streams its R\ :sub:`b` records in frames f\ :sub:`b` onwards, one a frame,
+  and is padded with empty frames to S = 22 frames when it is shorter.
+  f\ :sub:`b+1` = f\ :sub:`b` + max(R\ :sub:`b`, 22). After the last batch,
+  f\ :sub:`B` = f\ :sub:`B−1` + max(R\ :sub:`B−1`, 22).
+* Group b + 1 is sent for tile k in frame f\ :sub:`b` + 3 + 3·k, for b = 0 to B.
+* ``END`` is sent in frame f\ :sub:`B` + 25.
+
+Exchange window
+---------------
+
+Take the injector's output as time zero. A record sent in frame f reaches tile k in cycle
+8·f + 26·k. An exchange sent in frame g, slot s, reaches it in cycle 8·g + s + 2·k.
+
+*After the previous use of the set.* Group b + 1 writes the set that batch b − 1 used.
+Batch b − 1's last record is sent in frame f\ :sub:`b` − 1 at the latest, so its last
+home update at tile k is made by cycle 8·(f\ :sub:`b` − 1) + 26·k + 24. The exchange
+arrives in cycle 8·(f\ :sub:`b` + 3 + 3·k) + s + 2·k = 8·f\ :sub:`b` + 26·k + 24 + s,
+which is 8 + s ≥ 9 cycles later.
+
+*Before the next use of the set.* Batch b + 1's first record reaches tile k in cycle
+8·f\ :sub:`b+1` + 26·k ≥ 8·f\ :sub:`b` + 176 + 26·k. The last exchange of group b + 1
+arrives in cycle 8·f\ :sub:`b` + 26·k + 28, well before.
+
+*Minimum batch spacing.* Group b + 1 uses frames f\ :sub:`b` + 3 to f\ :sub:`b` + 24 and
+group b + 2 starts in frame f\ :sub:`b+1` + 3. The groups never share a frame when
+f\ :sub:`b+1` − f\ :sub:`b` ≥ 22, which is S. A batch of 22 records or more loses no
+cycle, so only batches of very few records lose throughput.
+
+*End of pass.* The last result of group B + 1 leaves the injector in frame
+f\ :sub:`B` + 24, slot 4, and ``END`` follows in frame f\ :sub:`B` + 25. Forwarded items
+keep their order, and every record was sent before frame f\ :sub:`B` and arrives earlier
+still, so ``END`` reaches the collector behind every record and result of the pass.
+
+Throughput
+----------
+
+A batch of R ≥ 22 records takes 8·R cycles for 32·R pair slots, which is four pairs a
+cycle. Fill and drain are the same for every pass, so the rate between passes of B and of
+2·B batches with the same ranges is the sustained rate.
+
+Top level
+=========
+
+Halo port
+---------
+
+The halo port carries 128-bit flits each way under valid/ready. Bits 127:124 of a flit
+hold its opcode. The top executes commands one at a time in the order they are accepted,
+and answers them in the same order. A command that runs a pass, a clear or an F′
+evaluation holds every later flit in the halo port, with ``halo_in_ready`` low, until its
+completion flit has been accepted. Writes that arrive during a pass therefore take effect
+only in the next one.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - fields
+     - action
+   * - 0
+     - ``NOP``
+     - none
+     - nothing
+   * - 1
+     - ``WPOS``
+     - index (73:64), word (63:0)
+     - writes {x, y, z, tag} of an atom
+   * - 2
+     - ``WTAB``
+     - bank (81:80), segment (68:64), c0 (47:32), c1 (31:16), c2 (15:0)
+     - sends a ``TABLE`` item to every tile
+   * - 3
+     - ``WFTAB``
+     - segment (68:64), c0 (45:30), c1 (29:15), c2 (14:0)
+     - writes a row of the F′ table
+   * - 4
+     - ``WPARAM``
+     - select (71:64), value (23:0)
+     - writes a parameter (below); ``rc2`` and ``tab_shift`` also send a ``CUTOFF`` item
+   * - 5
+     - ``WRANGE``
+     - entry (69:64), last (20), high (19:10), low (9:0)
+     - writes range table entry; the batch streams indices low to high inclusive, and
+       ``last`` closes the batch's list
+   * - 7
+     - ``ADDRHO``
+     - index (73:64), value (23:0)
+     - ρ = sat24(ρ + value)
+   * - 8
+     - ``ADDFORCE``
+     - index (105:96), Fx (71:48), Fy (47:24), Fz (23:0)
+     - each force field = sat29(field + value)
+   * - 9
+     - ``WFPRIME``
+     - index (73:64), value (15:0)
+     - F′ = value
+   * - 10
+     - ``READ``
+     - index (73:64)
+     - answers with the atom's force word
+   * - 11
+     - ``RPOS``
+     - index (73:64)
+     - answers with the atom's position word
+   * - 12
+     - ``CLEAR``
+     - tag (7:0)
+     - zeroes ρ, forces and F′ of all 1,024 atoms, then answers ``DONE``
+   * - 13
+     - ``PASS``
+     - kind (64), tag (7:0)
+     - runs a density (0) or force (1) pass, then answers ``DONE``
+   * - 14
+     - ``FEVAL``
+     - tag (7:0)
+     - writes F′(ρ) of atoms 0 to ``n_local`` − 1, then answers ``DONE``
+
+Opcodes 6 and 15 are ignored, like ``NOP``, and so is a ``WTAB`` to bank 3. Bits that a
+command does not name are ignored. Every command sees the effect of every command
+accepted before it: a ``READ`` after an ``ADDRHO`` to the same atom returns the sum, and a
+``RPOS`` after a ``WPOS`` returns the new word.
+
+.. list-table:: Parameters
+   :header-rows: 1
+
+   * - select
+     - name
+     - width
+     - after reset
+   * - 0
+     - ``rc2``
+     - 24
+     - 0
+   * - 1
+     - ``tab_shift``
+     - 3
+     - 0
+   * - 2
+     - ``fp_shift``
+     - 3
+     - 0
+   * - 3
+     - ``n_local``
+     - 11 (0 to 1024)
+     - 0
+
+.. list-table:: Answers
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - fields
+   * - 10
+     - ``READ`` data
+     - index (121:112), F′ (111:96), sat24(ρ) (95:72), sat24(Fx) (71:48), sat24(Fy)
+       (47:24), sat24(Fz) (23:0)
+   * - 11
+     - ``RPOS`` data
+     - index (73:64), word (63:0)
+   * - 15
+     - ``DONE``
+     - command opcode (119:116), tag (7:0)
+
+Every answer bit not listed is zero.
+
+Range table
+-----------
+
+The range table holds 64 entries. A pass walks it from entry 0: batch 0 takes entries up
+to and including the first with ``last`` set, batch 1 the following ones, and so on. The
+walk wraps from entry 63 to entry 0. A batch streams its ranges in entry order and each
+range from low to high. A range whose high index is below its low one streams nothing.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - bank and address
+     - word
+   * - positions
+     - ``fakeram_256x64``
+     - 4
+     - index 1:0, index 9:2
+     - x (63:48), y (47:32), z (31:16), tag (15:0)
+   * - forces
+     - ``fakeram_256x128``
+     - 4
+     - index 1:0, index 9:2
+     - F′ (126:111), ρ (110:87), Fx (86:58), Fy (57:29), Fz (28:0); bit 127 zero
+   * - F′ table
+     - ``fakeram_32x46``
+     - 1
+     - segment
+     - c0 (45:30), c1 (29:15), c2 (14:0)
+
+The macros are single-port, with no write mask, and give read data one cycle after the
+read. A read in the cycle of a write returns the old word.
+
+Home slot s of every tile holds an atom whose index ends in s, so the four exchanges of
+one tile read four different banks in one cycle.
+
+Collector
+---------
+
+The collector is the only writer of force words. Every update passes through one
+read-modify-write pipeline, which compares addresses and forwards a word still being
+written to a later read of it. Its sources are the returning link items, ``ADDRHO``,
+``ADDFORCE``, ``WFPRIME``, ``CLEAR`` and the F′ evaluator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link item
+     - update of the word at its index
+   * - atom record, home result
+     - ρ = sat24(ρ + item.ρ), each force = sat29(force + item.force)
+   * - ``END``
+     - none; the pass completes once every earlier update is written
+   * - any other
+     - none
+
+*Bound on contributions.* A local atom receives at most one home result and one returning
+record per batch in a pass. Each brings a force of at most 2\ :sup:`23` in magnitude, so a
+29-bit field cannot saturate within a pass while an atom gets no more than 31
+contributions, that is while it is streamed by at most 30 batches and is home in one.
+The software must respect this bound, and sums within it do not depend on the order in
+which results return.
+
+*Queue depth.* Per frame the collector receives at most one record (any bank) in slot 0
+and four results in slots 1 to 4, result s to bank s − 1. So each bank sees at most two
+updates a frame, four of its eight cycles, and the injector takes at most two more for F′
+reads. The queue ahead of the read-modify-write pipeline never holds more than the
+entries derived in ``interface.rst``, and an assertion checks that it never overflows.
+
+Memory access
+-------------
+
+Commands run one at a time, so each SRAM is shared only within a command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - users
+     - who wins
+   * - positions
+     - injector in a pass; ``WPOS`` and ``RPOS`` otherwise
+     - never meet
+   * - forces
+     - injector's F′ reads and the collector in a force pass; the collector and
+       ``READ``, ``FEVAL`` otherwise
+     - the injector's read wins; the collector waits a cycle
+   * - F′ table
+     - ``WFTAB``; the F′ evaluator
+     - never meet
+
+Reset
+=====
+
+There is one clock domain and one reset, ``rst_n``, active low and synchronous. It must be
+held for at least 16 cycles. It is registered at the top's port and again in each tile and
+in the top's own logic, so the whole array leaves reset at the same edge, two cycles
+after the first edge that samples ``rst_n`` high.
+
+``halo_in_ready`` and ``halo_out_valid`` are gated by the port's reset register. They fall
+at the first edge that samples ``rst_n`` low and stay low until the array has left reset.
+A flit accepted at that edge is discarded.
+
+Reset clears every valid bit, state machine, counter and parameter, the home slots' valid
+bits included, so all home slots are empty. It leaves the tile tables, the range table and
+the SRAM contents as they are, but a reset in the middle of a command can leave any of
+them partly written. The mesh stages are not reset (see ``integration.rst``).
+
+Mesh channel
+============
+
+The node's east-west mesh channel crosses the array through the tiles. Each direction is
+128 bits of data and a valid bit, registered once in each tile and once more in the mesh
+output port at the far end of the row, so a flit crosses the array in nine cycles. The
+stages forward in every cycle, in reset and out of it.
+
+Scan and clock gating
+=====================
+
+Four scan chains run west to east through all eight tiles, and two through the top's own
+flops. The RTL declares the scan ports and ties the scan outputs low; the chains are
+stitched after placement. Each home-slot set and each table bank of a tile is behind a
+clock gate whose test enable is ``scan_en``.
