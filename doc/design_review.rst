@@ -1,0 +1,131 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each finding
+below came with a failing case, and the plan was fixed as stated. The last column names
+the test or run that covers the finding, and its state in this checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - A cell of 40 atoms split into batches 100..131 and 132..139, each streaming the
+       whole cell, evaluates pair (105, 135) twice.
+     - high
+     - A tile evaluates a pair only when the record's index exceeds the home atom's and
+       r² is under the cutoff. The software clips ranges at the batch's first atom.
+     - bench run ``test=cells``
+   * - DR-02
+     - Loads for batch b+1 sent in the first free cycles overwrite batch b−1's set about
+       120 cycles before its last record has passed tile 7.
+     - high
+     - A load is an exchange with the slot's result. Group b+1 is sent for tile k in
+       frame f\ :sub:`b` + 3 + 3·k, after batch b−1's last home update there
+       (``spec.rst``, Exchange window).
+     - bench run ``test=batches``; tile assertion on exchanges into a busy set
+   * - DR-03
+     - A record latency of 18 cycles and a forwarding latency of 2 make an item in frame
+       slot p collide at tile k when p = 18·k mod 8.
+     - high
+     - Record latency 26 and forwarding latency 2, equal modulo 8.
+     - tile assertion at the link output register, active in every bench run
+   * - DR-04
+     - A collector credit rule needs about 85 entries, or the array idles between
+       batches.
+     - high
+     - A rate rule. Force banks are interleaved on index bits 1:0, one
+       read-modify-write pipeline takes every update, and a short queue absorbs bursts.
+     - collector assertion on queue overflow; run ``test=workload``
+   * - DR-05
+     - A force pipe that takes a pair every three cycles would still report 4,000 pairs
+       per 1,000 cycles if only density passes were timed.
+     - medium
+     - The workload times density and force passes of B and 2·B batches and reports the
+       lower rate. Power is taken from the force passes.
+     - run ``test=workload``
+   * - DR-06
+     - With 1,000 atoms the last batch holds 8, and tiles 2 to 7 keep batch 29's atoms,
+       whose results are added twice.
+     - high
+     - Each home slot has a valid bit. Atoms at or past ``n_local`` are loaded as
+       empty slots, which issue no pair and return no result.
+     - bench run ``test=cells``
+   * - DR-07
+     - Stored Fx of 8,000,000 plus +1,000,000 and −1,000,000 gives 7,388,607 or
+       8,000,000 depending on arrival order with 24-bit saturation at each add.
+     - medium
+     - Force fields are 29 bits wide in the SRAM and saturated to 24 bits at read-out.
+     - bench run ``test=saturate``
+   * - DR-08
+     - The lockup latch launches scan_out at the falling edge, 444.4 ps, against a
+       required time of 416.8 ps.
+     - high
+     - Each array chain passes a rising-edge flop in the east end column. The tile's
+       scan_out budget counts from the falling edge.
+     - sign-off timing in func at both levels (after scan stitching; not yet run)
+   * - DR-09
+     - A registered ``halo_in_ready`` is still high for one cycle after ``rst_n`` is
+       sampled low, and the flit taken then is lost.
+     - medium
+     - ``halo_in_ready`` and ``halo_out_valid`` are gated by the port's reset
+       register. A flit accepted at that edge is discarded.
+     - bench run ``test=reset``
+   * - DR-10
+     - A tile returns a batch only when the next batch arrives, so the last batch never
+       leaves and the pass never completes.
+     - high
+     - Every pass ends with a drain of two groups of empty loads and an ``END`` item.
+     - bench run ``test=batches``
+   * - DR-11
+     - A halo add and the collector read the same force word, and the later write loses
+       the other's contribution.
+     - high
+     - The collector is the only writer of force words, with address compare and
+       forwarding. Halo writes wait for the pass's completion.
+     - bench run ``test=ordering``
+   * - DR-12
+     - A one-record batch between two full ones brings batch b+2's first record to tile
+       7 while set A still sums batch b.
+     - high
+     - Batches start at least 22 frames apart, padded with idle frames.
+     - bench run ``test=batches``
+   * - DR-13
+     - A table row accepted one cycle after a pass command reaches some tiles before
+       records that are already downstream.
+     - high
+     - Every flit after a pass command waits in the halo port until the pass's
+       completion flit.
+     - bench run ``test=ordering``
+   * - DR-14
+     - With the mirror-symmetric H-tree the westbound hop from tile 5 to tile 4 captures
+       late by the same skew as the hop from tile 2 to tile 3, and fails hold above
+       about 37 ps of skew.
+     - medium
+     - Every capturing edge keeps hold margin in the tile's port budgets.
+     - flat timing at FF over every hop (not yet run)
+   * - DR-15
+     - At 0.16 um² a cell a tile is about 7,700 um², and the top is then 865 x 160 um
+       at 52% (5.4:1), not 6:1.
+     - low
+     - The outline is derived from measured areas, utilization is the target and the
+       aspect reached is reported.
+     - first synthesis cell counts (``runs/``); outline at RTL freeze (not yet done)
+   * - DR-16
+     - Abutted 256x64 macros put their facing M4 supply stripes 0.048 um apart against
+       0.072 um.
+     - low
+     - The upper macro sits one M4 pitch above abutment.
+     - top floorplan check and router DRC (not yet run)
+   * - DR-17
+     - The SRAMs' 21 mW on a cluster 150 um wide read 2.7% drop with single-point bumps.
+     - medium
+     - Bumps are fed as 16 um pads, the cluster is spread over about 300 um, and the
+       drop is split 0.3% for the tile and 1.7% for the top.
+     - sign-off ``ir`` at both levels (not yet run)

@@ -1,0 +1,33 @@
+include = "signoff/pia_top.limits.toml"
+design = "designs/pia_top.json"
+
+[files]
+synth = "build/pia_top/1_synth.v"
+odb = "build/pia_top/6_final.odb"
+gds = "build/pia_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pia_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pia_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after placement"
