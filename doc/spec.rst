@@ -235,8 +235,10 @@ Kinds 0 and 1 carry an atom record.
      - Fz
 
 The tag of an atom record holds the index in bits 9:0, the batch parity in bit 14 and the
-ghost flag in bit 15. Bits 13:10 are zero. A record leaves the injector with ρ, Fx, Fy and
-Fz at zero, and with F′ at zero in a density pass.
+ghost flag in bit 15. Bits 13:10 are zero. The injector forms the tag from the SRAM address
+it read, and sets the ghost flag when the index is ``n_local`` or more. The tag stored in
+the position SRAM is returned by ``RPOS`` and used nowhere else. A record leaves the
+injector with ρ, Fx, Fy and Fz at zero, and with F′ at zero in a density pass.
 
 Home items
 ----------
@@ -287,7 +289,9 @@ listed is zero. Each tile applies a configuration item and forwards it.
      - ``END``
      - none; marks the end of a pass for the collector
 
-A ``TABLE`` item with a segment of ``N_SEG`` or more is ignored.
+A ``TABLE`` item with a segment of ``N_SEG`` or more, or for bank 3, is ignored. Other
+subtypes are forwarded with no effect. When the link is idle (``rec_valid`` low) the kind
+and data are don't-care.
 
 Tile latencies
 --------------
@@ -316,7 +320,54 @@ frame slot where a forwarded item entering in slot 0 would have left, and that s
 free. Nothing meets on the link, at any tile, however far the items have come.
 
 The pair pipeline issues the pairs of a record arriving in cycle n at cycles n + 1,
-n + 3, n + 5 and n + 7, which leaves up to 17 stages to the record's last accumulate.
+n + 3, n + 5 and n + 7. Slot k's pair of that record accumulates in cycle n + 18 + 2·k,
+and the record enters the output register at the end of cycle n + 25.
+
+.. list-table:: Pair pipeline
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 0
+     - operand select: the record from the input register or the record buffer, the home
+       slot by set and slot
+   * - 1
+     - d = record − home at 17 bits, the ±2048 range check, the index rule, F′ sum
+   * - 2
+     - dx², dy², dz²
+   * - 3
+     - r²
+   * - 4
+     - cutoff compare, segment and u, segment below ``N_SEG``
+   * - 5
+     - table segment select (bank 0 or 1 by pass kind, and bank 2)
+   * - 6
+     - p1 = c2·u in two interpolators
+   * - 7
+     - a1 = c1 + rnd12(p1)
+   * - 8
+     - p2 = a1·u
+   * - 9
+     - y = sat16(c0 + rnd12(p2))
+   * - 10
+     - q = (F′ home + F′ record)·y of ρ′(r)/r
+   * - 11
+     - s = sat16(y of φ′(r)/r + rnd12(q)), or max(0, y of ρ(r)) in a density pass
+   * - 12
+     - s·dx, s·dy, s·dz
+   * - 13
+     - f = rnd8(s·d)
+   * - 14, 15
+     - contributions for the pass kind and the record's reaction −f
+   * - 16
+     - home operand read, record accumulator start value
+   * - 17
+     - saturating accumulate into the home slot and the record
+
+The record buffer holds three records. A record's ρ and forces as it arrives are the start
+of its accumulation. The tile's assertions check that no exchange reaches a set within 23
+cycles of a record of that set's parity, that no two items meet at the link output
+register, and that records arrive at least eight cycles apart.
 
 Pass schedule
 =============
@@ -468,6 +519,9 @@ command does not name are ignored. Every command sees the effect of every comman
 accepted before it: a ``READ`` after an ``ADDRHO`` to the same atom returns the sum, and a
 ``RPOS`` after a ``WPOS`` returns the new word.
 
+An ``n_local`` above 1024 is taken as 1024, and parameter selects above 3 are ignored.
+A ``CUTOFF`` item always carries the current values of both ``rc2`` and ``tab_shift``.
+
 .. list-table:: Parameters
    :header-rows: 1
 
@@ -516,8 +570,11 @@ Range table
 
 The range table holds 64 entries. A pass walks it from entry 0: batch 0 takes entries up
 to and including the first with ``last`` set, batch 1 the following ones, and so on. The
-walk wraps from entry 63 to entry 0. A batch streams its ranges in entry order and each
-range from low to high. A range whose high index is below its low one streams nothing.
+walk wraps from entry 63 to entry 0, and a batch ends after 64 entries even where none
+has ``last`` set. A batch streams its ranges in entry order and each range from low to
+high. A range whose high index is below its low one streams nothing. A run of more than
+about seven empty ranges can leave a frame without a record, which lengthens the batch
+without changing its results.
 
 Memories
 --------
@@ -580,10 +637,15 @@ The software must respect this bound, and sums within it do not depend on the or
 which results return.
 
 *Queue depth.* Per frame the collector receives at most one record (any bank) in slot 0
-and four results in slots 1 to 4, result s to bank s − 1. So each bank sees at most two
-updates a frame, four of its eight cycles, and the injector takes at most two more for F′
-reads. The queue ahead of the read-modify-write pipeline never holds more than the
-entries derived in ``interface.rst``, and an assertion checks that it never overflows.
+and four results in slots 1 to 4, result s to bank s − 1, and ``END`` in slot 5. So each
+bank sees at most two updates a frame. An update reads its bank when it issues and writes
+it four cycles later, and the injector reads the record's bank and then all four banks in
+consecutive cycles of each force-pass frame. An update issues only when its bank is free
+for the read and for the write four cycles later. The queue lets its second entry issue
+ahead of the first when the two name different banks, so each atom's updates stay in
+order. An exhaustive search over every combination of record banks, injector reads and
+results per frame reached at most five entries in a force pass and two in a density
+pass, so the queue has five entries. An assertion checks that it never overflows.
 
 Memory access
 -------------
@@ -617,7 +679,8 @@ after the first edge that samples ``rst_n`` high.
 
 ``halo_in_ready`` and ``halo_out_valid`` are gated by the port's reset register. They fall
 at the first edge that samples ``rst_n`` low and stay low until the array has left reset.
-A flit accepted at that edge is discarded.
+A flit accepted at that edge is discarded. ``halo_in_ready`` is first high after the third
+edge that samples ``rst_n`` high, so the first flit after reset is taken at the fourth.
 
 Reset clears every valid bit, state machine, counter and parameter, the home slots' valid
 bits included, so all home slots are empty. It leaves the tile tables, the range table and

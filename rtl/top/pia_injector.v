@@ -67,6 +67,7 @@ module pia_injector (
     reg [1:0] phase;
     reg [5:0] batch;
     reg [4:0] frame_count;
+    reg [4:0] tail_count;
     reg exhausted;
 
     reg plan_record_valid;
@@ -86,6 +87,20 @@ module pia_injector (
     wire [5:0] batch_count = n_local[10:5] + {5'd0, (n_local[4:0] != 5'd0)};
 
     assign busy = running;
+
+    // the pass begins a cycle after its command is taken, to keep the
+    // command decode out of the range walk's paths
+    reg pass_begin;
+    reg pass_begin_force;
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            pass_begin <= 1'b0;
+        end else begin
+            pass_begin <= start;
+        end
+        pass_begin_force <= force_pass;
+    end
 
     // range walk
     wire fifo_room = (fifo_count != 4'd8);
@@ -113,7 +128,7 @@ module pia_injector (
         if (!rst_n) begin
             walk_state <= WALK_IDLE;
             pending_valid <= 1'b0;
-        end else if (start) begin
+        end else if (pass_begin) begin
             walk_state <= (batch_count == 6'd0) ? WALK_IDLE : WALK_FETCH;
             walk_entry <= 6'd0;
             walk_entry_count <= 7'd0;
@@ -151,12 +166,34 @@ module pia_injector (
         end
     end
 
+    // exchange frames 3, 6, .. 24 of a batch, tile k in frame 3 + 3k
+    function exchange_due(input [4:0] count);
+        exchange_due = (count == 5'd3) || (count == 5'd6) || (count == 5'd9) || (count == 5'd12) ||
+                       (count == 5'd15) || (count == 5'd18) || (count == 5'd21) || (count == 5'd24);
+    endfunction
+
+    function [2:0] exchange_tile(input [4:0] count);
+        case (count)
+            5'd6: exchange_tile = 3'd1;
+            5'd9: exchange_tile = 3'd2;
+            5'd12: exchange_tile = 3'd3;
+            5'd15: exchange_tile = 3'd4;
+            5'd18: exchange_tile = 3'd5;
+            5'd21: exchange_tile = 3'd6;
+            5'd24: exchange_tile = 3'd7;
+            default: exchange_tile = 3'd0;
+        endcase
+    endfunction
+
     // frame plan, made in slot 7 for the frame after next
+    // a batch of 22 to 24 frames ends before its group's last exchange, so the old group
+    // keeps counting in tail_count; the new group starts at frame 3 and never meets it
     wire plan_now = running && (slot == 3'd7);
     wire [11:0] fifo_head = index_fifo[fifo_read];
     reg [1:0] next_phase;
     reg [5:0] next_batch;
     reg [4:0] next_count;
+    reg [4:0] next_tail_count;
     reg next_start;
     reg fifo_pop;
     reg next_record_valid;
@@ -170,10 +207,12 @@ module pia_injector (
         next_phase = phase;
         next_batch = batch;
         next_count = (frame_count == 5'd31) ? 5'd31 : frame_count + 5'd1;
+        next_tail_count = (tail_count == 5'd31) ? 5'd31 : tail_count + 5'd1;
         next_start = 1'b0;
         if (first_plan) begin
             next_phase = PHASE_PRE;
             next_count = 5'd0;
+            next_tail_count = 5'd31;
         end else begin
             case (phase)
                 PHASE_PRE: begin
@@ -185,6 +224,7 @@ module pia_injector (
                 end
                 PHASE_BATCH: begin
                     if (exhausted && (frame_count >= 5'd21)) begin
+                        next_tail_count = next_count;
                         next_batch = batch + 6'd1;
                         next_phase = (batch + 6'd1 == batch_total) ? PHASE_DRAIN : PHASE_BATCH;
                         next_count = 5'd0;
@@ -215,18 +255,14 @@ module pia_injector (
             next_group = 6'd0;
             next_tile = next_count[2:0];
         end else if (next_phase != PHASE_FINISHED) begin
-            next_exchange_valid = 1'b1;
-            case (next_count)
-                5'd3: next_tile = 3'd0;
-                5'd6: next_tile = 3'd1;
-                5'd9: next_tile = 3'd2;
-                5'd12: next_tile = 3'd3;
-                5'd15: next_tile = 3'd4;
-                5'd18: next_tile = 3'd5;
-                5'd21: next_tile = 3'd6;
-                5'd24: next_tile = 3'd7;
-                default: next_exchange_valid = 1'b0;
-            endcase
+            if (exchange_due(next_count)) begin
+                next_exchange_valid = 1'b1;
+                next_tile = exchange_tile(next_count);
+            end else if (exchange_due(next_tail_count)) begin
+                next_exchange_valid = 1'b1;
+                next_group = next_batch;
+                next_tile = exchange_tile(next_tail_count);
+            end
         end
         next_end = (next_phase == PHASE_DRAIN) && (next_count == 5'd25);
     end
@@ -237,7 +273,7 @@ module pia_injector (
             fifo_count <= 4'd0;
             fifo_read <= 3'd0;
             fifo_write <= 3'd0;
-        end else if (start) begin
+        end else if (pass_begin) begin
             fifo_count <= 4'd0;
             fifo_read <= 3'd0;
             fifo_write <= 3'd0;
@@ -271,11 +307,11 @@ module pia_injector (
             plan_end <= 1'b0;
             current_exchange_valid <= 1'b0;
             current_end <= 1'b0;
-        end else if (start) begin
+        end else if (pass_begin) begin
             running <= 1'b1;
             slot <= 3'd7;
             first_plan <= 1'b1;
-            force_q <= force_pass;
+            force_q <= pass_begin_force;
             batch_total <= batch_count;
             batch <= 6'd0;
             exhausted <= 1'b0;
@@ -291,6 +327,7 @@ module pia_injector (
                 phase <= next_phase;
                 batch <= next_batch;
                 frame_count <= next_count;
+                tail_count <= next_tail_count;
                 exhausted <= next_exhausted;
                 plan_record_valid <= next_record_valid;
                 plan_record_index <= fifo_head[9:0];
@@ -396,7 +433,9 @@ module pia_injector (
         if (rst_n) begin
             assert (!(config_valid && running));
             assert (!(fifo_push && fifo_count == 4'd8));
-            assert (!(start && running));
+            assert (!(pass_begin && running));
+            assert (!(plan_now && exchange_due(next_count) && exchange_due(next_tail_count) &&
+                      (next_phase == PHASE_BATCH || next_phase == PHASE_DRAIN)));
         end
     end
 
