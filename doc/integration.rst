@@ -61,5 +61,6 @@ Software limits
 
 * Each atom must receive at most 31 contributions in a pass (streamed by at most 30
   batches and home in one), so that the 29-bit force sums cannot saturate.
-* ``rc2`` must be at or below 16 << (12 + ``tab_shift``) with the 16-segment tables.
+* ``rc2`` must be at or below 8 << (12 + ``tab_shift``) with the eight-segment tables, so
+  the cutoff can reach at most r² = 2\ :sup:`22` (``tab_shift`` = 7).
 * Each index must appear at most once in a batch's range list.

@@ -160,5 +160,6 @@ pia_tile ports
      - east
      - scan chain outputs
 
-The tile has one parameter, ``N_SEG``, the number of table segments (16; 8 to 24
-accepted). It is set in the tile's source and never overridden.
+The tile has one parameter, ``N_SEG``, the number of table segments. It is 8, the
+smallest value the specification accepts (8 to 24), and is set in the tile's source and
+never overridden.

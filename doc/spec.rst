@@ -111,7 +111,11 @@ Fields
 Tile tables
 -----------
 
-Each tile holds three tables of ``N_SEG`` segments, each segment three coefficients:
+Each tile holds three tables of ``N_SEG`` segments, each segment three coefficients.
+``N_SEG`` is 8. The first synthesis gave 50,637 cells a tile at 16 segments and about 860
+cells a segment, and 8 is the accepted value nearest the planned 28,000 cells (``runs/``).
+With eight segments of at most 2\ :sup:`19` each, the tables reach r² = 2\ :sup:`22`, which
+is also the reach of the ±2048 component check.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ middle of a command) is held as None, and any use of it raises UnknownState.
 
 import sys
 
-N_SEG = 16
+N_SEG = 8
 ATOMS = 1024
 RANGE_ENTRIES = 64
 FTAB_ROWS = 32

@@ -32,7 +32,7 @@ ACT_END = 0xF
 
 RC = 2000
 RC2 = RC * RC
-TAB_SHIFT = 6
+TAB_SHIFT = 7
 
 
 # command flits
@@ -262,7 +262,7 @@ def stiff_tables(shift):
 
     # rows whose quadratic runs past 16 bits inside the segment
     tables[0][1] = (30000, 12000, -3000)
-    tables[1][14] = (-30000, -9000, -1000)
+    tables[1][pm.N_SEG - 2] = (-30000, -9000, -1000)
     tables[2][3] = (28000, 9000, 2000)
     return tables
 
@@ -630,11 +630,20 @@ def edge_positions():
 
 
 def check_edges(wide, tight):
-    want_wide = {(0, 4), (0, 6), (0, 8), (0, 9), (2, 13), (1, 12), (3, 15), (3, 16)}
+    want_wide = {(0, 4), (0, 8), (1, 12), (3, 15), (3, 16)}
+    skipped = [(0, 5), (0, 7), (0, 10), (1, 11), (2, 14)]
+
+    # with eight segments of 2**19 the table ends at r2 = 2048**2
+    reach = [(0, 6), (0, 9), (2, 13)]
+    if pm.N_SEG > 8:
+        want_wide.update(reach)
+    else:
+        skipped.extend(reach)
+
     for pair in want_wide:
         if pair not in wide:
             raise AssertionError("edge pair %s missing" % (pair,))
-    for pair in ((0, 5), (0, 7), (0, 10), (1, 11), (2, 14)):
+    for pair in skipped:
         if pair in wide:
             raise AssertionError("edge pair %s should be skipped" % (pair,))
     if (3, 15) in tight or (3, 16) not in tight:

@@ -1,5 +1,5 @@
 module pia_tile #(
-  parameter N_SEG = 16
+  parameter N_SEG = 8
 ) (
   input  wire         core_clk,
   input  wire         rst_n,
