@@ -14,6 +14,53 @@ sdc = ["constraints/pia_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/pia_tile.shift.sdc"]
 
+# port budgets derived from the top's floorplan (doc/floorplan.rst); the negative minimum
+# delays of the hops keep hold margin for skew between neighbouring tile trees
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.03, 0.6]
+output_ns = [-0.02, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.03, 2.5]
+output_ns = [-0.02, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
 # the top's memories, which the tile's bench runs around it
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,64 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+THREADS ?= 8
+BUILD := $(CURDIR)/build
+export TMPDIR ?= /tmp
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+.PHONY: all
+all: tile
+
+# pia_tile
+
+TILE := $(BUILD)/pia_tile
+TILE_RTL := $(sort $(wildcard rtl/tile/*.v))
+TILE_VARIANT ?= base
+TILE_SYNTH := $(TILE)/orfs/results/asap7/pia_tile/$(TILE_VARIANT)
+TILE_COMMON := flow/common/asap7.tcl flow/common/open.tcl flow/pia_tile/settings.tcl \
+	constraints/pia_tile.sdc constraints/pia_tile.func.sdc
+
+# DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS unless it is given here
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+TILE_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/pia_tile/config.mk \
+	WORK_HOME=$(TILE)/orfs FLOW_VARIANT=$(TILE_VARIANT) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(TILE_DONT_USE)"
+
+.PHONY: tile tile-synth tile-floorplan tile-place tile-check tile-clean
+tile: tile-check
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_4_scan.odb
+tile-place: $(TILE)/placed.odb
+tile-check: $(TILE)/placed.odb flow/common/check_floorplan.tcl
+	$(call TILE_STAGE,flow/common/check_floorplan.tcl,check_floorplan)
+
+$(TILE)/1_synth.v: $(TILE_RTL) flow/pia_tile/config.mk
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) $(TILE_SYNTH)/1_2_yosys.v
+	cp $(TILE_SYNTH)/1_2_yosys.v $@
+	cp $(TILE)/orfs/reports/asap7/pia_tile/$(TILE_VARIANT)/synth_stat.txt $(TILE)/1_synth_stat.txt
+
+TILE_STAGE = LEVEL=pia_tile $(OPENROAD) $(1) 2>&1 | tee $(TILE)/$(2).log
+
+$(TILE)/2_1_floorplan.odb: $(TILE)/1_synth.v flow/pia_tile/floorplan.tcl flow/pia_tile/band.tcl $(TILE_COMMON)
+	$(call TILE_STAGE,flow/pia_tile/floorplan.tcl,2_1_floorplan)
+
+$(TILE)/2_2_tapcell.odb: $(TILE)/2_1_floorplan.odb flow/common/tapcell.tcl
+	$(call TILE_STAGE,flow/common/tapcell.tcl,2_2_tapcell)
+
+$(TILE)/2_3_pdn.odb: $(TILE)/2_2_tapcell.odb flow/pia_tile/pdn.tcl
+	$(call TILE_STAGE,flow/pia_tile/pdn.tcl,2_3_pdn)
+
+$(TILE)/2_4_scan.odb: $(TILE)/2_3_pdn.odb flow/common/scan_swap.tcl
+	$(call TILE_STAGE,flow/common/scan_swap.tcl,2_4_scan)
+
+$(TILE)/3_1_global_place.odb: $(TILE)/2_4_scan.odb flow/pia_tile/global_place.tcl flow/pia_tile/band.tcl
+	$(call TILE_STAGE,flow/pia_tile/global_place.tcl,3_1_global_place)
+
+$(TILE)/placed.odb: $(TILE)/3_1_global_place.odb flow/pia_tile/detail_place.tcl
+	$(call TILE_STAGE,flow/pia_tile/detail_place.tcl,3_2_detail_place)
+
+tile-clean:
+	rm -rf $(TILE)
