@@ -325,7 +325,9 @@ free. Nothing meets on the link, at any tile, however far the items have come.
 
 The pair pipeline issues the pairs of a record arriving in cycle n at cycles n + 1,
 n + 3, n + 5 and n + 7. Slot k's pair of that record accumulates in cycle n + 18 + 2·k,
-and the record enters the output register at the end of cycle n + 25.
+and the record enters the output register at the end of cycle n + 25. Because pairs issue
+at least two cycles apart, one squarer, the interpolator and one force multiplier each
+serve a pair in two consecutive stages.
 
 .. list-table:: Pair pipeline
    :header-rows: 1
@@ -336,37 +338,42 @@ and the record enters the output register at the end of cycle n + 25.
      - operand select: the record from the input register or the record buffer, the home
        slot by set and slot
    * - 1
-     - d = record − home at 17 bits, the ±2048 range check, the index rule, F′ sum
+     - d = record − home at 17 bits, the ±2048 range check, the index rule
    * - 2
-     - dx², dy², dz²
+     - dx², dy²
    * - 3
-     - r²
+     - dz² on the squarer that took dx², and dx² + dy²
    * - 4
-     - cutoff compare, segment and u, segment below ``N_SEG``
+     - r²
    * - 5
-     - table segment select (bank 0 or 1 by pass kind, and bank 2)
+     - cutoff compare, segment and u, segment below ``N_SEG``
    * - 6
-     - p1 = c2·u in two interpolators
+     - segment and u held
    * - 7
-     - a1 = c1 + rnd12(p1)
+     - c2 of ρ′(r)/r into the interpolator
    * - 8
-     - p2 = a1·u
+     - p1 = c2·u of ρ′(r)/r, and c2 of the pass's table (ρ(r) or φ′(r)/r) into the
+       interpolator
    * - 9
-     - y = sat16(c0 + rnd12(p2))
+     - a1 = c1 + rnd12(p1) of ρ′(r)/r, p1 of the pass's table
    * - 10
-     - q = (F′ home + F′ record)·y of ρ′(r)/r
+     - p2 = a1·u of ρ′(r)/r, a1 of the pass's table
    * - 11
-     - s = sat16(y of φ′(r)/r + rnd12(q)), or max(0, y of ρ(r)) in a density pass
+     - y = sat16(c0 + rnd12(p2)) of ρ′(r)/r, p2 of the pass's table, F′ home + F′ record
+       read from the home slot and the record buffer
    * - 12
-     - s·dx, s·dy, s·dz
+     - q = (F′ home + F′ record)·y of ρ′(r)/r, y of the pass's table
    * - 13
-     - f = rnd8(s·d)
-   * - 14, 15
-     - contributions for the pass kind and the record's reaction −f
+     - s = sat16(y of φ′(r)/r + rnd12(q)), or max(0, y of ρ(r)) in a density pass, and d
+       read again from the home slot and the record buffer (zero in a density pass)
+   * - 14
+     - s·dx, s·dy
+   * - 15
+     - s·dz on the multiplier that took s·dx, f = rnd8(s·d) for x and y
    * - 16
-     - home operand read, record accumulator start value
+     - f = rnd8(s·dz), home operand read, record accumulator start value
    * - 17
-     - saturating accumulate into the home slot and the record
+     - saturating accumulate of f into the home slot and of −f into the record
 
 The record buffer holds three records. A record's ρ and forces as it arrives are the start
 of its accumulation. The tile's assertions check that no exchange reaches a set within 23

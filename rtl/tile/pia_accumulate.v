@@ -9,7 +9,6 @@ module pia_accumulate (
   input  wire [1:0]   pair_buffer,
   input  wire [15:0]  pair_density,
   input  wire [59:0]  pair_force,
-  input  wire [59:0]  pair_reaction,
 
   input  wire [767:0] home_sums,
   output wire [1:0]   start_buffer,
@@ -35,6 +34,19 @@ module pia_accumulate (
     end
   endfunction
 
+  function [23:0] subtract_saturate;
+    input [23:0] a;
+    input [23:0] b;
+    reg   [24:0] difference;
+    begin
+      difference = {a[23], a} - {b[23], b};
+      if (difference[24] != difference[23])
+        subtract_saturate = {difference[24], {23{!difference[24]}}};
+      else
+        subtract_saturate = difference[23:0];
+    end
+  endfunction
+
   // stage 16: home operand read
   // Updates of one home slot are at least 8 cycles apart, so its sums can be
   // read a cycle ahead and the slot mux stays out of the accumulate stage.
@@ -45,9 +57,6 @@ module pia_accumulate (
   reg [2:0]   add_target;
   reg [1:0]   add_buffer;
   reg [95:0]  home_operand;
-  reg [15:0]  add_density;
-  reg [59:0]  add_force;
-  reg [59:0]  add_reaction;
 
   always @(posedge core_clk) begin
     if (reset) begin
@@ -63,18 +72,13 @@ module pia_accumulate (
     add_target <= home_select;
     add_buffer <= pair_buffer;
     home_operand <= home_sums[96*home_select +: 96];
-    add_density <= pair_density;
-    add_force <= pair_force;
-    add_reaction <= pair_reaction;
   end
 
-  wire [23:0] density = {8'd0, add_density};
-  wire [23:0] force_x = {{4{add_force[59]}}, add_force[59:40]};
-  wire [23:0] force_y = {{4{add_force[39]}}, add_force[39:20]};
-  wire [23:0] force_z = {{4{add_force[19]}}, add_force[19:0]};
-  wire [23:0] reaction_x = {{4{add_reaction[59]}}, add_reaction[59:40]};
-  wire [23:0] reaction_y = {{4{add_reaction[39]}}, add_reaction[39:20]};
-  wire [23:0] reaction_z = {{4{add_reaction[19]}}, add_reaction[19:0]};
+  // pair density and force arrive from the pipe in stage 17
+  wire [23:0] density = {8'd0, pair_density};
+  wire [23:0] force_x = {{4{pair_force[59]}}, pair_force[59:40]};
+  wire [23:0] force_y = {{4{pair_force[39]}}, pair_force[39:20]};
+  wire [23:0] force_z = {{4{pair_force[19]}}, pair_force[19:0]};
 
   // stage 17: home slot accumulate
   wire add_enable = add_valid && add_hit;
@@ -93,7 +97,7 @@ module pia_accumulate (
   assign home_update_sums[47:24] = add_saturate(home_operand[47:24], force_y);
   assign home_update_sums[23:0] = add_saturate(home_operand[23:0], force_z);
 
-  // stage 17: record accumulate, loaded from the buffer one cycle before slot 0
+  // stage 17: record accumulate of the reaction, loaded from the buffer one cycle before slot 0
   wire start = pair_valid && pair_slot == 2'd0;
 
   assign start_buffer = pair_buffer;
@@ -103,9 +107,9 @@ module pia_accumulate (
       record_sums <= start_sums;
     end else if (add_enable) begin
       record_sums[95:72] <= add_saturate(record_sums[95:72], density);
-      record_sums[71:48] <= add_saturate(record_sums[71:48], reaction_x);
-      record_sums[47:24] <= add_saturate(record_sums[47:24], reaction_y);
-      record_sums[23:0] <= add_saturate(record_sums[23:0], reaction_z);
+      record_sums[71:48] <= subtract_saturate(record_sums[71:48], force_x);
+      record_sums[47:24] <= subtract_saturate(record_sums[47:24], force_y);
+      record_sums[23:0] <= subtract_saturate(record_sums[23:0], force_z);
     end
   end
 

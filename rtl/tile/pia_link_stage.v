@@ -18,7 +18,8 @@ module pia_link_stage #(
   output wire [1:0]   issue_buffer,
   output wire [47:0]  issue_position,
   output wire [9:0]   issue_index,
-  output wire [15:0]  issue_fprime,
+  output wire [143:0] record_position,
+  output wire [47:0]  record_fprime,
 
   input  wire [1:0]   start_buffer,
   output wire [95:0]  start_sums,
@@ -126,7 +127,10 @@ module pia_link_stage #(
   assign issue_set = issue_data[126];
   assign issue_position = issue_data[175:128];
   assign issue_index = issue_data[121:112];
-  assign issue_fprime = issue_data[111:96];
+
+  // buffered positions and fprime, read again late in the pipe
+  assign record_position = {buffer_data[2][175:128], buffer_data[1][175:128], buffer_data[0][175:128]};
+  assign record_fprime = {buffer_data[2][111:96], buffer_data[1][111:96], buffer_data[0][111:96]};
 
   // record sums in and out
   /* verilator lint_off UNUSEDSIGNAL */

@@ -5,8 +5,12 @@ module pia_table_bank #(
   input  wire        write,
   input  wire [4:0]  write_segment,
   input  wire [47:0] write_coefficients,
-  input  wire [4:0]  read_segment,
-  output reg  [47:0] read_coefficients
+  input  wire [4:0]  c2_segment,
+  input  wire [4:0]  c1_segment,
+  input  wire [4:0]  c0_segment,
+  output reg  [15:0] c2,
+  output reg  [15:0] c1,
+  output reg  [15:0] c0
 );
 
   wire [48*N_SEG-1:0] segments;
@@ -27,11 +31,16 @@ module pia_table_bank #(
     end
   endgenerate
 
+  // each coefficient is read in its own interpolation step
   integer i;
   always @(*) begin
-    read_coefficients = 48'd0;
+    c2 = 16'd0;
+    c1 = 16'd0;
+    c0 = 16'd0;
     for (i = 0; i < N_SEG; i = i + 1) begin
-      read_coefficients = read_coefficients | (segments[48*i +: 48] & {48{read_segment == i[4:0]}});
+      c2 = c2 | (segments[48*i +: 16] & {16{c2_segment == i[4:0]}});
+      c1 = c1 | (segments[48*i+16 +: 16] & {16{c1_segment == i[4:0]}});
+      c0 = c0 | (segments[48*i+32 +: 16] & {16{c0_segment == i[4:0]}});
     end
   end
 

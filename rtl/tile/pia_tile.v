@@ -63,7 +63,8 @@ module pia_tile #(
   wire [1:0]   issue_buffer;
   wire [47:0]  issue_position;
   wire [9:0]   issue_index;
-  wire [15:0]  issue_fprime;
+  wire [143:0] record_position;
+  wire [47:0]  record_fprime;
   wire [1:0]   start_buffer;
   wire [95:0]  start_sums;
   wire         done;
@@ -88,7 +89,10 @@ module pia_tile #(
   wire [47:0]  table_coefficients;
   wire [23:0]  rc2;
   wire [2:0]   tab_shift;
-  wire [4:0]   read_segment;
+  wire [4:0]   rhop_c2_segment;
+  wire [4:0]   first_c2_segment;
+  wire [4:0]   c1_segment;
+  wire [4:0]   c0_segment;
   wire         pair_valid;
   wire         pair_hit;
   wire [1:0]   pair_slot;
@@ -96,7 +100,6 @@ module pia_tile #(
   wire [1:0]   pair_buffer;
   wire [15:0]  pair_density;
   wire [59:0]  pair_force;
-  wire [59:0]  pair_reaction;
 
   pia_link_stage #(
     .N_SEG(N_SEG)
@@ -116,7 +119,8 @@ module pia_tile #(
     .issue_buffer(issue_buffer),
     .issue_position(issue_position),
     .issue_index(issue_index),
-    .issue_fprime(issue_fprime),
+    .record_position(record_position),
+    .record_fprime(record_fprime),
     .start_buffer(start_buffer),
     .start_sums(start_sums),
     .done(done),
@@ -184,7 +188,9 @@ module pia_tile #(
   endgenerate
 
   // tables: rho, phi'/r, rho'/r
-  wire [143:0] bank_coefficients;
+  wire [47:0] c2_coefficients;
+  wire [47:0] c1_coefficients;
+  wire [47:0] c0_coefficients;
 
   genvar bank;
   generate
@@ -205,8 +211,12 @@ module pia_tile #(
         .write(table_write[bank]),
         .write_segment(table_segment),
         .write_coefficients(table_coefficients),
-        .read_segment(read_segment),
-        .read_coefficients(bank_coefficients[48*bank +: 48])
+        .c2_segment(bank == 2 ? rhop_c2_segment : first_c2_segment),
+        .c1_segment(c1_segment),
+        .c0_segment(c0_segment),
+        .c2(c2_coefficients[16*bank +: 16]),
+        .c1(c1_coefficients[16*bank +: 16]),
+        .c0(c0_coefficients[16*bank +: 16])
       );
     end
   endgenerate
@@ -224,25 +234,28 @@ module pia_tile #(
     .issue_buffer(issue_buffer),
     .issue_position(issue_position),
     .issue_index(issue_index),
-    .issue_fprime(issue_fprime),
+    .record_position(record_position),
+    .record_fprime(record_fprime),
     .home_valid(home_valid),
     .home_position(home_position),
     .home_index(home_index),
     .home_fprime(home_fprime),
     .rc2(rc2),
     .tab_shift(tab_shift),
-    .table_segment(read_segment),
-    .rho_coefficients(bank_coefficients[47:0]),
-    .phi_coefficients(bank_coefficients[95:48]),
-    .rhop_coefficients(bank_coefficients[143:96]),
+    .rhop_c2_segment(rhop_c2_segment),
+    .first_c2_segment(first_c2_segment),
+    .c1_segment(c1_segment),
+    .c0_segment(c0_segment),
+    .c2_coefficients(c2_coefficients),
+    .c1_coefficients(c1_coefficients),
+    .c0_coefficients(c0_coefficients),
     .pair_valid(pair_valid),
     .pair_hit(pair_hit),
     .pair_slot(pair_slot),
     .pair_set(pair_set),
     .pair_buffer(pair_buffer),
     .pair_density(pair_density),
-    .pair_force(pair_force),
-    .pair_reaction(pair_reaction)
+    .pair_force(pair_force)
   );
 
   pia_accumulate accumulate (
@@ -255,7 +268,6 @@ module pia_tile #(
     .pair_buffer(pair_buffer),
     .pair_density(pair_density),
     .pair_force(pair_force),
-    .pair_reaction(pair_reaction),
     .home_sums(home_sums),
     .start_buffer(start_buffer),
     .start_sums(start_sums),
