@@ -62,3 +62,33 @@ $(TILE)/placed.odb: $(TILE)/3_1_global_place.odb flow/pia_tile/detail_place.tcl
 
 tile-clean:
 	rm -rf $(TILE)
+
+include flow/pia_top/pia_top.mk
+
+# continuous integration
+
+CI := $(BUILD)/ci
+CI_JOBS ?= 4
+SIGNOFF_FUNCTION := signoff run --only lock,design,bench,mutants -j $(CI_JOBS)
+
+.PHONY: ci ci-tile-function ci-top-function ci-tile-flow ci-top-synth ci-early
+ci:
+	$(MAKE) -j 4 ci-tile-flow ci-top-synth ci-tile-function ci-top-function
+	$(MAKE) ci-early
+	@echo "ci: 5 passed, 0 failed"
+
+ci-tile-function:
+	$(SIGNOFF_FUNCTION) signoff/pia_tile.toml --out $(CI)/pia_tile
+
+ci-top-function:
+	$(SIGNOFF_FUNCTION) signoff/pia_top.toml --out $(CI)/pia_top
+
+ci-tile-flow:
+	$(MAKE) tile-check THREADS=6
+
+ci-top-synth:
+	$(MAKE) top-synth TOP_THREADS=2
+
+ci-early:
+	signoff run signoff/pia_tile.toml --early $(TILE)/placed.odb --out $(CI)/pia_tile.early
+	signoff run signoff/pia_top.toml --early $(TOP)/1_synth.v --out $(CI)/pia_top.early

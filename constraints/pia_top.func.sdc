@@ -11,10 +11,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # halo port
-set_input_delay {*}$outside -max 400 [get_ports halo_*]
-set_input_delay {*}$outside -min 0 [get_ports halo_*]
-set_output_delay {*}$outside -max 400 [get_ports halo_*]
-set_output_delay {*}$outside -min 0 [get_ports halo_*]
+set halo_inputs [get_ports {halo_in_valid halo_in_data* halo_out_ready}]
+set halo_outputs [get_ports {halo_in_ready halo_out_valid halo_out_data*}]
+set_input_delay {*}$outside -max 400 $halo_inputs
+set_input_delay {*}$outside -min 0 $halo_inputs
+set_output_delay {*}$outside -max 400 $halo_outputs
+set_output_delay {*}$outside -min 0 $halo_outputs
 
 # mesh channel, reset and scan
 set other_inputs [get_ports {mesh_*_in_* rst_n scan_en scan_in*}]

@@ -31,3 +31,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after placement"
+
+# the hardened tile; its views come from the tile's own run
+[[macro]]
+name = "pia_tile"
