@@ -26,8 +26,8 @@ TILE_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/pia_tile/confi
 	WORK_HOME=$(TILE)/orfs FLOW_VARIANT=$(TILE_VARIANT) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(TILE_DONT_USE)"
 
-.PHONY: tile tile-synth tile-floorplan tile-place tile-check tile-clean
-tile: tile-check
+.PHONY: tile tile-synth tile-floorplan tile-place tile-check tile-picture tile-clean
+tile: tile-check tile-picture
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_4_scan.odb
 tile-place: $(TILE)/placed.odb
@@ -59,6 +59,11 @@ $(TILE)/3_1_global_place.odb: $(TILE)/2_4_scan.odb flow/pia_tile/global_place.tc
 
 $(TILE)/placed.odb: $(TILE)/3_1_global_place.odb flow/pia_tile/detail_place.tcl
 	$(call TILE_STAGE,flow/pia_tile/detail_place.tcl,3_2_detail_place)
+
+tile-picture: $(TILE)/placed.png
+
+$(TILE)/placed.png: $(TILE)/placed.odb flow/pia_tile/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pia_tile/picture.tcl 2>&1 | tee $(TILE)/picture.log
 
 tile-clean:
 	rm -rf $(TILE)

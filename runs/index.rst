@@ -1,0 +1,46 @@
+====
+Runs
+====
+
+One row a run that decided something. Setup WNS and TNS are at SS, hold at FF, both with
+ideal clocks before the clock tree. Area is standard-cell area after the last stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um²)
+   * - ``001_first_synthesis``
+     - tile, top
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,216.9 (tile, 16 segments); 4,818.8 (8 segments, shared)
+   * - ``002_tile_placement`` (16 segments)
+     - tile
+     - detailed placement
+     - +22.6
+     - 0
+     - −30.7
+     - not run
+     - not run
+     - 6,794.5
+   * - ``002_tile_placement`` (8 segments)
+     - tile
+     - detailed placement
+     - +32.3
+     - 0
+     - −30.7
+     - not run
+     - not run
+     - 5,252.2
