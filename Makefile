@@ -68,13 +68,55 @@ $(TILE)/placed.png: $(TILE)/placed.odb flow/pia_tile/picture.tcl
 tile-clean:
 	rm -rf $(TILE)
 
+# pia_tile from placement to GDS and the views for the top
+.PHONY: tile-final tile-route tile-views tile-signoff
+tile-final: $(TILE)/6_final.gds tile-views
+tile-route: $(TILE)/5_2_route.odb
+
+$(TILE)/3_3_scan_chain.odb: $(TILE)/placed.odb flow/common/scan_stitch.tcl flow/common/stage.tcl
+	$(call TILE_STAGE,flow/common/scan_stitch.tcl,3_3_scan_chain)
+
+$(TILE)/4_1_cts.odb: $(TILE)/3_3_scan_chain.odb flow/pia_tile/clock_tree.tcl flow/common/stage.tcl flow/pia_tile/band.tcl
+	$(call TILE_STAGE,flow/pia_tile/clock_tree.tcl,4_1_cts)
+
+$(TILE)/5_1_grt.odb: $(TILE)/4_1_cts.odb flow/pia_tile/global_route.tcl flow/common/stage.tcl flow/pia_tile/band.tcl
+	$(call TILE_STAGE,flow/pia_tile/global_route.tcl,5_1_grt)
+
+$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/pia_tile/detail_route.tcl flow/common/stage.tcl
+	$(call TILE_STAGE,flow/pia_tile/detail_route.tcl,5_2_route)
+
+$(TILE)/6_final.odb: $(TILE)/5_2_route.odb flow/pia_tile/final.tcl flow/common/stage.tcl
+	$(call TILE_STAGE,flow/pia_tile/final.tcl,6_final)
+
+# the lyt's lef paths count from the def's folder, or the vias are lost with a warning only
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+TILE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+TILE_CELL_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(TILE)/6_final.gds: $(TILE)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(TILE)/klayout.lyt --lef-files $(TILE_LEFS) --reference-dir $(realpath $(TILE))
+	klayout -zz -rd design_name=pia_tile -rd in_def=$(realpath $(TILE))/6_final.def \
+		-rd in_files="$(TILE_CELL_GDS)" -rd seal_file="" -rd layer_map="" \
+		-rd tech_file=$(TILE)/klayout.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE)/6_gds.log
+
+tile-views: $(TILE)/views/pia_tile_slow.lib $(TILE)/views/pia_tile_fast.lib
+
+$(TILE)/views/pia_tile_%.lib: $(TILE)/6_final.odb flow/pia_tile/timing_view.tcl flow/pia_tile/views.sdc
+	VIEW_CORNER=$* $(call TILE_STAGE,flow/pia_tile/timing_view.tcl,views_$*)
+
+tile-signoff:
+	signoff run signoff/pia_tile.toml --out $(TILE)/signoff -j $(THREADS)
+
 include flow/pia_top/pia_top.mk
 
 # continuous integration
 
 CI := $(BUILD)/ci
 CI_JOBS ?= 4
-SIGNOFF_FUNCTION := signoff run --only lock,design,bench,mutants -j $(CI_JOBS)
+SIGNOFF_FUNCTION := signoff run --only lock,design,bench,coverage,mutants -j $(CI_JOBS)
 
 .PHONY: ci ci-tile-function ci-top-function ci-tile-flow ci-top-synth ci-early
 ci:

@@ -62,7 +62,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",
-    "fakeram_32x46"
+    "fakeram_32x46",
+    "pia_tile"
   ],
   "platform": "asap7",
   "flow": {
