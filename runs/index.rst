@@ -44,3 +44,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - not run
      - not run
      - 5,252.2
+   * - ``003_top_placement``
+     - top
+     - detailed placement
+     - +1.6
+     - 0
+     - +8.3
+     - not run
+     - not run
+     - 86,557 (with macros and tiles)

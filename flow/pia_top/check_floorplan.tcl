@@ -361,7 +361,64 @@ foreach {side x0 x1} [list west [$die xMin] [[$west_tile getBBox] xMin] east [[$
   }
 }
 
+# registers within a few cells downstream of the given pins
+proc registers_after { inst pin_pattern } {
+  set registers {}
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if { [string match $pin_pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  for { set depth 0 } { $depth < 4 && [llength $frontier] > 0 } { incr depth } {
+    set next_frontier {}
+    foreach net [lsort -unique $frontier] {
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if { $other eq $inst || [$iterm getIoType] ne "INPUT" } {
+          continue
+        }
+        if { [[$other getMaster] isSequential] } {
+          lappend registers $other
+          continue
+        }
+        foreach output [$other getITerms] {
+          if { [$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" } {
+            lappend next_frontier [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return [lsort -unique $registers]
+}
+
 # memory cluster
+# The read distance runs from the middle of a macro's pin edge to the farthest
+# cell that takes its read register's output, for the position banks the
+# injector.
+foreach inst $srams {
+  set registers [registers_after $inst rd_out*]
+  set users [reach $registers {QN Q} INPUT]
+  if { [llength $users] == 0 } {
+    fail "no cells take the read data of [$inst getName]"
+    continue
+  }
+  set box [$inst getBBox]
+  set edge_x [expr { [$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin] }]
+  set edge_y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+  set farthest 0
+  foreach user $users {
+    lassign [centroid [list $user]] x y
+    set farthest [expr { max($farthest, abs($x - $edge_x) + abs($y - $edge_y)) }]
+  }
+  set distance [microns [expr { round($farthest) }]]
+  puts [format "%s read data used at most %.1f um from its pins" [$inst getName] $distance]
+  if { $distance > $read_distance_limit } {
+    fail [format "%s read data travels %.1f um, above %.1f" [$inst getName] $distance $read_distance_limit]
+  }
+}
 set span [microns [expr { $sram_east - $sram_west }]]
 puts [format "memory cluster %.1f um wide" $span]
 if { $span > $cluster_width } {

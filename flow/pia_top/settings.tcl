@@ -44,3 +44,4 @@ set detail_max_displacement {100 100}
 # checks
 set utilization_tolerance 2.0
 set channel_limit 10.0
+set read_distance_limit 150.0

@@ -1,0 +1,326 @@
+===================
+Top-level floorplan
+===================
+
+``pia_top`` is a long rectangle. The eight tiles stand in one row along its north edge,
+all in R0, and a strip of the top's own logic and its nine SRAMs runs below them. The
+SRAMs, the halo port, the injector, the collector, the sequencer, the configuration and
+the F′ evaluator form one cluster at the middle of the strip. Feeder stages carry the
+record stream from the cluster to tile 0 and back from tile 7. End columns beside tile 0
+and tile 7 hold the mesh output ports. The rest of the strip is left to decap and spare
+cells.
+
+Every object is placed by a script that finds it by query: tiles and SRAMs by master
+name, pins by port name and by the tile pin they face, feeders and mesh ports through the
+pins that they drive. No coordinate is typed in.
+
+Outline
+=======
+
+The outline follows from the tile's abstract and from the top's measured cell area.
+Tiles and SRAMs are placed on grids where the top's tracks coincide, so that their pins
+land on tracks. Sites (0.054 um), M3 (0.036 um) and M5 (0.048 um) coincide every
+0.432 um in x, and M4 (0.048 um) and M6 (0.064 um) every 0.192 um in y.
+
+.. code-block:: text
+
+   end column  = 0.432·⌈10 / 0.432⌉                      = 10.368 um
+   tile pitch  = 0.432·⌈(w + 6) / 0.432⌉
+   W           = 0.432·⌈(2·10.368 + 7·pitch + w − 0.368) / 0.432⌉
+   strip       = 0.192·⌈max(S_min, A / 0.52 / (W − 0.864) − h + 0.54) / 0.192⌉
+   H           = 0.27·⌈(strip + h − 0.54) / 0.27⌉ + 1.08
+
+Here w and h are the tile's width and height, and A is the area of the top's own cells
+(every flop counted at the size of its scan twin), the SRAMs and the eight tile
+footprints. The core is inset 0.432 um at the sides and 0.54 um at top and bottom, which
+keeps the outermost rails and their vias inside the die. The strip is at least S_min,
+the height of a 256x64 stack with the bands above and below it (see Memory cluster). The
+core is a whole number of rows, so the tiles end within one row (0.27 um) of its north
+edge.
+
+.. list-table:: Outline reached
+   :header-rows: 1
+
+   * - item
+     - value
+   * - tile abstract
+     - 114.912 x 79.380 um
+   * - own cells after synthesis, with scan twins
+     - 4,491 um²
+   * - die
+     - 982.368 x 172.530 um, aspect 5.69
+   * - strip
+     - 92.544 um, which is S_min
+   * - channels
+     - 6.048 um
+   * - end columns
+     - 10.368 um each
+
+With this tile the strip is set by the SRAM stack, since 52% would need a strip of
+89.6 um. The floorplan therefore starts at 51.1%, and placement ends at 51.4%.
+The own cells take 4,491 um², about twice the 2,080 um² that the tile's outline assumes,
+and the strip is 8.5 um taller than the 84 um SRAMs because of the bands above and below
+the stacks.
+
+Tile row
+========
+
+Tile k is placed in R0 at x = 10.368 + k·pitch, its south edge at the top of the strip,
+in the order of its index ``g_tile[k]``. The rows between the tiles are removed after
+the rows are cut around the macros, because the channels carry only the abutting hops.
+The top routes over a tile on M7 alone, since the tile's abstract blocks M1 to M6 whole.
+
+Memory cluster
+==============
+
+The SRAMs are placed in three pairs about the middle of the die. In each pair the west
+macro is mirrored (MY) and the east one is in R0, so both pin edges open into one shared
+logic channel of 20 um. No macro is turned a quarter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - orientation
+   * - position banks 0 and 1 (``fakeram_256x64``)
+     - stacked, west of the centre
+     - MY
+   * - position banks 2 and 3 (``fakeram_256x64``)
+     - stacked, east of the centre
+     - R0
+   * - force banks 0 and 1 (``fakeram_256x128``)
+     - pair centred 100 um west of the middle
+     - MY, R0
+   * - force banks 2 and 3 (``fakeram_256x128``)
+     - pair centred 100 um east of the middle
+     - MY, R0
+   * - F′ table (``fakeram_32x46``)
+     - halfway between the position pair and the east force pair
+     - R0
+
+Every macro stands on a row boundary that is also on the M4 grid, 4.32 um above the die
+(14 rows above the core), and every cut row keeps 1 um from a macro. The upper macro of
+each 256x64 stack stands one M4 pitch (0.048 um) above abutment, so the facing supply
+stripes of the two macros are 0.096 um apart, against the 0.072 um wide-metal spacing. A
+stack is then 84.048 um tall, and 4 um of rows above it leave room for the clock trunk,
+which makes S_min = 92.544 um.
+
+The macros span 253.5 um. The logic between the pairs is placed by the global placer.
+After placement the farthest cell that takes a position bank's read data is 51 um from
+the bank's pins, and for a force bank 124 um.
+
+Feeders and end columns
+=======================
+
+Each ``pia_feeder`` is found from the link pin it serves: the one whose register drives
+tile 0's ``rec_in_kind[0]`` and the one whose register takes tile 7's
+``rec_out_kind[0]``. Its stages are its registers ``valid_q[i]``, ``kind_q[i]`` and
+``data_q[i]``, with stage 0 at its input. With n stages, stage i is fenced at the fraction
+(i + 1)/(n + 1) of the way from the middle of the die to the end tile, in a square region
+just below the tile row that is sized for half density. The RTL has two stages each way,
+so the stages are fenced 160.3 um apart.
+
+Each ``pia_mesh_port`` is found from the output port its register drives
+(``mesh_wb_out_valid`` on the west, ``mesh_eb_out_valid`` on the east) and fenced in its
+end column, over the full height of the tile row. The port buffers of the west and east
+pins join the same fence after they are inserted. All fences are exclusive regions.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - place
+   * - west
+     - ``mesh_eb_in_*``, ``mesh_wb_out_*``, ``scan_in[3:0]``
+     - the facing tile pin's (M4 or M6)
+     - at the height and in the shape of the pin of the same name on tile 0
+   * - east
+     - ``mesh_eb_out_*``, ``mesh_wb_in_*``, ``scan_out[3:0]``
+     - the facing tile pin's (M4 or M6)
+     - at the height and in the shape of the pin of the same name on tile 7
+   * - south
+     - ``rst_n``, ``core_clk``, ``scan_en``
+     - M5
+     - nine tracks (0.432 um) apart, ``core_clk`` on the M5 track nearest the middle
+   * - south
+     - ``halo_*``, ``scan_in[5:4]``, ``scan_out[5:4]``
+     - M5
+     - under the memory cluster, at least 0.864 um apart
+
+The north edge has no pins.
+
+Power grid
+==========
+
+The strip and the end columns carry the tile's own grid (rails, M5 and M6 straps). M7
+straps run over the whole die and land on the tiles' M6 supply pins and on the strip's
+M6 straps. An M8 and M9 mesh sits above, and the M9 straps are the block's supply pins.
+The M5 and M6 straps stop at the tiles, whose abstracts block those layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - pitch
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - VDD and VSS straps 0.072 um apart
+     - 0.12 um
+     - 5.4 um
+   * - M5 over SRAMs
+     - straps across the macros' M4 supply stripes
+     - 0.12 um
+     - 2.16 um
+   * - M6
+     - VDD and VSS straps 0.096 um apart
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - VDD and VSS straps 0.416 um apart
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - VDD and VSS straps 12.5 um apart
+     - 1.6 um
+     - 25 um
+   * - M9
+     - VDD and VSS straps 25 um apart, the supply pins
+     - 1.6 um
+     - 50 um
+
+The M9 pitch puts one strap of each rail under every bump of the node's 50 um bump array.
+The vias between M6 and M7 are cut at a pitch of 0.078 um and those between M8 and M9 at
+0.114 um, because pdngen's default arrays above M6 break the kit's cut spacing. M8 and M9
+have no resistance in the platform's RC table, so an IR analysis must give them a
+``set_layer_rc`` first. The drop has not been analysed yet.
+
+Routing layers
+==============
+
+The top's signals and clock use M2 to M7 (clock M4 to M7). M8 and M9 carry only the
+supply mesh. Every pin is on M4, M5 or M6.
+
+Flow
+====
+
+``make top`` runs the stages below in order. Each stage saves its database under
+``build/pia_top/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - output
+   * - synthesis, ``pia_tile`` a black box
+     - ORFS with ``flow/pia_top/config.mk``
+     - ``1_synth.v``
+   * - tile abstract and slow-corner model
+     - ``flow/pia_top/tile_views.tcl``
+     - ``pia_tile.lef``, ``pia_tile_slow.lib``
+   * - floorplan, macros, pins and fences
+     - ``flow/pia_top/floorplan.tcl``
+     - ``2_1_floorplan.odb``
+   * - taps
+     - ``flow/pia_top/tapcell.tcl``
+     - ``2_2_tapcell.odb``
+   * - power grid
+     - ``flow/pia_top/pdn.tcl``
+     - ``2_3_pdn.odb``
+   * - scan flop swap
+     - ``flow/pia_top/scan_swap.tcl``
+     - ``2_4_scan.odb``
+   * - global placement and repair
+     - ``flow/pia_top/global_place.tcl``
+     - ``3_1_global_place.odb``
+   * - detailed placement
+     - ``flow/pia_top/detail_place.tcl``
+     - ``placed.odb``
+   * - timing report at SS
+     - ``flow/pia_top/timing.tcl``
+     - ``placed_timing.rpt``
+   * - floorplan check
+     - ``flow/pia_top/check_floorplan.tcl``
+     - ``check_floorplan.log``
+   * - layout picture
+     - ``flow/pia_top/picture.tcl``
+     - ``placed.png``
+
+Synthesis uses the tile's settings (slow corner, LVT then SLVT, no adder map,
+``-noabc``, ``DFFHQx4`` not used, hierarchy kept above 1,000 gates). The feeders and the
+mesh ports always keep their module, so that their cells carry the module instance's
+name. The SRAM macros and the clock gates pass through as instances.
+
+The tile enters the top as an abstract written from the tile's placed database, with
+M1 to M6 blocked whole, and as a timing model written at SS from an ideal clock alone.
+The model leaves out the tile's driving cell, which would otherwise be counted into every
+arc, and the top's constraints apply the derates to it.
+
+Placement is timing-driven and not routability-driven. The placer's congestion estimate
+spreads the tile row's nets over the tiles, where only M7 is free, and reads almost half
+of the die as overflowing while the strip holds a few percent of cells. Repair buffers on
+nets that leave a tile's edge pins can land over the tile, so detailed placement may move
+a cell up to 100 um.
+
+Global placement stops on a constraint that matches nothing, an unconstrained endpoint,
+an unconnected supply pin or a macro that is turned or outside the core. The scan inputs
+of the SDFH cells and the array's ``scan_out[3:0]`` are left out of that check until the
+chains are stitched, since the tiles tie their scan outputs low.
+
+Floorplan check
+===============
+
+``make top-check`` reads the placed database and exits with an error, and a line for each
+violation, unless every rule below holds. It was seen to fail on a copy of the placed
+database with a force SRAM turned R90, tile 3 lowered by 5 um and tile 7 moved 6 um east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - limit
+   * - macros
+     - fixed, inside the core, not overlapping, only the expected masters
+   * - SRAMs
+     - four of each 256-word macro and one 32x46, in R0 or MY only
+   * - SRAM pairs
+     - each 256-word macro faces a macro of the other orientation across a channel of at
+       most 21 um
+   * - 256x64 stacks
+     - at least 0.048 um between stacked macros
+   * - tiles
+     - eight in R0, one row, within a row of the core's north edge, in index order from
+       the west
+   * - channels
+     - more than 0 and at most 10 um
+   * - end columns
+     - 10 ± 0.5 um
+   * - pins
+     - every port placed once, on its edge, at most M7, west and east ports on the layer
+       of the tile pin they face and within one track of its height, ``core_clk``,
+       ``rst_n`` and ``scan_en`` within 2 um of the middle, the rest of the south ports
+       under the cluster
+   * - feeders
+     - every hop at most 250 um (Manhattan, between cell centroids, the link pins and the
+       cells beyond the first and last stage)
+   * - end columns
+     - every fenced cell inside its end column
+   * - memory cluster
+     - SRAMs within 300 um
+   * - utilization
+     - 52 ± 2% (all cells but fill and decap, with taps, SRAMs and tile footprints, over
+       the core)
+   * - routing layers
+     - placement layers at most M7, supply straps on M8 and M9 and no signal wire there,
+       the tile abstract at most M6
