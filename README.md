@@ -15,7 +15,7 @@ SRAM cluster in the middle of the south strip, coloured by placement density.*
 
 ## Targets and results
 
-Figures are from commit `FIGURES_COMMIT` and name the run that made them. Timing before
+Figures are from commit `423ff37` and name the run that made them. Timing before
 the clock tree is at SS with 5% derates, 27 ps of setup uncertainty and ideal clocks.
 
 | target | specification | measured | run |
