@@ -21,7 +21,8 @@ the test or run that covers the finding, and its state in this checkout.
      - high
      - A tile evaluates a pair only when the record's index exceeds the home atom's and
        r² is under the cutoff. The software clips ranges at the batch's first atom.
-     - bench run ``test=cells``
+     - bench run ``test=batches`` (cells of about 45 atoms split across batches, evaluated
+       pairs checked against the all-pairs list)
    * - DR-02
      - Loads for batch b+1 sent in the first free cycles overwrite batch b−1's set about
        120 cycles before its last record has passed tile 7.
@@ -56,7 +57,7 @@ the test or run that covers the finding, and its state in this checkout.
      - high
      - Each home slot has a valid bit. Atoms at or past ``n_local`` are loaded as
        empty slots, which issue no pair and return no result.
-     - bench run ``test=cells``
+     - bench run ``test=batches`` (200 local atoms, last batch of 8)
    * - DR-07
      - Stored Fx of 8,000,000 plus +1,000,000 and −1,000,000 gives 7,388,607 or
        8,000,000 depending on arrival order with 24-bit saturation at each add.
@@ -82,27 +83,27 @@ the test or run that covers the finding, and its state in this checkout.
        leaves and the pass never completes.
      - high
      - Every pass ends with a drain of two groups of empty loads and an ``END`` item.
-     - bench run ``test=batches``
+     - bench run ``test=drain`` (one-batch pass, two passes of three batches in a row)
    * - DR-11
      - A halo add and the collector read the same force word, and the later write loses
        the other's contribution.
      - high
      - The collector is the only writer of force words, with address compare and
        forwarding. Halo writes wait for the pass's completion.
-     - bench run ``test=ordering``
+     - bench run ``test=hazards`` (adds and writes sent in the cycle after a ``PASS``)
    * - DR-12
      - A one-record batch between two full ones brings batch b+2's first record to tile
        7 while set A still sums batch b.
      - high
      - Batches start at least 22 frames apart, padded with idle frames.
-     - bench run ``test=batches``
+     - bench runs ``test=batches`` and ``test=drain`` (one-record batch between full ones)
    * - DR-13
      - A table row accepted one cycle after a pass command reaches some tiles before
        records that are already downstream.
      - high
      - Every flit after a pass command waits in the halo port until the pass's
        completion flit.
-     - bench run ``test=ordering``
+     - bench run ``test=hazards`` (a table row sent in the cycle after a ``PASS``)
    * - DR-14
      - With the mirror-symmetric H-tree the westbound hop from tile 5 to tile 4 captures
        late by the same skew as the hop from tile 2 to tile 3, and fails hold above
@@ -116,7 +117,8 @@ the test or run that covers the finding, and its state in this checkout.
      - low
      - The outline is derived from measured areas, utilization is the target and the
        aspect reached is reported.
-     - first synthesis cell counts (``runs/``); outline at RTL freeze (not yet done)
+     - first synthesis cell counts (``runs/001``); outlines of ``runs/002`` and
+       ``runs/003``; the final outline at RTL freeze is not yet done
    * - DR-16
      - Abutted 256x64 macros put their facing M4 supply stripes 0.048 um apart against
        0.072 um.
