@@ -111,6 +111,7 @@ tile-signoff:
 	signoff run signoff/pia_tile.toml --out $(TILE)/signoff -j $(THREADS)
 
 include flow/pia_top/pia_top.mk
+include checks/checks.mk
 
 # continuous integration
 

@@ -1,0 +1,71 @@
+# the project's own checks, beside the sign-off command
+
+CHECKS := $(CURDIR)/build/checks
+CHECK_THREADS ?= 4
+CHECK_OPENROAD := openroad -no_init -exit -threads $(CHECK_THREADS)
+CHECK_STA := sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+# the latest database of each level
+CHECK_TILE_DB ?= $(firstword $(wildcard build/pia_tile/6_final.odb) build/pia_tile/placed.odb)
+CHECK_TOP_DB ?= $(firstword $(wildcard build/pia_top/6_final.odb) build/pia_top/placed.odb)
+
+# final views for flat timing and scan
+CHECK_TILE_NETLIST ?= build/pia_tile/views/pia_tile.v
+CHECK_TILE_SPEF ?= build/pia_tile/views/pia_tile.spef
+CHECK_TILE_CHAINS ?= build/pia_tile/scan_chains.txt
+CHECK_TOP_NETLIST ?= build/pia_top/6_final.v
+CHECK_TOP_SPEF ?= build/pia_top/6_final.spef
+CHECK_TOP_CHAINS ?= build/pia_top/scan_chains.txt
+
+.PHONY: own-checks check-four_state check-slvt_share check-mesh_latency check-flat_timing \
+	check-flat_timing-placed check-scan_shift check-scan_shift-tile check-scan_shift-top
+
+own-checks: check-four_state check-slvt_share check-mesh_latency check-flat_timing check-scan_shift
+
+check-four_state:
+	OUT=$(CHECKS)/four_state checks/four_state.sh
+
+check-slvt_share:
+	DB=$(CHECK_TILE_DB) $(CHECK_OPENROAD) checks/slvt_share.tcl
+	DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) checks/slvt_share.tcl
+
+check-mesh_latency:
+	OUT=$(CHECKS)/mesh_latency checks/mesh_latency.sh
+
+# one sta session for each mode and corner
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+
+check-flat_timing: $(addprefix $(CHECKS)/flat_timing/,$(addsuffix .log,$(FLAT_RUNS)))
+
+$(CHECKS)/flat_timing/%.log: FORCE
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF) \
+	TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) \
+	$(CHECK_STA) checks/flat_timing.tcl 2>&1 | grep -v '^Warning' | tee $@
+
+# placed databases, no parasitics and ideal clocks, for trials before routing
+check-flat_timing-placed:
+	@mkdir -p $(CHECKS)/placed
+	DB=build/pia_tile/placed.odb NETLIST=$(CHECKS)/placed/pia_tile.v $(CHECK_OPENROAD) checks/write_netlist.tcl
+	DB=build/pia_top/placed.odb NETLIST=$(CHECKS)/placed/pia_top.v $(CHECK_OPENROAD) checks/write_netlist.tcl
+	for corner in SS FF; do \
+	  MODE=func CORNER=$$corner PLACED_TRIAL=1 \
+	  TILE_NETLIST=$(CHECKS)/placed/pia_tile.v TOP_NETLIST=$(CHECKS)/placed/pia_top.v \
+	  $(CHECK_STA) checks/flat_timing.tcl 2>&1 | grep -v '^Warning' | tee $(CHECKS)/placed/func-$$corner.log \
+	  || status=1; \
+	done; exit $${status:-0}
+
+check-scan_shift: check-scan_shift-tile check-scan_shift-top
+
+check-scan_shift-tile:
+	python3 checks/scan_shift.py --top pia_tile --netlist $(CHECK_TILE_NETLIST) \
+		--chains $(CHECK_TILE_CHAINS) --out $(CHECKS)/scan_shift/pia_tile
+
+check-scan_shift-top:
+	python3 checks/scan_shift.py --top pia_top --netlist $(CHECK_TOP_NETLIST) \
+		--chains $(CHECK_TOP_CHAINS) --out $(CHECKS)/scan_shift/pia_top \
+		--extra $(CHECK_TILE_NETLIST) sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeram_32x46.v
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,231 @@
+set failures {}
+
+proc fail {message} {
+  puts stderr "flat_timing: FAIL: $message"
+  exit 1
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    fail "$name is not set"
+  }
+  return $default
+}
+
+proc require_file {path} {
+  if {![file readable $path]} {
+    fail "$path not found"
+  }
+  return $path
+}
+
+# inputs
+set corner [setting CORNER]
+set mode [setting MODE]
+if {$corner ni {SS FF}} {
+  fail "CORNER must be SS or FF, not $corner"
+}
+if {$mode ni {func shift}} {
+  fail "MODE must be func or shift, not $mode"
+}
+set tile_netlist [require_file [setting TILE_NETLIST]]
+set top_netlist [require_file [setting TOP_NETLIST]]
+set sdc [require_file [setting SDC constraints/pia_top.$mode.sdc]]
+
+# the placed-stage trial has neither parasitics nor a clock tree
+set placed_trial [expr {[setting PLACED_TRIAL 0] eq "1"}]
+if {$placed_trial} {
+  set clocks [setting CLOCKS ideal]
+  puts "flat_timing: PLACED-STAGE TRIAL, no parasitics read, wire delays not counted"
+} else {
+  set tile_spef [require_file [setting TILE_SPEF]]
+  set top_spef [require_file [setting TOP_SPEF]]
+  set clocks [setting CLOCKS propagated]
+}
+if {$clocks ni {ideal propagated}} {
+  fail "CLOCKS must be ideal or propagated, not $clocks"
+}
+puts "flat_timing: corner $corner, mode $mode, clocks $clocks"
+puts "flat_timing: tile netlist $tile_netlist"
+puts "flat_timing: top netlist $top_netlist"
+
+# libraries at one corner
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach family {AO INVBUF OA SIMPLE SEQ} {
+  foreach flavour {LVT SLVT} {
+    set files [glob -nocomplain $library_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_*]
+    if {[llength $files] != 1} {
+      fail "expected one $family $flavour $corner library in $library_dir, found [llength $files]"
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+
+# the macros have a typical view only, and the top's SDC derates them
+foreach ram {fakeram_256x64 fakeram_256x128 fakeram_32x46} {
+  read_liberty [require_file $library_dir/$ram.lib]
+}
+
+# design
+read_verilog $tile_netlist
+read_verilog $top_netlist
+if {![link_design pia_top]} {
+  fail "pia_top does not link"
+}
+set tiles {}
+for {set k 0} {$k < 8} {incr k} {
+  set tile [get_cells -quiet [format {g_tile\[%d\].u_tile} $k]]
+  if {[llength $tile] != 1 || [get_property [get_property $tile cell] name] ne "pia_tile"} {
+    fail "g_tile\[$k\].u_tile is not a pia_tile instance"
+  }
+  lappend tiles $tile
+}
+if {[llength [get_cells -quiet -hierarchical *]] < 300000} {
+  fail "the linked design holds only [llength [get_cells -hierarchical *]] cells, so a tile netlist is missing"
+}
+
+read_sdc $sdc
+
+if {!$placed_trial} {
+  read_spef $top_spef
+  for {set k 0} {$k < 8} {incr k} {
+    read_spef -path "g_tile\[$k\].u_tile" $tile_spef
+  }
+  puts "flat_timing: parasitics $top_spef, and $tile_spef for each tile"
+}
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+} else {
+  puts "flat_timing: clocks are IDEAL, so skew and clock latency are not measured"
+}
+
+# whole design
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+puts [format "flat_timing: %s %s setup WNS %.1f ps TNS %.1f ps" $mode $corner $setup_wns $setup_tns]
+puts [format "flat_timing: %s %s hold WNS %.1f ps TNS %.1f ps" $mode $corner $hold_wns $hold_tns]
+foreach delay {max min} {
+  set end [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0]
+  if {$end ne ""} {
+    puts [format "flat_timing: worst %s path %s to %s" $delay \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+}
+if {$setup_wns < 0} {
+  lappend failures [format "setup WNS %.1f ps" $setup_wns]
+}
+if {$hold_wns < 0} {
+  lappend failures [format "hold WNS %.1f ps" $hold_wns]
+}
+
+# hops between tiles, through the input ports of the catching tile. two -through lists on the
+# tile pins of one net find no path in sta, so the launching tile is checked on each path instead.
+set hops {
+  rec     east rec_in_*
+  mesh_eb east mesh_eb_in_*
+  scan    east scan_in*
+  mesh_wb west mesh_wb_in_*
+}
+puts [format "flat_timing: %-8s %-5s %-28s %-28s" hop way "worst setup (ps, tiles)" "worst hold (ps, tiles)"]
+foreach {name direction in_pins} $hops {
+  set worst [dict create max {} min {}]
+  for {set k 0} {$k < 7} {incr k} {
+    if {$direction eq "east"} {
+      set from $k
+      set to [expr {$k + 1}]
+    } else {
+      set from [expr {$k + 1}]
+      set to $k
+    }
+    set through_in [get_pins -quiet [format {g_tile\[%d\].u_tile/%s} $to $in_pins]]
+    if {[llength $through_in] == 0} {
+      fail "no $in_pins pins on tile $to"
+    }
+    foreach delay {max min} {
+      set ends [find_timing_paths -path_delay $delay -through $through_in \
+        -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends] == 0} {
+        continue
+      }
+      set end [lindex $ends 0]
+      set slack [get_property $end slack]
+      set start_pin [get_full_name [get_property $end startpoint]]
+      set end_pin [get_full_name [get_property $end endpoint]]
+      if {![string match [format {g_tile\[%d\].u_tile/*} $from] $start_pin]
+          || ![string match [format {g_tile\[%d\].u_tile/*} $to] $end_pin]} {
+        lappend failures "$name hop $from to $to runs from $start_pin to $end_pin, not register to register"
+      }
+      set previous [dict get $worst $delay]
+      if {$previous eq "" || $slack < [lindex $previous 0]} {
+        dict set worst $delay [list $slack "$from>$to" $start_pin $end_pin]
+      }
+    }
+  }
+
+  # the tiles tie scan_out low until the chains are stitched
+  set columns {}
+  foreach delay {max min} {
+    set found [dict get $worst $delay]
+    if {$found eq ""} {
+      if {$name eq "scan" && $placed_trial} {
+        lappend columns "no paths"
+        continue
+      }
+      fail "no $delay path for the $name hops"
+    }
+    lassign $found slack tiles start_pin end_pin
+    lappend columns [format "%.1f (%s)" $slack $tiles]
+    if {$slack < 0} {
+      lappend failures [format "%s hop %s %s slack %.1f ps, %s to %s" $name $tiles $delay $slack $start_pin $end_pin]
+    }
+  }
+  puts [format "flat_timing: %-8s %-5s %-28s %-28s" $name $direction {*}$columns]
+}
+
+# skew over every flop of the eight tiles, each at the midpoint of its early and late arrival
+if {$clocks eq "propagated"} {
+  set earliest ""
+  set latest ""
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match {g_tile\[[0-7]\].u_tile/*} $name]} {
+      continue
+    }
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+      set earliest [list $arrival $name]
+    }
+    if {$latest eq "" || $arrival > [lindex $latest 0]} {
+      set latest [list $arrival $name]
+    }
+    incr count
+  }
+  if {$count == 0} {
+    fail "no tile flops found for the skew"
+  }
+  set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+  puts [format "flat_timing: tile flops %d, clock arrival %.1f to %.1f ps, skew %.1f ps (limit 100)" \
+    $count [lindex $earliest 0] [lindex $latest 0] $skew]
+  puts "flat_timing: earliest [lindex $earliest 1], latest [lindex $latest 1]"
+  if {$skew > 100} {
+    lappend failures [format "skew %.1f ps across the tiles" $skew]
+  }
+}
+
+if {[llength $failures] > 0} {
+  foreach failure $failures {
+    puts stderr "flat_timing: FAIL: $failure"
+  }
+  exit 1
+}
+if {$placed_trial} {
+  puts "flat_timing: PASS (placed-stage trial only, not a sign-off result)"
+} else {
+  puts "flat_timing: PASS"
+}
