@@ -713,3 +713,18 @@ Four scan chains run west to east through all eight tiles, and two through the t
 flops. The RTL declares the scan ports and ties the scan outputs low; the chains are
 stitched after placement. Each home-slot set and each table bank of a tile is behind a
 clock gate whose test enable is ``scan_en``.
+
+Floorplan and clocking
+======================
+
+The tiles stand in one row along the north edge of the top, all in R0, with 6 um
+channels and 10 um end columns, above a strip that holds the SRAM cluster, the feeders
+and the halo port. Every signal between two tiles is a one-cycle hop from a register to a
+register at the input edge of the next tile, on pins that face each other at the same
+height. The outlines are derived from the measured areas in ``floorplan.rst`` (tile) and
+``floorplan_top.rst`` (top), which also give the pins, the mesh band, the power grid and
+the port budgets of the tile.
+
+``core_clk`` enters at the middle of the south edge. The top's tree reaches the eight
+tile clock pins with equal wire, and the strip's registers and SRAMs hang on a tree from
+the same root balanced to a tile pin's arrival plus the tile's own insertion delay.
