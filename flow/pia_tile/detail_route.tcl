@@ -7,7 +7,6 @@ open_stage 5_1_grt
 free_scan_enable
 set_propagated_clock [all_clocks]
 
-detailed_route -output_drc $build/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
 save_stage 5_2_route

@@ -24,7 +24,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -skip_last_gasp
+# setup repair keeps every buffer, so that it undoes no hold repair
+repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 6
 join_band
 global_route -start_incremental

@@ -234,16 +234,24 @@ module pia_link_stage #(
       record_gap <= record_gap + 3'd1;
   end
 
+  // checks run once reset has been seen, because registers power up arbitrary
+  reg checks_armed = 1'b0;
+
   always @(posedge core_clk) begin
-    if (!reset && load_here) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (!reset && checks_armed && load_here) begin
       assert ((home_load_set ? busy_odd : busy_even) == 5'd0)
         else $error("pia_tile: exchange into set %0d while its pairs are outstanding", home_load_set);
     end
-    if (!reset && done) begin
+    if (!reset && checks_armed && done) begin
       assert (!forward_valid)
         else $error("pia_tile: record and forwarded item meet at the link output");
     end
-    if (!reset && in_record) begin
+    if (!reset && checks_armed && in_record) begin
       assert (record_gap == 3'd7)
         else $error("pia_tile: atom records less than 8 cycles apart");
     end

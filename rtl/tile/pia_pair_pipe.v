@@ -363,9 +363,17 @@ module pia_pair_pipe #(
   end
 
 `ifndef SYNTHESIS
+  // checks run once reset has been seen, because registers power up arbitrary
+  reg checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // shared stages
   always @(posedge core_clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(issue_valid && valid[1]))
         else $error("pia_tile: pairs issued in consecutive cycles");
     end

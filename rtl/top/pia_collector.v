@@ -254,9 +254,18 @@ module pia_collector #(
 
     assign idle = (count == 3'd0) && pipeline_empty && !r2_valid && (reserved == 3'd0) && !answer_valid && !rho_valid;
 
+    // checks run once reset has been seen, because registers power up arbitrary
+    reg checks_armed = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // checks
     always @(posedge core_clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(push && !pop && (count == DEPTH_COUNT)));
             assert (((link_push ? 1 : 0) + (fprime_valid ? 1 : 0) + (op_push ? 1 : 0)) <= 1);
             assert ((read_request & (force_busy_now | write_bank)) == 4'b0000);

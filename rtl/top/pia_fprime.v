@@ -139,9 +139,18 @@ module pia_fprime (
         fprime_value <= result;
     end
 
+    // checks run once reset has been seen, because registers power up arbitrary
+    reg checks_armed = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // checks
     always @(posedge core_clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(rho_valid && row_write));
         end
     end

@@ -121,9 +121,18 @@ module pia_halo_port (
         end
     end
 
+    // checks run once reset has been seen, because registers power up arbitrary
+    reg checks_armed = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // checks
     always @(posedge core_clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(push_skid && !pop_skid && skid_count == 2'd2));
             assert (!(answer_push && answer_full && !load_out));
             assert (!(answer_reserve && answers_held == 2'd2));

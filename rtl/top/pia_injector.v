@@ -428,9 +428,18 @@ module pia_injector (
         link_data <= next_link_data;
     end
 
+    // checks run once reset has been seen, because registers power up arbitrary
+    reg checks_armed = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // checks
     always @(posedge core_clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(config_valid && running));
             assert (!(fifo_push && fifo_count == 4'd8));
             assert (!(pass_begin && running));

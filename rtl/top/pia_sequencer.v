@@ -289,9 +289,18 @@ module pia_sequencer (
         end
     end
 
+    // checks run once reset has been seen, because registers power up arbitrary
+    reg checks_armed = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // checks
     always @(posedge core_clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(collector_answer_valid && rpos_valid[2]));
             assert (!(send_done && send_answer));
         end

@@ -426,9 +426,18 @@ module pia_top (
         .read_data(table_read_data)
     );
 
+    // checks run once reset has been seen, because registers power up arbitrary
+    reg checks_armed = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // checks
     always @(posedge core_clk) begin
-        if (core_rst_n) begin
+        if (core_rst_n && checks_armed) begin
             assert (!(injector_busy && (sequencer_position_request != 4'b0000)));
         end
     end
