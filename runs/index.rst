@@ -53,3 +53,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - not run
      - not run
      - 86,557 (with macros and tiles)
+   * - ``004_tile_signoff``
+     - tile
+     - sign-off
+     - −24.1
+     - −102 (6 endpoints)
+     - −13.6
+     - 0
+     - 0
+     - 5,635.9
