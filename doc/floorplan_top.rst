@@ -26,7 +26,7 @@ land on tracks. Sites (0.054 um), M3 (0.036 um) and M5 (0.048 um) coincide every
 
    end column  = 0.432·⌈10 / 0.432⌉                      = 10.368 um
    tile pitch  = 0.432·⌈(w + 6) / 0.432⌉
-   W           = 0.432·⌈(2·10.368 + 7·pitch + w − 0.368) / 0.432⌉
+   W           = 0.432·⌈(10.368 + 7·pitch + w + 10) / 0.432⌉
    strip       = 0.192·⌈max(S_min, A / 0.52 / (W − 0.864) − h + 0.54) / 0.192⌉
    H           = 0.27·⌈(strip + h − 0.54) / 0.27⌉ + 1.08
 
@@ -46,7 +46,7 @@ edge.
    * - tile abstract
      - 114.912 x 79.380 um
    * - own cells after synthesis, with scan twins
-     - 4,491 um²
+     - 5,003 um²
    * - die
      - 982.368 x 172.530 um, aspect 5.69
    * - strip
@@ -57,10 +57,10 @@ edge.
      - 10.368 um each
 
 With this tile the strip is set by the SRAM stack, since 52% would need a strip of
-89.6 um. The floorplan therefore starts at 51.1%, and placement ends at 51.4%.
-The own cells take 4,491 um², about twice the 2,080 um² that the tile's outline assumes,
-and the strip is 8.5 um taller than the 84 um SRAMs because of the bands above and below
-the stacks.
+90.6 um. The floorplan therefore starts at 51.4%, and placement ends at 51.9%. The own
+cells take 5,003 um², about 2.4 times the 2,080 um² that the tile's outline assumes, and
+the strip is 8.5 um taller than the 84 um SRAMs because of the bands above and below the
+stacks.
 
 Tile row
 ========
@@ -75,7 +75,8 @@ Memory cluster
 
 The SRAMs are placed in three pairs about the middle of the die. In each pair the west
 macro is mirrored (MY) and the east one is in R0, so both pin edges open into one shared
-logic channel of 20 um. No macro is turned a quarter.
+logic channel of 20 um (20.4 um at most after snapping to the grid). No macro is turned
+a quarter.
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +91,10 @@ logic channel of 20 um. No macro is turned a quarter.
      - stacked, east of the centre
      - R0
    * - force banks 0 and 1 (``fakeram_256x128``)
-     - pair centred 100 um west of the middle
+     - pair centred 85 um west of the middle
      - MY, R0
    * - force banks 2 and 3 (``fakeram_256x128``)
-     - pair centred 100 um east of the middle
+     - pair centred 85 um east of the middle
      - MY, R0
    * - F′ table (``fakeram_32x46``)
      - halfway between the position pair and the east force pair
@@ -106,9 +107,10 @@ stripes of the two macros are 0.096 um apart, against the 0.072 um wide-metal sp
 stack is then 84.048 um tall, and 4 um of rows above it leave room for the clock trunk,
 which makes S_min = 92.544 um.
 
-The macros span 253.5 um. The logic between the pairs is placed by the global placer.
-After placement the farthest cell that takes a position bank's read data is 51 um from
-the bank's pins, and for a force bank 124 um.
+The macros span 223.2 um. The logic between the pairs is placed by the global placer.
+After placement a position bank's read data reaches the farthest injector cell that
+takes it within 48 um of the bank's pins, and a force bank's within 110 um. With the
+force pairs 100 um from the middle, the farthest force bank's read data travelled 154 um.
 
 Feeders and end columns
 =======================
@@ -151,14 +153,15 @@ Pins
    * - south
      - ``halo_*``, ``scan_in[5:4]``, ``scan_out[5:4]``
      - M5
-     - under the memory cluster, at least 0.864 um apart
+     - under the memory cluster, at a pitch of whole M5 tracks that spreads them over
+       nine tenths of its width (0.72 um here)
 
 The north edge has no pins.
 
 Power grid
 ==========
 
-The strip and the end columns carry the tile's own grid (rails, M5 and M6 straps). M7
+The strip and the end columns carry the same rails and M5 and M6 straps as the tile. M7
 straps run over the whole die and land on the tiles' M6 supply pins and on the strip's
 M6 straps. An M8 and M9 mesh sits above, and the M9 straps are the block's supply pins.
 The M5 and M6 straps stop at the tiles, whose abstracts block those layers.
@@ -191,17 +194,20 @@ The M5 and M6 straps stop at the tiles, whose abstracts block those layers.
      - 0.544 um
      - 10.8 um
    * - M8
-     - VDD and VSS straps 12.5 um apart
+     - VDD and VSS straps 10.9 um apart
      - 1.6 um
      - 25 um
    * - M9
-     - VDD and VSS straps 25 um apart, the supply pins
+     - VDD and VSS straps 23.4 um apart, the supply pins
      - 1.6 um
      - 50 um
 
-The M9 pitch puts one strap of each rail under every bump of the node's 50 um bump array.
+The M9 straps of the two rails alternate 25 um apart, so one strap of each rail lies
+under every bump of the node's 50 um bump array.
+
 The vias between M6 and M7 are cut at a pitch of 0.078 um and those between M8 and M9 at
-0.114 um, because pdngen's default arrays above M6 break the kit's cut spacing. M8 and M9
+0.114 um, which leaves 0.046 um between the 0.032 um V6 cuts and 0.074 um between the
+0.04 um V8 cuts. pdngen's default arrays above M6 are closer than the kit allows. M8 and M9
 have no resistance in the platform's RC table, so an IR analysis must give them a
 ``set_layer_rc`` first. The drop has not been analysed yet.
 
@@ -258,9 +264,10 @@ Flow
      - ``placed.png``
 
 Synthesis uses the tile's settings (slow corner, LVT then SLVT, no adder map,
-``-noabc``, ``DFFHQx4`` not used, hierarchy kept above 1,000 gates). The feeders and the
-mesh ports always keep their module, so that their cells carry the module instance's
-name. The SRAM macros and the clock gates pass through as instances.
+``-noabc``, the ABC area script, ``DFFHQx4`` not used, hierarchy kept above 1,000
+gates). The feeders and the mesh ports always keep their module, so that their cells
+carry the module instance's name. The nine SRAM macros pass through as instances. The
+top has no clock gate of its own.
 
 The tile enters the top as an abstract written from the tile's placed database, with
 M1 to M6 blocked whole, and as a timing model written at SS from an ideal clock alone.
@@ -269,14 +276,65 @@ arc, and the top's constraints apply the derates to it.
 
 Placement is timing-driven and not routability-driven. The placer's congestion estimate
 spreads the tile row's nets over the tiles, where only M7 is free, and reads almost half
-of the die as overflowing while the strip holds a few percent of cells. Repair buffers on
-nets that leave a tile's edge pins can land over the tile, so detailed placement may move
-a cell up to 100 um.
+of the die as overflowing while the strip holds a few percent of cells. Synthesis buffers
+are kept. Removed, they were put back by repair, which made global placement take 19
+minutes instead of 11 for a placed slack 3 ps better. After placement each tie cell is split to one load and ``scan_en`` is buffered, since the
+resizer leaves constant nets alone and the functional constraints hold ``scan_en`` at 0.
+Repair buffers on nets that leave a tile's edge pins can land over the tile, so detailed
+placement may move a cell up to 100 um.
 
 Global placement stops on a constraint that matches nothing, an unconstrained endpoint,
 an unconnected supply pin or a macro that is turned or outside the core. The scan inputs
 of the SDFH cells and the array's ``scan_out[3:0]`` are left out of that check until the
 chains are stitched, since the tiles tie their scan outputs low.
+
+Results
+=======
+
+These figures come from ``make top`` on four threads, with the tile's placed database of
+a 114.912 x 79.380 um tile. Timing is at SS with ideal clocks, placement parasitics, the
+specification's derates, the SRAMs' typical-only views and the tile's placement-stage
+model, so every timing figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - utilization after placement
+     - 51.9%
+   * - setup WNS and TNS at SS
+     - −5.7 ps and −66.4 ps, on writes into the range table (``u_config``)
+   * - hold WNS at SS
+     - +7.8 ps
+   * - slew above the limit
+     - the eight buffers that drive the tiles' ``scan_en`` pins (about 4.7 ns, from the
+       5,907 fF that the tile model gives that pin)
+   * - feeder hops, west
+     - 53.0, 161.2 and 201.8 um
+   * - feeder hops, east
+     - 200.1, 161.2 and 87.2 um
+   * - SRAM read data to the injector
+     - at most 48.4 um (position banks) and 110.4 um (force banks)
+
+.. list-table:: Run times
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - synthesis
+     - about 1.5 min
+   * - tile views
+     - 18 s
+   * - floorplan, taps, power grid, scan swap
+     - 54 s
+   * - global placement and repair
+     - 9 min 14 s
+   * - detailed placement, check, timing report, picture
+     - 52 s
+
+Not run yet: the clock tree, routing, IR drop, the router's DRC on the grid's via arrays,
+and timing against a routed tile.
 
 Floorplan check
 ===============
@@ -318,6 +376,11 @@ database with a force SRAM turned R90, tile 3 lowered by 5 um and tile 7 moved 6
      - every fenced cell inside its end column
    * - memory cluster
      - SRAMs within 300 um
+   * - SRAM reads
+     - the read data of every 256-word macro reaches the injector within 150 um
+       (Manhattan, from the middle of the pin edge to the farthest injector cell that
+       takes the read register's output). The injector is the module instance whose
+       registers feed the west feeder.
    * - utilization
      - 52 ± 2% (all cells but fill and decap, with taps, SRAMs and tile footprints, over
        the core)

@@ -19,13 +19,13 @@ slow-corner model of the placed tile, so paths inside a tile are not in these fi
    * - core
      - 981.504 x 171.450 um
    * - utilization (own cells, SRAMs and tile footprints over the core)
-     - 51.44%
+     - 51.4% at floorplan, 51.9% after placement
    * - own cells after synthesis
      - 31,185
    * - setup WNS, TNS
-     - +1.6 ps, 0
-   * - hold WNS
-     - +8.3 ps
+     - +1.6 ps, 0 (first run); −5.7 ps, −66.4 ps (last run)
+   * - hold WNS at SS
+     - +8.3 ps (first run); +7.8 ps (last run)
    * - floorplan check
      - passed
 
@@ -39,6 +39,11 @@ read-modify-write register, behind repair buffers:
    ...
    836.0  u_collector/r1_word[8]$_DFF_P_/D
      1.6  slack (MET)
+
+The last run kept synthesis buffers and placed without routability driving. Its worst
+paths run from ``u_halo_port/skid_data`` into the range table (``u_config/range_table``),
+which the halo port's write decode reaches across the cluster. Both runs are within the
+5% of the period (−44 ps) allowed at this stage.
 
 The 52% target sets the strip at 92.5 um, above the 84 um SRAMs, so the aspect is 5.69
 rather than 6:1. An earlier run of the same flow on the 16-segment tile

@@ -47,9 +47,9 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
    * - ``003_top_placement``
      - top
      - detailed placement
-     - +1.6
-     - 0
-     - +8.3
+     - −5.7
+     - −66.4
+     - +7.8 (SS)
      - not run
      - not run
      - 86,557 (with macros and tiles)

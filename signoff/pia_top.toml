@@ -30,8 +30,12 @@ model = ["sim/fakeram_32x46.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added after placement"
+reason = "the chains and the flop that ends each array chain in the east end column are added after placement"
 
 # the hardened tile; its views come from the tile's own run
 [[macro]]
 name = "pia_tile"
+lef = "build/pia_tile/views/pia_tile.lef"
+gds = "build/pia_tile/6_final.gds"
+lib = { slow = "build/pia_tile/views/pia_tile_slow.lib", fast = "build/pia_tile/views/pia_tile_fast.lib" }
+report = "build/pia_tile/signoff/report.json"

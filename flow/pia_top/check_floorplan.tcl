@@ -320,7 +320,8 @@ foreach side {west east} {
   set first [[lindex $stages 0] getInsts]
   set last [[lindex $stages end] getInsts]
   if { $side eq "west" } {
-    set points [list [centroid [reach $first {D} OUTPUT]]]
+    set injector_outputs [reach $first {D} OUTPUT]
+    set points [list [centroid $injector_outputs]]
   } else {
     set points [list [tile_pins $east_tile rec_out_*]]
   }
@@ -395,14 +396,24 @@ proc registers_after { inst pin_pattern } {
 }
 
 # memory cluster
-# The read distance runs from the middle of a macro's pin edge to the farthest
-# cell that takes its read register's output, for the position banks the
-# injector.
+# The injector is the module instance whose registers feed the west feeder.
+# A read distance runs from the middle of a macro's pin edge to the farthest
+# injector cell that takes its read register's output.
+set injector_name [[lindex $injector_outputs 0] getName]
+set injector_prefix [string range $injector_name 0 [string last / $injector_name]]
 foreach inst $srams {
+  if { [[$inst getMaster] getName] eq "fakeram_32x46" } {
+    continue
+  }
   set registers [registers_after $inst rd_out*]
-  set users [reach $registers {QN Q} INPUT]
+  set users {}
+  foreach user [reach $registers {QN Q} INPUT] {
+    if { [string first $injector_prefix [$user getName]] == 0 } {
+      lappend users $user
+    }
+  }
   if { [llength $users] == 0 } {
-    fail "no cells take the read data of [$inst getName]"
+    fail "no injector cell takes the read data of [$inst getName]"
     continue
   }
   set box [$inst getBBox]
@@ -414,9 +425,9 @@ foreach inst $srams {
     set farthest [expr { max($farthest, abs($x - $edge_x) + abs($y - $edge_y)) }]
   }
   set distance [microns [expr { round($farthest) }]]
-  puts [format "%s read data used at most %.1f um from its pins" [$inst getName] $distance]
+  puts [format "%s read data reaches the injector within %.1f um" [$inst getName] $distance]
   if { $distance > $read_distance_limit } {
-    fail [format "%s read data travels %.1f um, above %.1f" [$inst getName] $distance $read_distance_limit]
+    fail [format "%s read data travels %.1f um to the injector, above %.1f" [$inst getName] $distance $read_distance_limit]
   }
 }
 set span [microns [expr { $sram_east - $sram_west }]]

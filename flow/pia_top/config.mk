@@ -23,7 +23,7 @@ export ASAP7_USE_VT = LVT SLVT
 # synthesis as for the tile
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_AREA ?= 0
+export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
 

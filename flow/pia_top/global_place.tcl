@@ -2,8 +2,8 @@ source flow/pia_top/load.tcl
 open_top_stage 2_4_scan
 set block [ord::get_db_block]
 
-# synthesis buffers go, ports get one each
-remove_buffers
+# Synthesis buffers stay. When they were removed, repair put back about as
+# many, and the timing-driven placement took 19 minutes instead of 11.
 buffer_ports
 
 # the buffers of west and east ports join their end column
@@ -29,9 +29,17 @@ foreach {side pattern} {
 # nets over the tiles, where only M7 is free, and reads 45% of the die as
 # overflowing while the strip holds a few percent of cells.
 global_placement -density $place_density -timing_driven
-estimate_parasitics -placement
 
+# The resizer leaves constant nets alone. Each tie cell therefore gets one
+# load, and scan_en, which the functional constraints hold at 0, is freed for
+# the repair that buffers its fanout to every scan flop. It is held again for
+# timing repair, where its paths do not exist.
+repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
 global_connect
 report_design_area

@@ -16,7 +16,7 @@ TOP_OPENROAD := LEVEL=pia_top openroad -no_init -exit -threads $(TOP_THREADS)
 TOP_COMMON := flow/pia_top/load.tcl flow/pia_top/settings.tcl flow/common/asap7.tcl flow/common/open.tcl
 
 .PHONY: top top-synth top-floorplan top-place top-timing top-picture top-check top-clean
-top: top-check top-timing top-picture
+top: top-timing top-picture top-check
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_4_scan.odb
 top-place: $(TOP)/placed.odb
@@ -64,3 +64,61 @@ $(TOP)/placed.png: $(TOP)/placed.odb flow/pia_top/picture.tcl
 
 top-clean:
 	rm -rf $(TOP)
+
+# pia_top from placement to GDS
+# The stages run on the routed tile's views once build/pia_tile/views holds
+# them, and on early views from the tile's clock tree database until then.
+TOP_TILE_BUILD := $(CURDIR)/build/pia_tile
+TOP_TILE_VIEWS := $(if $(wildcard $(TOP_TILE_BUILD)/views/pia_tile_fast.lib),\
+	$(TOP_TILE_BUILD)/views/pia_tile_slow.lib $(TOP_TILE_BUILD)/views/pia_tile_fast.lib,\
+	$(TOP)/tile_early/pia_tile_slow.lib $(TOP)/tile_early/pia_tile_fast.lib)
+TOP_STAGE := flow/pia_top/corners.tcl flow/pia_top/settings.tcl flow/common/open.tcl \
+	flow/common/stage.tcl flow/common/asap7.tcl constraints/pia_top.func.sdc $(TOP_TILE_VIEWS)
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_GDS_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(TOP_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach ram,fakeram_256x64 fakeram_256x128 fakeram_32x46,$(TOP_KIT)/lef/$(ram).lef) \
+	$(TOP)/pia_tile.lef
+TOP_GDS_CELLS := $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(TOP_TILE_BUILD)/6_final.gds
+
+.PHONY: top-final top-route top-grt top-cts top-signoff
+top-final: $(TOP)/6_final.gds
+top-route: $(TOP)/5_2_route.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-cts: $(TOP)/4_3_repair.odb
+
+$(TOP)/tile_early/pia_tile_%.lib: $(TOP_TILE_BUILD)/4_1_cts.odb flow/pia_top/tile_early_views.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* $(TOP_OPENROAD) flow/pia_top/tile_early_views.tcl 2>&1 | tee $(@D)/$*.log
+
+$(TOP)/4_1_scan.odb: $(TOP)/placed.odb flow/pia_top/scan_chain.tcl $(TOP_TILE_BUILD)/scan_chains.txt $(TOP_STAGE)
+	$(TOP_OPENROAD) flow/pia_top/scan_chain.tcl 2>&1 | tee $(TOP)/4_1_scan.log
+
+$(TOP)/4_2_cts.odb: $(TOP)/4_1_scan.odb flow/pia_top/cts.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
+	$(TOP_OPENROAD) flow/pia_top/cts.tcl 2>&1 | tee $(TOP)/4_2_cts.log
+
+$(TOP)/4_3_repair.odb: $(TOP)/4_2_cts.odb flow/pia_top/cts_repair.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
+	$(TOP_OPENROAD) flow/pia_top/cts_repair.tcl 2>&1 | tee $(TOP)/4_3_repair.log
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_3_repair.odb flow/pia_top/global_route.tcl $(TOP_STAGE)
+	$(TOP_OPENROAD) flow/pia_top/global_route.tcl 2>&1 | tee $(TOP)/5_1_grt.log
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/pia_top/detail_route.tcl $(TOP_STAGE)
+	$(TOP_OPENROAD) flow/pia_top/detail_route.tcl 2>&1 | tee $(TOP)/5_2_route.log
+
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/pia_top/final.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
+	$(TOP_OPENROAD) flow/pia_top/final.tcl 2>&1 | tee $(TOP)/6_final.log
+
+# the lyt's lef paths count from the def's folder, or the vias are lost with a
+# warning only. The kit has no layout of the SRAMs, so they stay empty.
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP_TILE_BUILD)/6_final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
+		--output $(TOP)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(realpath $(TOP))
+	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=pia_top -rd in_def=$(realpath $(TOP))/6_final.def \
+		-rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
+		-rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/6_gds.log
+
+top-signoff:
+	signoff run signoff/pia_top.toml --out $(TOP)/signoff -j $(TOP_THREADS)

@@ -42,8 +42,8 @@ foreach name {rst_n core_clk scan_en} offset {-9 0 9} {
   place_pin -pin_name $name -layer M5 -location [list $x 0.12] -pin_size {0.024 0.24}
 }
 
-# Halo port and the top's own scan chains on the south edge under the cluster.
-# A pitch of 18 M5 tracks spreads the 262 pins over most of the cluster's width.
+# Halo port and the top's own scan chains on the south edge under the cluster,
+# spread over nine tenths of its width in whole M5 tracks.
 set south_ports {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -51,6 +51,7 @@ foreach bterm [$block getBTerms] {
     lappend south_ports $name
   }
 }
+set pin_pitch [expr { 0.048 * floor(0.9 * ($cluster_east - $cluster_west) / [llength $south_ports] / 0.048) }]
 set_io_pin_constraint -pin_names $south_ports \
   -region [format "bottom:%.3f-%.3f" $cluster_west $cluster_east]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance $halo_pin_pitch
+place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_pitch

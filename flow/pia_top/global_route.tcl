@@ -1,0 +1,58 @@
+source flow/pia_top/corners.tcl
+
+# the port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+open_top_corners 4_3_repair
+free_scan_enable
+set_propagated_clock [all_clocks]
+
+# The routed tile's abstract blocks M1 to M6 0.389 um higher than the placed
+# tile's abstract that the floorplan read, so the tile master takes the
+# obstructions of the abstract in use. No top wire then enters that band.
+set abstract build/pia_tile/views/pia_tile.lef
+if {[file exists $abstract]} {
+  set master [[ord::get_db] findMaster pia_tile]
+  set file [open $abstract]
+  regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} [read $file] -> obstructions
+  close $file
+  foreach box [$master getObstructions] {
+    odb::dbBox_destroy $box
+  }
+  foreach line [split $obstructions \n] {
+    if {[regexp {LAYER\s+(\S+)} $line -> layer]} {
+      continue
+    }
+    if {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+      odb::dbBox_create $master [[ord::get_db_tech] findLayer $layer] \
+        [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    }
+  }
+  puts "tile obstructions from $abstract: [llength [$master getObstructions]] boxes"
+}
+
+# hold repair may use the kit's delay cells, which the platform's *xp* pattern bars
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement $detail_max_displacement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_design.rpt
+
+# setup repair keeps every buffer, so that it undoes no hold repair
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin 6
+global_route -start_incremental
+detailed_placement -max_displacement $detail_max_displacement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_timing.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+write_guides $build/5_1_route.guide
+save_stage 5_1_grt

@@ -20,17 +20,22 @@ the clock tree is at SS with 5% derates, 27 ps of setup uncertainty and ideal cl
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.125 GHz at SS | tile +32.3 ps, top +1.6 ps setup WNS after placement | `runs/002`, `runs/003` |
+| clock | 1.125 GHz at SS | tile +32.3 ps, top −5.7 ps setup WNS after placement | `runs/002`, `runs/003` |
 | throughput | 4 pairs a cycle | 4,000 pairs per 1,000 cycles, density and force passes | bench `test=workload` |
 | tile size | 28,000 cells | 40,452 cells at `N_SEG` = 8 | `runs/001` |
 | top's own logic | 13,000 cells | 31,185 cells | `runs/003` |
 | table segments | 16 planned, 8 to 24 | 8 | `runs/001` |
 | tile utilization | 58% | 58.8% | `runs/002` |
-| top utilization | 52% | 51.4% | `runs/003` |
+| top utilization | 52% | 51.9% | `runs/003` |
 | top aspect | about 6:1 | 5.69 (982.4 x 172.5 um) | `runs/003` |
 | channels between tiles | at most 10 um | 6.048 um | `runs/003` |
 | mesh latency | at most 10 cycles | 9 cycles, checked in every bench run | bench |
-| hold (FF), skew, IR drop, SLVT share, DRC, LVS | see `doc/spec.rst` | not yet measured | |
+| tile sign-off, setup and hold | 0 ps slack | −24.1 ps setup at SS, −13.6 ps hold at FF (port paths) | `runs/004` |
+| tile clock skew | within the 100 ps array budget | 37 ps, latency 227 ps at SS | `runs/004` |
+| tile static IR drop | 0.3% share of 2% | 0.63% VDD, 0.41% VSS | `runs/004` |
+| tile DRC, LVS, routing | clean | 0 violations, LVS passed | `runs/004` |
+| SLVT share | at most 28% of cells | 12.3% of the routed tile, 15.0% of the placed top | `runs/004`, `checks/` |
+| top hold, skew, IR drop, DRC, LVS | see `doc/spec.rst` | not yet measured (top not routed) | |
 
 ## Status
 
@@ -45,8 +50,12 @@ Open, and not signed off:
 * The tile is 40,452 cells against 28,000, and the top's own logic is 31,185 against
   13,000 (`signoff/pending`). The locked limits give twice the specification's cell
   counts, which is listed there too.
-* Clock trees, scan stitching, routing, GDS, hand-off views and a whole sign-off run have
-  not been done at either level, so hold, skew, IR drop, DRC and LVS are unmeasured.
+* The tile is routed, streamed to GDS with its views, and through one whole sign-off run
+  (`runs/004`): it fails on port-path slack (−24 ps setup, −14 ps hold) and on IR drop
+  (0.63% against 0.3%). The top is placed but not routed, so it has no sign-off run and
+  flat timing has run only on the placed netlists.
+* The project's own checks (`checks/`, `make -k own-checks`) cover the four-state reset
+  simulation, the SLVT share, the mesh latency, flat timing and the scan shift.
 * Three mutants survive the bench (`tb/README.rst`).
 
 ## Tools
