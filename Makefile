@@ -113,6 +113,16 @@ tile-signoff:
 include flow/pia_top/pia_top.mk
 include checks/checks.mk
 
+# sign-off of every level from the RTL, then the project's own checks
+
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-final
+	$(MAKE) tile-signoff
+	$(MAKE) top-final
+	$(MAKE) top-signoff
+	$(MAKE) -k own-checks
+
 # continuous integration
 
 CI := $(BUILD)/ci
