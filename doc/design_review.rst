@@ -70,7 +70,9 @@ the test or run that covers the finding, and its state in this checkout.
      - high
      - Each array chain passes a rising-edge flop in the east end column. The tile's
        scan_out budget counts from the falling edge.
-     - sign-off timing in func at both levels (after scan stitching; not yet run)
+     - tile sign-off timing in func (``runs/004``: the tile's chains end in lockup latches
+       and its scan_out paths meet their budget); the east end-column flops at the top
+       are not yet added
    * - DR-09
      - A registered ``halo_in_ready`` is still high for one cycle after ``rst_n`` is
        sampled low, and the flit taken then is lost.
@@ -110,7 +112,8 @@ the test or run that covers the finding, and its state in this checkout.
        about 37 ps of skew.
      - medium
      - Every capturing edge keeps hold margin in the tile's port budgets.
-     - flat timing at FF over every hop (not yet run)
+     - ``checks/flat_timing.tcl`` at FF over every hop; run only on the placed netlists
+       without parasitics so far (worst hop hold +37.4 ps at FF)
    * - DR-15
      - At 0.16 um² a cell a tile is about 7,700 um², and the top is then 865 x 160 um
        at 52% (5.4:1), not 6:1.
@@ -124,10 +127,12 @@ the test or run that covers the finding, and its state in this checkout.
        0.072 um.
      - low
      - The upper macro sits one M4 pitch above abutment.
-     - top floorplan check and router DRC (not yet run)
+     - the top floorplan places the upper macro one M4 pitch above abutment
+       (``floorplan_top.rst``); router DRC at the top not yet run
    * - DR-17
      - The SRAMs' 21 mW on a cluster 150 um wide read 2.7% drop with single-point bumps.
      - medium
      - Bumps are fed as 16 um pads, the cluster is spread over about 300 um, and the
        drop is split 0.3% for the tile and 1.7% for the top.
-     - sign-off ``ir`` at both levels (not yet run)
+     - sign-off ``ir``: the tile reads 0.63% against its 0.3% share (``runs/004``); the
+       top is not yet run
