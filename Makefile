@@ -94,18 +94,29 @@ TILE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L
 	$(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TILE_CELL_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(TILE)/6_final.gds: $(TILE)/6_final.odb
+$(TILE)/%.gds: $(TILE)/%.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 		--output $(TILE)/klayout.lyt --lef-files $(TILE_LEFS) --reference-dir $(realpath $(TILE))
-	klayout -zz -rd design_name=pia_tile -rd in_def=$(realpath $(TILE))/6_final.def \
+	klayout -zz -rd design_name=pia_tile -rd in_def=$(realpath $(TILE))/$*.def \
 		-rd in_files="$(TILE_CELL_GDS)" -rd seal_file="" -rd layer_map="" \
 		-rd tech_file=$(TILE)/klayout.lyt -rd out_file=$@ \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE)/6_gds.log
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE)/$(firstword $(subst _, ,$*))_gds.log
 
 tile-views: $(TILE)/views/pia_tile_slow.lib $(TILE)/views/pia_tile_fast.lib
 
 $(TILE)/views/pia_tile_%.lib: $(TILE)/6_final.odb flow/pia_tile/timing_view.tcl flow/pia_tile/views.sdc
 	VIEW_CORNER=$* $(call TILE_STAGE,flow/pia_tile/timing_view.tcl,views_$*)
+
+# timing ECO on the routed tile, judged on sign-off's own parasitics
+.PHONY: tile-eco
+tile-eco: $(TILE)/7_eco.gds $(TILE)/views_eco/pia_tile_slow.lib $(TILE)/views_eco/pia_tile_fast.lib
+
+$(TILE)/7_eco.odb: $(TILE)/6_final.odb $(TILE)/signoff/parasitics/SS.spef flow/pia_tile/eco.tcl flow/common/stage.tcl \
+		flow/pia_tile/band.tcl
+	$(call TILE_STAGE,flow/pia_tile/eco.tcl,7_eco)
+
+$(TILE)/views_eco/pia_tile_%.lib: $(TILE)/7_eco.odb flow/pia_tile/timing_view.tcl flow/pia_tile/views.sdc
+	VIEW_CORNER=$* VIEW_STAGE=7_eco VIEW_DIR=views_eco $(call TILE_STAGE,flow/pia_tile/timing_view.tcl,views_eco_$*)
 
 tile-signoff:
 	signoff run signoff/pia_tile.toml --out $(TILE)/signoff -j $(THREADS)

@@ -12,10 +12,12 @@ define_corners $corner
 foreach file [corner_libraries $library] {
   read_liberty -corner $corner $file
 }
-read_db $build/6_final.odb
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+set views $build/[expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "views"}]
+read_db $build/$stage.odb
 
 read_sdc flow/pia_tile/views.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/views/pia_tile.spef
+read_spef $views/pia_tile.spef
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name pia_tile_$corner $build/views/pia_tile_$corner.lib
+write_timing_model -library_name pia_tile_$corner $views/pia_tile_$corner.lib
