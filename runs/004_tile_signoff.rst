@@ -84,6 +84,8 @@ The gate simulation failed in an assertion of the top's RTL, which the tile's be
 runs around it. Sign-off starts registers at random or at all ones, and the check fired
 at the first edge, before the registered reset had reached it. The RTL now arms each
 check only after its reset has been seen, and a rerun of gatesim on the same netlists
-passed 18 of 18 (``build/signoff_tile_gs``).
+passed 18 of 18 (``build/signoff_tile_gs``). A second whole run on the same database with
+``--record`` (``runs/signoff.csv``) then passed 24 checks, gatesim and drc among them, and
+failed only slack and ir with the figures above.
 
 The routed layout is ``doc/images/pia_tile_routed.png``.

@@ -50,9 +50,10 @@ Open, and not signed off:
 * The tile is 40,452 cells against 28,000, and the top's own logic is 31,185 against
   13,000 (`signoff/pending`). The locked limits give twice the specification's cell
   counts, which is listed there too.
-* The tile is routed, streamed to GDS with its views, and through one whole sign-off run
-  (`runs/004`): it fails on port-path slack (−24 ps setup, −14 ps hold) and on IR drop
-  (0.63% against 0.3%). The top is placed but not routed, so it has no sign-off run and
+* The tile is routed, streamed to GDS with its views, and through a whole sign-off run
+  (`runs/004`, figures in `runs/signoff.csv`): 24 checks pass, and it fails on port-path
+  slack (−24 ps setup, −14 ps hold) and on IR drop (0.63% against 0.3%). A scripted ECO
+  for the slack (`make tile-eco`) exists but its first result has not been judged. The top is placed but not routed, so it has no sign-off run and
   flat timing has run only on the placed netlists.
 * The project's own checks (`checks/`, `make -k own-checks`) cover the four-state reset
   simulation, the SLVT share, the mesh latency, flat timing and the scan shift.
