@@ -387,3 +387,220 @@ database with a force SRAM turned R90, tile 3 lowered by 5 um and tile 7 moved 6
    * - routing layers
      - placement layers at most M7, supply straps on M8 and M9 and no signal wire there,
        the tile abstract at most M6
+
+Clock tree and scan
+===================
+
+Scan chains
+-----------
+
+The four array chains are wired in the RTL from ``scan_in[3:0]`` on the west edge through
+the tiles in index order. Each tile's part ends in its lockup latch, which launches on the
+falling edge. After tile 7 each chain passes one ``SDFHx1`` flop (``scan_end_0`` to
+``scan_end_3``) in the east end column before its port buffer. D and SI both take the
+tile's output, so ``scan_out[3:0]`` is launched from a rising edge and meets the 445 ps
+budget in the functional mode (DR-08 in ``design_review.rst``).
+
+The top's own flops form chains 4 and 5. They are split at the median x, and chain 4 takes
+the western half. Each chain runs outwards through the lower half of its flops and back
+through the upper half, in columns 2.16 um wide taken alternately up and down, so both ends
+lie near the memory cluster and its pins. The register that samples ``rst_n``
+(``port_rst_n``) never ends a chain. Every flop of the top is clocked from one balanced
+tree, so these chains have no lockup latch, which would also launch ``scan_out`` on the
+falling edge. ``scan_in[5:4]`` are not read in the RTL and get their port buffers here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - flops
+     - inverting
+   * - 0 to 3
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 9,753 (8 × 1,219 in the tiles, then ``scan_end_k``)
+     - yes
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 3,088
+     - no
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 3,089
+     - yes
+
+``build/pia_top/scan_chains.txt`` lists every chain in the tile's format, the tile flops
+named through their instance, for the scan shift check.
+
+Clock tree
+----------
+
+``core_clk`` enters on M5 at the middle of the south edge. An entry buffer beside the pin
+drives the root of the H-tree, 3 um below the tile row at the middle of the die, and the
+root of the strip's tree. The H-tree has three levels of ``BUFx12`` branches in the strip's
+top rows, along the boundary with the tile row. Each level halves the row, so all branches
+of a level have the same length and every tile pin is reached through the same wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - from
+     - to
+     - branch
+   * - 1
+     - root at x = 491.196 um
+     - two half nodes, through a repeater halfway
+     - 241.920 um
+   * - 2
+     - half node
+     - two leaves
+     - 120.960 um
+   * - 3
+     - leaf
+     - two tile clock pins
+     - 60.480 um
+
+The strip's registers hang on a tree that ``clock_tree_synthesis`` builds below
+``clock_strip`` (``BUFx4``, ``BUFx8`` and ``BUFx12`` with sink clustering, clock wires
+estimated on M5). The registers of each fence (the four feeder stages and the two end
+columns) get a tree of their own, rooted inside the fence and tapped from the nearest leaf
+of the H-tree. From the strip's root, the branches to the end columns crossed the tile row,
+which has no rows, and their registers were clocked up to 156 ps after the strip's mean. A
+tree buffer that lands inside a fence joins its group, so that legalisation keeps it beside
+its registers. The SRAM clock pins are off the
+clock net while the tree is built and then join the leaf net whose driver is nearest.
+
+Each branch is then balanced against the tiles. A tile's registers are clocked at the
+arrival at its pin plus its own insertion delay, taken as the middle of the minimum and
+maximum clock tree paths of the tile's timing view. ``BUFx4`` buffers are added ahead of a
+branch until its mean arrival at the slow corner lies within half a buffer of the tiles'.
+The strip took nine and the fences one to four.
+
+.. list-table:: Clock arrivals (ps), routed tile views
+   :header-rows: 1
+
+   * - item
+     - SS, placement
+     - FF, placement
+     - SS, global route
+     - FF, global route
+   * - tile clock pins
+     - 339.0 to 340.8
+     - 229.0 to 230.7
+     - 333.3 to 357.0
+     - 221.8 to 243.8
+   * - tile insertion (view)
+     - 183.5 to 218.5
+     - 111.1 to 132.6
+     - 183.5 to 218.5
+     - 111.1 to 132.6
+   * - tile registers
+     - 522.4 to 559.3
+     - 340.1 to 363.2
+     - 516.7 to 575.5
+     - 332.8 to 376.4
+   * - the top's registers, mean
+     - 517.0 to 566.4, 533.1
+     - 306.5 to 357.1, 319.6
+     - 523.2 to 585.8, 546.0
+     - 309.5 to 371.3, 327.8
+   * - skew over all registers
+     - 49.4
+     - 56.7
+     - 69.0
+     - 66.9
+
+The placement columns come from ``4_2_clock.rpt``. The global-route columns come from a
+global route of ``4_3_repair.odb`` with the settings of the routing stage, and the repair
+that follows it leaves the clock nets alone. On the routed wires the tile pins spread by
+24 ps, because the router does not keep the H-tree's branches equal. These figures rest on
+the tile's timing views and on the SRAMs' typical view, so they are estimates until flat
+timing confirms them.
+
+Timing and routing
+------------------
+
+From scan stitching on, every stage loads the slow and fast corners together. Hold
+repair may use the kit's ``HB1`` to ``HB4`` delay cells. Global routing uses M2 to M7 for
+signals and M4 to M7 for the clock, with a capacity adjustment of 0.25 on every layer.
+Before it, the obstructions of the routed tile's abstract are added to the tile master,
+since they block M1 to M6 up to 0.389 um higher than those of the abstract that the
+floorplan read.
+
+.. list-table:: Results (ps)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, TNS at SS
+     - hold WNS at FF
+     - hold WNS at SS
+     - cells
+     - SLVT
+   * - scan chains (``4_1_scan``)
+     - −10.9, −28.5
+     - −19.5
+     - +10.2
+     - 34,932
+     - 13.4%
+   * - clock tree (``4_2_cts``)
+     - −38.3, −6,676
+     - −47.1
+     - −59.5
+     - 42,573
+     - 21.1%
+   * - repair (``4_3_repair``)
+     - +5.4, 0
+     - +6.0
+     - +11.5
+     - 43,539
+     - 21.3%
+   * - global route, before repair
+     - −91.2, −15,654
+     - −19.8
+     - −22.1
+     - 43,539
+     - 21.3%
+   * - global route (``5_1_grt``)
+     - +4.5, 0
+     - +5.9
+     - +17.8
+     - 43,693
+     - 21.6%
+
+Global routing ends with no overflow, 6.3% of the derated resources used and 552,694 um of
+wire. Cells exclude taps and fill. The setup loss at global route came from the clock: the
+worst path (``u_fprime/read_offset[2][6]`` to ``u_fprime/product_1[14]``) was launched at
+606 ps and captured at 502 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - database
+   * - scan chains
+     - ``flow/pia_top/scan_chain.tcl``
+     - ``4_1_scan.odb``, ``scan_chains.txt``
+   * - clock tree and balance
+     - ``flow/pia_top/cts.tcl``
+     - ``4_2_cts.odb``
+   * - setup and hold repair
+     - ``flow/pia_top/cts_repair.tcl``
+     - ``4_3_repair.odb``
+   * - global route and repair
+     - ``flow/pia_top/global_route.tcl``
+     - ``5_1_grt.odb``
+   * - detailed route
+     - ``flow/pia_top/detail_route.tcl``
+     - ``5_2_route.odb``
+   * - fill, netlist, parasitics
+     - ``flow/pia_top/final.tcl``
+     - ``6_final.odb``, ``6_final.v``, ``6_final.spef``
+   * - GDS, the tile's GDS merged, the SRAMs empty
+     - KLayout ``def2stream.py``
+     - ``6_final.gds``
+
+``make top-final`` runs them in order, and ``make top-signoff`` runs the sign-off command.
+Until the routed tile's views exist in ``build/pia_tile/views``, the stages use views
+written from the tile's clock tree database by ``flow/pia_top/tile_early_views.tcl``.

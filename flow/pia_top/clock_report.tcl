@@ -58,13 +58,13 @@ proc report_tree {file} {
     puts $report [format "%s tile registers %.1f to %.1f ps, mean %.1f ps" $corner \
       [expr {[tcl::mathfunc::min {*}$pins] + $early}] [expr {[tcl::mathfunc::max {*}$pins] + $late}] \
       [expr {[mean $pins] + ($early + $late) / 2}]]
-    puts $report [format "%s strip registers %.1f to %.1f ps, mean %.1f ps, %d registers" $corner \
+    puts $report [format "%s top registers %.1f to %.1f ps, mean %.1f ps, %d registers" $corner \
       [tcl::mathfunc::min {*}$strip] [tcl::mathfunc::max {*}$strip] [mean $strip] [llength $strip]]
     dict for {branch times} [register_arrivals $corner] {
       puts $report [format "%s %s registers %.1f to %.1f ps, mean %.1f ps" $corner $branch \
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
     }
-    puts $report [format "%s skew across tile and strip registers %.1f ps" $corner [expr {$high - $low}]]
+    puts $report [format "%s skew across tile and top registers %.1f ps" $corner [expr {$high - $low}]]
   }
   close $report
   puts [exec cat $file]

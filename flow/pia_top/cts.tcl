@@ -105,7 +105,7 @@ lappend htree_insts clock_strip
 # away from the cluster. Each fence gets its own tree, rooted inside the fence
 # and tapped from the nearest leaf of the H-tree. From the strip's root the
 # branches to the end columns crossed the tile row, which has no rows, and
-# the legaliser moved those buffers up to 200 um away.
+# their registers were clocked up to 156 ps after the strip's mean.
 set branches {}
 dict for {name iterms} $fenced_registers {
   set group [$block findGroup $name]
@@ -140,8 +140,7 @@ clock_tree_synthesis -clk_nets [concat clock_strip [lmap name $branches {string 
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable
 
 # Tree buffers inside a fence join its group. Legalising would otherwise push
-# them out of the exclusive region, up to 80 um from their registers in the
-# end columns.
+# them out of the exclusive region, away from their registers.
 set joined 0
 foreach inst [$block getInsts] {
   if {![regexp {^(clkbuf|clkload)} [$inst getName]]} {
@@ -210,36 +209,30 @@ proc branch_gap {branch} {
   return [expr {[tile_register_mean slow] - [mean [dict get [register_arrivals slow] $branch]]}]
 }
 
-set delay_count 0
-proc delay_ahead {target count} {
+proc balance {name branch direction} {
   global block delay_buffer
-  for {set i 0} {$i < $count} {incr i} {
+  set target [$block findInst $name]
+  set gap [branch_gap $branch]
+  puts [format "%s registers %.1f ps ahead of the tiles'" $branch $gap]
+  set added 0
+  while {$gap * $direction > 0 && $added < 24} {
     set input [[$target findITerm A] getNet]
     [$target findITerm A] disconnect
     set box [$target getBBox]
-    set buffer_name clock_delay_[incr ::delay_count]
+    set buffer_name clock_balance_${name}_$added
     set delayed [clock_buffer $buffer_name $delay_buffer [center_x $box] [$box yMin] $input]
     if {[$target getGroup] ne "NULL"} {
       [$target getGroup] addInst [$block findInst $buffer_name]
     }
     [$target findITerm A] connect $delayed
+    set next [branch_gap $branch]
+    incr added
+    puts [format "%d buffers ahead of %s, %s registers %.1f ps ahead" $added $name $branch $next]
+    if {abs($next) <= abs($gap - $next) / 2.0 || $next * $gap < 0} {
+      break
+    }
+    set gap $next
   }
-}
-
-# One buffer gives the step, and the rest are added at once.
-proc balance {name branch direction} {
-  global block
-  set target [$block findInst $name]
-  set gap [branch_gap $branch]
-  puts [format "%s registers %.1f ps ahead of the tiles'" $branch $gap]
-  if {$gap * $direction <= 0} {
-    return
-  }
-  delay_ahead $target 1
-  set next [branch_gap $branch]
-  set count [expr {int(round($next / ($gap - $next)))}]
-  delay_ahead $target $count
-  puts [format "%d buffers ahead of %s, %s registers %.1f ps ahead" [expr {$count + 1}] $name $branch [branch_gap $branch]]
 }
 
 set_propagated_clock [all_clocks]

@@ -1,4 +1,5 @@
 source flow/pia_top/corners.tcl
+source flow/pia_top/clock_report.tcl
 
 # the port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
@@ -7,17 +8,14 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 
 # The routed tile's abstract blocks M1 to M6 0.389 um higher than the placed
-# tile's abstract that the floorplan read, so the tile master takes the
-# obstructions of the abstract in use. No top wire then enters that band.
+# tile's abstract that the floorplan read. Its obstructions are added to the
+# tile master, over the old ones, so that no top wire enters that band.
 set abstract build/pia_tile/views/pia_tile.lef
 if {[file exists $abstract]} {
   set master [[ord::get_db] findMaster pia_tile]
   set file [open $abstract]
   regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} [read $file] -> obstructions
   close $file
-  foreach box [$master getObstructions] {
-    odb::dbBox_destroy $box
-  }
   foreach line [split $obstructions \n] {
     if {[regexp {LAYER\s+(\S+)} $line -> layer]} {
       continue
@@ -27,7 +25,6 @@ if {[file exists $abstract]} {
         [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
     }
   }
-  puts "tile obstructions from $abstract: [llength [$master getObstructions]] boxes"
 }
 
 # hold repair may use the kit's delay cells, which the platform's *xp* pattern bars
@@ -53,6 +50,7 @@ global_route -end_incremental -congestion_report_file $build/5_1_congestion_repa
 
 check_placement -verbose
 estimate_parasitics -global_routing
+report_tree $build/5_1_clock.rpt
 report_stage 5_1_grt
 write_guides $build/5_1_route.guide
 save_stage 5_1_grt

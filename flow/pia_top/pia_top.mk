@@ -78,7 +78,7 @@ TOP_KIT := $(FLOW_HOME)/platforms/asap7
 TOP_GDS_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(TOP_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(foreach ram,fakeram_256x64 fakeram_256x128 fakeram_32x46,$(TOP_KIT)/lef/$(ram).lef) \
-	$(TOP)/pia_tile.lef
+	$(TOP_TILE_BUILD)/views/pia_tile.lef
 TOP_GDS_CELLS := $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	$(TOP_TILE_BUILD)/6_final.gds
 
