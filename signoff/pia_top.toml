@@ -32,10 +32,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains and the flop that ends each array chain in the east end column are added after placement"
 
-# the hardened tile; its views come from the tile's own run
+# the hardened tile; its views (lef, gds, lib at slow, typical and fast, and its report)
+# are named once the tile flow writes a typical view, because the early run of a clean
+# checkout has none and refuses a lib without one
 [[macro]]
 name = "pia_tile"
-lef = "build/pia_tile/views/pia_tile.lef"
-gds = "build/pia_tile/6_final.gds"
-lib = { slow = "build/pia_tile/views/pia_tile_slow.lib", fast = "build/pia_tile/views/pia_tile_fast.lib" }
-report = "build/pia_tile/signoff/report.json"
