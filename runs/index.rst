@@ -62,3 +62,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - 0
      - 5,635.9
+   * - ``005_top_clock_tree``
+     - top
+     - global route (stale placement)
+     - +4.5
+     - 0
+     - +5.9
+     - 0
+     - not run
+     - n/a
