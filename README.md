@@ -53,8 +53,12 @@ Open, and not signed off:
 * The tile is routed, streamed to GDS with its views, and through a whole sign-off run
   (`runs/004`, figures in `runs/signoff.csv`): 24 checks pass, and it fails on port-path
   slack (−24 ps setup, −14 ps hold) and on IR drop (0.63% against 0.3%). A scripted ECO
-  for the slack (`make tile-eco`) exists but its first result has not been judged. The top is placed but not routed, so it has no sign-off run and
-  flat timing has run only on the placed netlists.
+  for the slack (`make tile-eco`) exists, but its first run did not finish.
+* The top is placed, and its scan stitching, clock tree (an H-tree to the tile clock
+  pins; skew over all registers 69 ps at SS after global route), repair and global route
+  (no overflow, setup +4.5 ps, hold +5.9 ps at FF) ran once on an earlier placement
+  (`runs/005`). Its detailed route, GDS and sign-off run have not been done, and flat
+  timing has run only on the placed netlists.
 * The project's own checks (`checks/`, `make -k own-checks`) cover the four-state reset
   simulation, the SLVT share, the mesh latency, flat timing and the scan shift.
 * Three mutants survive the bench (`tb/README.rst`).
