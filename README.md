@@ -35,7 +35,8 @@ the clock tree is at SS with 5% derates, 27 ps of setup uncertainty and ideal cl
 | tile static IR drop | 0.3% share of 2% | 0.63% VDD, 0.41% VSS | `runs/004` |
 | tile DRC, LVS, routing | clean | 0 violations, LVS passed | `runs/004` |
 | SLVT share | at most 28% of cells | 12.3% of the routed tile, 15.0% of the placed top | `runs/004`, `checks/` |
-| top hold, skew, IR drop, DRC, LVS | see `doc/spec.rst` | not yet measured (top not routed) | |
+| skew across all tile registers | at most 100 ps | 69 ps at SS after the top's global route, on an earlier placement | `runs/005` |
+| top hold, IR drop, DRC, LVS | see `doc/spec.rst` | not yet measured (top not routed) | |
 
 ## Status
 
