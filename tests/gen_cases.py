@@ -550,7 +550,12 @@ def case_saturate():
     system = wire_system(rng, 8, 5, 5, 450, 40, 160)
     count = len(system.positions)
     fp_shift = 3
-    case.load_tables(stiff_tables(12 + TAB_SHIFT))
+    tables = stiff_tables(12 + TAB_SHIFT)
+    case.load_tables(tables)
+
+    # row 0 again, so that a write that also lands in a later segment shows
+    for bank, rows in enumerate(tables):
+        case.send(f_wtab(bank, 0, *rows[0]))
     case.param(pm.PARAM_RC2, RC2)
     case.param(pm.PARAM_TAB_SHIFT, TAB_SHIFT)
     case.param(pm.PARAM_FP_SHIFT, fp_shift)
@@ -602,6 +607,15 @@ def case_saturate():
     case.clear()
     tight = case.run_pass(0)
     case.read_all(len(edges))
+
+    # segments of 4096 put r2 = 4200209 in segment 1025, far past the table
+    case.param(pm.PARAM_TAB_SHIFT, 0)
+    case.param(pm.PARAM_RC2, 0xffffff)
+    case.clear()
+    fine = case.run_pass(0)
+    case.read_all(len(edges))
+    if (0, 17) in fine.pairs:
+        raise AssertionError("edge pair (0, 17) should be past the table")
     check_edges(wide.pairs, tight.pairs)
     case.finish()
     return case, "density pass %s; force pass %s" % (saturations(density), saturations(force))
@@ -626,6 +640,7 @@ def edge_positions():
         (32767, 100, 32767),
         (2000, 2000, 2000),
         (2000, 2000, 1999),
+        (2047, 100, 0),
     ]
 
 
@@ -634,7 +649,7 @@ def check_edges(wide, tight):
     skipped = [(0, 5), (0, 7), (0, 10), (1, 11), (2, 14)]
 
     # with eight segments of 2**19 the table ends at r2 = 2048**2
-    reach = [(0, 6), (0, 9), (2, 13)]
+    reach = [(0, 6), (0, 9), (2, 13), (0, 17)]
     if pm.N_SEG > 8:
         want_wide.update(reach)
     else:
