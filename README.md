@@ -15,7 +15,7 @@ SRAM cluster in the middle of the south strip, coloured by placement density.*
 
 ## Targets and results
 
-Figures are from commit `423ff37` and name the run that made them. Timing before
+Figures are from commit `c92ea6e` and its runs, and name the run that made them. Timing before
 the clock tree is at SS with 5% derates, 27 ps of setup uncertainty and ideal clocks.
 
 | target | specification | measured | run |
@@ -62,7 +62,9 @@ Open, and not signed off:
   timing has run only on the placed netlists.
 * The project's own checks (`checks/`, `make -k own-checks`) cover the four-state reset
   simulation, the SLVT share, the mesh latency, flat timing and the scan shift.
-* Three mutants survive the bench (`tb/README.rst`).
+* Three mutants survive the bench at the top and two at the tile, each listed with its
+  reason in `tb/README.rst`. Both levels still pass the mutant bars (90% and 100% at the
+  top, 93% and 95% at the tile).
 
 ## Tools
 
