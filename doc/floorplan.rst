@@ -43,7 +43,10 @@ the top's width and area are
 
 The SRAMs take A_sram = 8,495 um² (four 16.72 x 42 um, four 16.72 x 84 um and one
 6.08 x 11.2 um macro). The top's own logic is taken as 13,000 cells at 0.16 um², so
-A_logic = 2,080 um². This figure is an estimate until the top is synthesized. A 6:1
+A_logic = 2,080 um². The top's synthesis has since measured 5,003 um² of its own cells
+(scan twins counted), and the strip must also hold the 92.5 um SRAM stacks with their
+bands, so the top built on this tile reaches 51.9% at 5.69:1 (``floorplan_top.rst``). The
+outline is to be solved again from the measured figures at RTL freeze. A 6:1
 outline gives W_top = √(6·A_top), and the strip is then W_top/6 − A/w. Where that strip
 would be lower than 84 um, the strip is set to 84 um and w is the larger root of
 
