@@ -54,7 +54,8 @@
       "+test=hazards",
       "+test=hazards +seed=3",
       "+test=reset",
-      "+test=reset +seed=2"
+      "+test=reset +seed=2",
+      "+test=nodes"
     ],
     "instance": "dut.g_tile[0].u_tile"
   },

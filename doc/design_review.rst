@@ -136,3 +136,21 @@ the test or run that covers the finding, and its state in this checkout.
        drop is split 0.3% for the tile and 1.7% for the top.
      - sign-off ``ir``: the tile reads 0.63% against its 0.3% share (``runs/004``); the
        top is not yet run
+   * - DR-18
+     - Node A has 500 local atoms and streams node B's border atoms, which B also evaluates
+       among its own. A pair of A's local atom and B's atom is counted on both nodes when
+       both import each other's border atoms, because the local atom has the lower index on
+       each side.
+     - high
+     - Ghost atoms are never home atoms (DR-06), so pairs of two ghosts are left to their
+       owners. Each pair across nodes is in the range lists of one node only
+       (``spec.rst``, Nodes).
+     - bench run ``test=nodes`` (nodes A and B in turn, ghosts 500 to 511 in A's last
+       batch, the sums of both nodes checked against one node that owns every atom)
+   * - DR-19
+     - The top's static IR analysis is given current only for the SRAMs and the top's own
+       cells, so the eight tiles, most of the power, draw nothing through the top's grid.
+     - high
+     - The top's IR analysis counts each hardened tile with the power of the tile's own
+       sign-off run.
+     - sign-off ``ir`` at the top, not yet run

@@ -55,9 +55,25 @@ hold:
 * r² = dx² + dy² + dz² is below the cutoff ``rc2``,
 * the segment r² >> shift is below ``N_SEG``.
 
-Every unordered pair within the cutoff is then evaluated exactly once, in the batch of its
-lower-indexed atom, provided each index appears at most once in a batch's range list.
-A record never meets itself, and a cell split between two batches needs no special case.
+Every unordered pair within the cutoff with at least one local atom is then evaluated
+exactly once, in the batch of its lower-indexed atom, provided each index appears at most
+once in a batch's range list. A record never meets itself, and a cell split between two
+batches needs no special case.
+
+Ghost atoms are never home atoms. The last batch of a node whose ``n_local`` is not a
+multiple of 32 loads its slots at or past ``n_local`` as empty, so a pair of two ghosts is
+never evaluated here. Such a pair belongs to the nodes that own its atoms.
+
+Nodes
+-----
+
+A pair whose atoms are owned by two different nodes must be evaluated on exactly one of
+them. The software ensures this by putting the other node's atom into the range lists of
+one node only, either by importing it as a ghost on one side alone or by leaving it out of
+the other side's ranges. If both nodes streamed each other's border atoms, each node's
+local atom would have the lower index, and the pair would be counted on both. The node
+that evaluates the pair returns the ghost's partial density (``ADDRHO``) and reaction
+(``ADDFORCE``) to its owner, which sends back the ghost's F′ (``WFPRIME``).
 
 Arithmetic
 ==========
@@ -271,6 +287,11 @@ in the same link slot sends the slot's old contents on as a result. A load with 
 flag set marks the slot empty instead. An empty slot returns no result, and the link slot
 stays idle. Results pass the remaining tiles unchanged.
 
+The set is named in every load and is the parity of its load group, and each record
+selects its set by its batch parity. A tile has no notion of a current or idle set, so a
+short or empty batch cannot move a group of exchanges onto the set of the batch that
+follows it.
+
 Configuration items
 -------------------
 
@@ -322,6 +343,12 @@ L\ :sub:`r` equals L\ :sub:`f` modulo 8 (26 = 2 + 3·8). Records occupy slot 0 o
 eight-cycle frame and every other item slots 1 to 7, so a record leaves a tile in the
 frame slot where a forwarded item entering in slot 0 would have left, and that slot is
 free. Nothing meets on the link, at any tile, however far the items have come.
+
+Slot 0 of every frame of a pass is reserved for atom records, also when a padded or empty
+batch sends no record in it. A load, a result or an ``END`` item placed in an idle record
+slot would reach some later tile's output register together with an earlier record,
+because the link has no backpressure. An assertion in the injector checks the reservation,
+and configuration items are never sent during a pass.
 
 The pair pipeline issues the pairs of a record arriving in cycle n at cycles n + 1,
 n + 3, n + 5 and n + 7. Slot k's pair of that record accumulates in cycle n + 18 + 2·k,
@@ -528,7 +555,11 @@ only in the next one.
 Opcodes 6 and 15 are ignored, like ``NOP``, and so is a ``WTAB`` to bank 3. Bits that a
 command does not name are ignored. Every command sees the effect of every command
 accepted before it: a ``READ`` after an ``ADDRHO`` to the same atom returns the sum, and a
-``RPOS`` after a ``WPOS`` returns the new word.
+``RPOS`` after a ``WPOS`` returns the new word. A ``READ`` sent straight after a ``PASS``
+returns the sums of the whole pass, a ``PASS`` sent straight after ``FEVAL`` uses the new
+F′ values, and a ``WFTAB`` sent straight after ``FEVAL`` takes effect only in the next
+``FEVAL``. An assertion
+in the halo port checks that no flit is taken while one of the three long commands runs.
 
 An ``n_local`` above 1024 is taken as 1024, and parameter selects above 3 are ignored.
 A ``CUTOFF`` item always carries the current values of both ``rc2`` and ``tab_shift``.
@@ -646,6 +677,12 @@ record per batch in a pass. Each brings a force of at most 2\ :sup:`23` in magni
 contributions, that is while it is streamed by at most 30 batches and is home in one.
 The software must respect this bound, and sums within it do not depend on the order in
 which results return.
+
+ρ is stored at 24 bits and every add saturates. Every term that reaches it within a pass
+is a sum of non-negative contributions, so the stored value is
+min(2\ :sup:`23` − 1, ρ\ :sub:`start` + Σ terms) in any order of return. For example, a
+home result of 5,000,000 and returning records of 5,000,000 leave 8,388,607. ``ADDRHO``
+may add a negative value, but it runs as a command of its own, in command order.
 
 *Queue depth.* Per frame the collector receives at most one record (any bank) in slot 0
 and four results in slots 1 to 4, result s to bank s − 1, and ``END`` in slot 5. So each

@@ -539,8 +539,21 @@ def case_drain():
     case.feval()
     case.run_pass(1)
     case.read_all(count)
+
+    # one-record and empty batches in turn, so that every group is sent while the set it
+    # must not touch holds atoms whose batch has not begun or never streams
+    case.load_ranges([[(20, 20)], [(60, 50)], [(90, 90)], [(120, 100)], [(135, 136)]])
+    case.param(pm.PARAM_N_LOCAL, count)
+    case.clear()
+    sparse = case.run_pass(0)
+    case.feval()
+    case.run_pass(1)
+    case.read_all(count)
+    if sparse.records != [1, 0, 1, 0, 2] or len(sparse.pairs) < 40:
+        raise AssertionError("drain: sparse pass has %s records and %d pairs"
+                             % (sparse.records, len(sparse.pairs)))
     case.finish()
-    return case, "records %s, then %s" % (short.records, wrapped.records)
+    return case, "records %s, then %s, then %s" % (short.records, wrapped.records, sparse.records)
 
 
 def case_saturate():
@@ -617,6 +630,27 @@ def case_saturate():
     if (0, 17) in fine.pairs:
         raise AssertionError("edge pair (0, 17) should be past the table")
     check_edges(wide.pairs, tight.pairs)
+
+    # a dense cluster at full density, where an atom's home result and its returning
+    # records each bring about 5,000,000 and the stored sum must stop at 2**23 - 1
+    cluster = [(80 * ix - 280 + rng.randint(-9, 9), 80 * iy - 280 + rng.randint(-9, 9),
+                80 * iz - 160 + rng.randint(-9, 9))
+               for ix in range(8) for iy in range(8) for iz in range(5)]
+    case.load_positions(cluster, len(cluster))
+    for segment in range(pm.N_SEG):
+        case.send(f_wtab(0, segment, 32767, 0, 0))
+    case.param(pm.PARAM_TAB_SHIFT, TAB_SHIFT)
+    case.load_ranges([[(first, len(cluster) - 1)] for first in range(0, len(cluster), 32)])
+    case.param(pm.PARAM_N_LOCAL, len(cluster))
+    case.clear()
+    dense = case.run_pass(0)
+    case.feval()
+    case.read_all(len(cluster))
+    atom = len(cluster) // 2
+    home = 32767 * sum(1 for i, j in dense.pairs if i == atom)
+    streamed = 32767 * sum(1 for i, j in dense.pairs if j == atom)
+    if min(home, streamed) < 5000000 or case.model.word(atom).rho != (1 << 23) - 1:
+        raise AssertionError("saturate: atom %d gets %d at home and %d streamed" % (atom, home, streamed))
     case.finish()
     return case, "density pass %s; force pass %s" % (saturations(density), saturations(force))
 
@@ -731,6 +765,26 @@ def case_hazards(seed, name):
     case.send(f_wtab(2, 1, 0, 0, 0), now=True)
     case.run_pass(1)
     case.read_all(count)
+
+    # a read, a pass and table rows sent in the cycle after a long command
+    for bank in (1, 2):
+        case.send(f_wtab(bank, 1, *tables[bank][1]))
+    case.run_pass(1)
+    case.send(f_read(5), now=True)
+    case.clear()
+    case.send(f_read(5), now=True)
+    case.run_pass(0)
+    case.feval(now=True)
+    case.run_pass(1, now=True)
+    case.send(f_read(9), now=True)
+    case.read_all(count)
+    case.feval()
+    for segment in range(32):
+        case.send(f_wftab(segment, -3000 + 100 * segment, 50, -20), now=True)
+    case.send(f_read(9), now=True)
+    case.read_all(count)
+    case.feval()
+    case.read_all(count)
     case.finish()
     return case, ""
 
@@ -786,6 +840,125 @@ def case_reset():
     return case, ""
 
 
+def cell_ranges(cells, homes, end):
+    """One range a batch, from its first atom to the last atom of the cell beyond its own."""
+    ranges = []
+    for first in range(0, homes, 32):
+        top = max(cells[first:min(first + 32, homes)]) + 1
+        high = max(i for i in range(end) if cells[i] <= top)
+        ranges.append([(first, high)])
+    return ranges
+
+
+def node_words(model, count):
+    return [model.word(index) for index in range(count)]
+
+
+def case_nodes():
+    """Two nodes that share a border, run one after the other on the one array. Node A
+    imports node B's border atoms as ghosts and node B imports none, so every pair
+    across the border is in A's range lists only."""
+    case = Case("nodes", 7)
+    case.mode(15, 15)
+    rng = random.Random(71)
+    atoms = lattice_wire(rng, 42, 4, 700, 60, -42 * 350)
+    origin = -42 * 350 - 4 * RC
+    atoms.sort(key=lambda p: cell_of(p[0], origin))
+    cells = [cell_of(p[0], origin) for p in atoms]
+    owned_a = 500
+    total = len(atoms)
+    reach = max(cells[:owned_a]) + 1
+    end_a = max(i for i in range(total) if cells[i] <= reach) + 1
+    owned_b = total - owned_a
+    shift = 12 + TAB_SHIFT
+    tables = wire_tables(shift)
+    ftable = fprime_table(0)
+
+    view_a = System(atoms[:end_a], owned_a, cell_ranges(cells, owned_a, end_a))
+    cells_b = cells[owned_a:]
+    view_b = System(atoms[owned_a:], owned_b, cell_ranges(cells_b, owned_b, owned_b))
+    ghosts = range(owned_a, end_a)
+
+    # node A, density pass and ghost partials
+    setup_wire(case, view_a, tables, 0, ftable)
+    case.clear()
+    density_a = case.run_pass(0)
+    if any(i >= owned_a for i, j in density_a.pairs):
+        raise AssertionError("nodes: a ghost atom was evaluated as a home atom")
+    if not pair_in_rule(atoms[500], atoms[501], RC2, shift):
+        raise AssertionError("nodes: ghosts 500 and 501 are not within the cutoff")
+    partial_rho = {index: case.model.word(index).rho for index in ghosts}
+    for index in ghosts:
+        case.send(f_read(index))
+
+    # node B, densities completed by A's partials, F' and its own force pass
+    setup_wire(case, view_b, tables, 0, ftable)
+    case.clear()
+    density_b = case.run_pass(0)
+    for index in ghosts:
+        case.send(f_addrho(index - owned_a, partial_rho[index]))
+    case.feval()
+    border_fprime = {index: case.model.word(index - owned_a).fprime for index in ghosts}
+    force_b = case.run_pass(1)
+    case.read_all(owned_b)
+    words_b = [(w.rho, w.fprime, list(w.forces())) for w in node_words(case.model, owned_b)]
+
+    # node A again, with B's F' on the ghosts
+    setup_wire(case, view_a, tables, 0, ftable)
+    case.clear()
+    case.run_pass(0)
+    case.feval()
+    for index in ghosts:
+        case.send(f_wfprime(index, border_fprime[index]))
+    force_a = case.run_pass(1)
+    case.read_all(end_a)
+    words_a = [(w.rho, w.fprime, list(w.forces())) for w in node_words(case.model, end_a)]
+
+    # B adds A's ghost reactions as ADDFORCE would, with the read-out's 24-bit values
+    for index in ghosts:
+        fx, fy, fz = (pm.sat(value, 24) for value in words_a[index][2])
+        forces = words_b[index - owned_a][2]
+        for axis, value in enumerate((fx, fy, fz)):
+            forces[axis] = pm.sat(forces[axis] + value, 29)
+
+    # the two nodes together against one node that owns every atom
+    whole = pm.PiaModel()
+    reference = Case("whole", 7)
+    reference.model = whole
+    setup_wire(reference, System(atoms, total, cell_ranges(cells, total, total)), tables, 0, ftable)
+    reference.clear()
+    density_whole = reference.run_pass(0)
+    reference.feval()
+    reference.run_pass(1)
+    pairs = list(density_a.pairs) + [(i + owned_a, j + owned_a) for i, j in density_b.pairs]
+    if len(pairs) != len(set(pairs)) or set(pairs) != set(density_whole.pairs):
+        raise AssertionError("nodes: %d pairs over both nodes, %d distinct, %d in the system"
+                             % (len(pairs), len(set(pairs)), len(density_whole.pairs)))
+    if force_a.pairs + [(i + owned_a, j + owned_a) for i, j in force_b.pairs] != pairs:
+        raise AssertionError("nodes: the force passes evaluate other pairs")
+    owner = words_a[:owned_a] + words_b
+    for index in range(total):
+        word = whole.word(index)
+        if owner[index] != (word.rho, word.fprime, list(word.forces())):
+            raise AssertionError("nodes: atom %d differs from the whole system" % index)
+
+    # had B's range lists also held A's border atoms, each pair across it would count twice
+    border = [i for i in range(owned_a) if cells[i] >= cells[owned_a] - 1]
+    both = System(atoms[owned_a:] + [atoms[i] for i in border], owned_b, None)
+    both.ranges = [[(low, high), (owned_b, len(both.positions) - 1)] for (low, high), in view_b.ranges]
+    again = pm.PiaModel()
+    twice = Case("both", 7)
+    twice.model = again
+    setup_wire(twice, both, tables, 0, ftable)
+    twice.clear()
+    doubled = sum(1 for i, j in twice.run_pass(0).pairs if j >= owned_b)
+    if doubled == 0:
+        raise AssertionError("nodes: importing on both sides should repeat the border pairs")
+    case.finish()
+    return case, "%d ghosts on A, %d pairs across the border, %d of them again with ghosts on both" % (
+        len(ghosts), sum(1 for i, j in pairs if i < owned_a <= j), doubled)
+
+
 BUILDERS = [
     case_workload,
     lambda: case_batches(2, "batches"),
@@ -793,6 +966,7 @@ BUILDERS = [
     case_saturate,
     lambda: case_hazards(5, "hazards"),
     case_reset,
+    case_nodes,
 ]
 
 

@@ -130,9 +130,22 @@ module pia_halo_port (
         end
     end
 
+    // long commands counted from the pins, apart from the hold logic
+    reg [1:0] long_open;
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            long_open <= 2'd0;
+        end else begin
+            long_open <= long_open + {1'b0, in_accept && in_blocking} - {1'b0, done_taken};
+        end
+    end
+
     // checks
     always @(posedge core_clk) begin
         if (rst_n && checks_armed) begin
+            // no flit is taken while a pass, clear or F' evaluation runs
+            assert (!(in_accept && (long_open != 2'd0)));
             assert (!(push_skid && !pop_skid && skid_count == 2'd2));
             assert (!(answer_push && answer_full && !load_out));
             assert (!(answer_reserve && answers_held == 2'd2));

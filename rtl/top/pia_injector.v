@@ -446,6 +446,10 @@ module pia_injector (
             assert (!(plan_now && exchange_due(next_count) && exchange_due(next_tail_count) &&
                       (next_phase == PHASE_BATCH || next_phase == PHASE_DRAIN)));
         end
+        if (rst_n && checks_armed && running && next_link_valid) begin
+            // frame slot 0 is for atom records alone during a pass
+            assert ((slot == 3'd7) == !next_link_kind[1]);
+        end
     end
 
 endmodule
