@@ -102,7 +102,7 @@ $(TILE)/%.gds: $(TILE)/%.odb
 		-rd tech_file=$(TILE)/klayout.lyt -rd out_file=$@ \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE)/$(firstword $(subst _, ,$*))_gds.log
 
-tile-views: $(TILE)/views/pia_tile_slow.lib $(TILE)/views/pia_tile_fast.lib
+tile-views: $(TILE)/views/pia_tile_slow.lib $(TILE)/views/pia_tile_typical.lib $(TILE)/views/pia_tile_fast.lib
 
 $(TILE)/views/pia_tile_%.lib: $(TILE)/6_final.odb flow/pia_tile/timing_view.tcl flow/pia_tile/views.sdc
 	VIEW_CORNER=$* $(call TILE_STAGE,flow/pia_tile/timing_view.tcl,views_$*)
@@ -158,6 +158,13 @@ ci-tile-flow:
 ci-top-synth:
 	$(MAKE) top-synth TOP_THREADS=2
 
+CI_TILE_VIEWS := $(CI)/tile_views
+
 ci-early:
 	signoff run signoff/pia_tile.toml --early $(TILE)/placed.odb --out $(CI)/pia_tile.early
-	signoff run signoff/pia_top.toml --early $(TOP)/1_synth.v --out $(CI)/pia_top.early
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(CI_TILE_VIEWS) LEVEL=pia_tile $(OPENROAD) flow/pia_tile/placed_views.tcl \
+	    > $(CI)/tile_views_$$corner.log 2>&1 || exit 1; \
+	done
+	signoff run signoff/pia_top.toml --early $(TOP)/1_synth.v --out $(CI)/pia_top.early \
+	  -D tile_views=$(CI_TILE_VIEWS) -D tile_build=$(CI)/no_tile_layout

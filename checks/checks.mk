@@ -17,13 +17,17 @@ CHECK_TOP_NETLIST ?= build/pia_top/6_final.v
 CHECK_TOP_SPEF ?= build/pia_top/6_final.spef
 CHECK_TOP_CHAINS ?= build/pia_top/scan_chains.txt
 
-.PHONY: own-checks check-four_state check-slvt_share check-mesh_latency check-flat_timing \
+.PHONY: own-checks check-four_state check-floorplan check-slvt_share check-mesh_latency check-flat_timing \
 	check-flat_timing-placed check-scan_shift check-scan_shift-tile check-scan_shift-top
 
-own-checks: check-four_state check-slvt_share check-mesh_latency check-flat_timing check-scan_shift
+own-checks: check-four_state check-floorplan check-slvt_share check-mesh_latency check-flat_timing check-scan_shift
 
 check-four_state:
 	OUT=$(CHECKS)/four_state checks/four_state.sh
+
+# utilization as the plan defines it, channels, facing pins, sides and layers, on the placed databases
+check-floorplan:
+	$(MAKE) tile-check top-check
 
 check-slvt_share:
 	DB=$(CHECK_TILE_DB) $(CHECK_OPENROAD) checks/slvt_share.tcl

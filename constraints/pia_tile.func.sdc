@@ -10,10 +10,11 @@ source [file join [file dirname [info script]] pia_tile.sdc]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# link and mesh hops
+# link and mesh hops. The input side keeps 50 ps more than the output side, because its
+# hold cells are sized at the fast corner and take about 2.5 times as long at the slow one.
 set hop_inputs [get_ports {rec_in_* mesh_eb_in_* mesh_wb_in_* rst_n}]
 set hop_outputs [get_ports {rec_out_* mesh_eb_out_* mesh_wb_out_*}]
-set_input_delay {*}$outside -max 600 $hop_inputs
+set_input_delay {*}$outside -max 550 $hop_inputs
 set_output_delay {*}$outside -max 600 $hop_outputs
 
 # the negative minimum delays keep 50 ps of hold margin at the capturing register for skew

@@ -162,15 +162,19 @@ Power grid
    * - M5
      - VDD and VSS straps 0.072 um apart
      - 0.12 um
-     - 5.4 um
+     - 2.7 um
    * - M6
      - VDD and VSS straps 0.096 um apart, also the supply pins
      - 0.288 um
-     - 5.4 um, from 2.7 um above the core's bottom
+     - 5.4 um, from 1.44 um above the core's bottom
 
 The M5 pairs stand half a pitch from ``core_clk``, so the three south pins lie in a gap
-between straps. The widths and pitches are those of the kit's reference grid. The tile's
-share of the static drop is 0.3%. The drop has not been analysed yet.
+between straps. The tile's share of the static drop is 0.3%. The kit's reference grid
+(M5 pairs every 5.4 um, M6 pairs from 2.7 um) dropped 0.63% on VDD (``runs/004``). The
+worst drop lay in the top 5 um of the mesh band, above the last M6 pair, where the band's
+registers and repeaters were fed through M5 alone, and a second spot of 0.44% lay between
+two M6 pairs. The M6 pairs therefore start 1.44 um above the core's bottom, which puts
+the last pair 0.59 um under the core's top edge, and the M5 pairs stand 2.7 um apart.
 
 Clocking
 ========
@@ -199,7 +203,7 @@ pin, and each output delay the part after it.
      - output max
      - output min
    * - ``rec_in_*``, ``mesh_eb_in_*``, ``mesh_wb_in_*``, ``rst_n``
-     - 600
+     - 550
      - −30
      -
      -
@@ -224,11 +228,15 @@ pin, and each output delay the part after it.
      -
      -
 
-A data hop has T − 27 = 861.8 ps. Each tile keeps 888.8 − 27 − 600 = 261.8 ps for its own
-part, from the mean clock arrival to an output pin or from an input pin to the register.
-That covers the longest part in the tile, the mesh feedthrough from a register at one edge
-across 129 um to the other, which takes 215 ps after placement. The remaining 338.2 ps
-covers the 6 um channel and the setup skew between two tile trees.
+A data hop has T − 27 = 861.8 ps. The launching tile keeps 888.8 − 27 − 600 = 261.8 ps
+from the mean clock arrival to its output pin. That covers the longest part in the tile,
+the mesh feedthrough from a register at one edge across the tile to the other, which took
+215 ps after placement. The capturing tile keeps 888.8 − 27 − 550 = 311.8 ps from its
+input pin to the register. Its input side is the longer one because the hold cells that
+the −30 ps minimum needs are sized at the fast corner and take about 2.5 times as long at
+the slow one. With 600 ps on both sides, six mesh inputs missed setup by 24 ps after
+routing (``runs/004``). The remaining 288.2 ps covers the 6 um channel and the setup skew
+between two tile trees.
 
 Hold is kept at the capturing tile (DR-14 in ``design_review.rst``). An output may change no earlier than 20 ps after the
 launching tile's mean clock arrival. SDFHx1 on the kit's LVT library takes at least

@@ -40,7 +40,7 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.03, 0.6]
+input_ns = [-0.03, 0.55]
 output_ns = [-0.02, 0.6]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5

@@ -1,5 +1,10 @@
-include = "signoff/pia_top.limits.toml"
+include = ["signoff/pia_top.limits.toml", "signoff/pia_top.bumps.toml"]
 design = "designs/pia_top.json"
+
+# the routed tile's views; the early run in CI points them at views of the placed tile
+[vars]
+tile_build = "build/pia_tile"
+tile_views = "build/pia_tile/views"
 
 [files]
 synth = "build/pia_top/1_synth.v"
@@ -32,8 +37,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains and the flop that ends each array chain in the east end column are added after placement"
 
-# the hardened tile; its views (lef, gds, lib at slow, typical and fast, and its report)
-# are named once the tile flow writes a typical view, because the early run of a clean
-# checkout has none and refuses a lib without one
+# the hardened tile, with its own sign-off run for the levels check and its power
 [[macro]]
 name = "pia_tile"
+lef = "$tile_views/pia_tile.lef"
+gds = "$tile_build/6_final.gds"
+lib = { slow = "$tile_views/pia_tile_slow.lib", typical = "$tile_views/pia_tile_typical.lib", fast = "$tile_views/pia_tile_fast.lib" }
+report = "$tile_build/signoff/report.json"

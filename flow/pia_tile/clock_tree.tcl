@@ -27,13 +27,17 @@ report_clock_skew
 
 # hold cells of the mesh lanes join their fences, or legalisation pushes them out of the band.
 # the second setup pass keeps every buffer, so that it undoes no hold repair.
+# the chains reach the scan inputs straight from the port, where hold repair inserts nothing
+foreach port [get_ports scan_in*] {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $port]
+}
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 10
 join_band
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 10
 join_band
 detailed_placement
 check_placement -verbose

@@ -26,7 +26,7 @@ global_route -end_incremental -congestion_report_file $build/5_1_congestion_repa
 estimate_parasitics -global_routing
 # setup repair keeps every buffer, so that it undoes no hold repair
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 10
 join_band
 global_route -start_incremental
 detailed_placement

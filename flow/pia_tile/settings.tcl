@@ -40,5 +40,7 @@ set band_margin 0.54
 
 # power grid
 set rail_width 0.018
-set m5_strap {0.12 0.072 5.4}
-set m6_strap {0.288 0.096 5.4 2.7}
+# m5 pairs every 2.7 um and an m6 pair close under the core's top edge, because the mesh band's
+# rows above the last m6 pair dropped 0.63% through 5 um of m5 alone
+set m5_strap {0.12 0.072 2.7}
+set m6_strap {0.288 0.096 5.4 1.44}

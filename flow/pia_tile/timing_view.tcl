@@ -3,7 +3,7 @@ source flow/pia_tile/settings.tcl
 
 # one corner a session, or the fast model takes the slow clock-to-output
 set corner $::env(VIEW_CORNER)
-set library [dict get {slow SS fast FF} $corner]
+set library [dict get {slow SS typical TT fast FF} $corner]
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef

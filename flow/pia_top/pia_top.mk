@@ -3,7 +3,7 @@
 TOP := $(CURDIR)/build/pia_top
 TOP_RTL := $(sort $(wildcard rtl/top/*.v rtl/tile/*.v))
 TOP_VARIANT ?= base
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_SYNTH := $(TOP)/orfs/results/asap7/pia_top/$(TOP_VARIANT)
 TOP_TILE := $(CURDIR)/build/pia_tile/placed.odb
 
@@ -120,5 +120,9 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP_TILE_BUILD)/6_final.gds
 		-rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/6_gds.log
 
-top-signoff:
+# the bumps' feed points for the drop analysis, from the grid's M9 straps
+signoff/pia_top.bumps.toml: $(TOP)/2_3_pdn.odb flow/pia_top/bumps.tcl
+	$(TOP_OPENROAD) flow/pia_top/bumps.tcl 2>&1 | tee $(TOP)/bumps.log
+
+top-signoff: signoff/pia_top.bumps.toml
 	signoff run signoff/pia_top.toml --out $(TOP)/signoff -j $(TOP_THREADS)
