@@ -65,12 +65,15 @@ tile-picture: $(TILE)/placed.png
 $(TILE)/placed.png: $(TILE)/placed.odb flow/pia_tile/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pia_tile/picture.tcl 2>&1 | tee $(TILE)/picture.log
 
+$(TILE)/final.png: $(TILE)/7_eco.odb flow/pia_tile/picture_final.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pia_tile/picture_final.tcl 2>&1 | tee $(TILE)/picture_final.log
+
 tile-clean:
 	rm -rf $(TILE)
 
 # pia_tile from placement to GDS and the views for the top
 .PHONY: tile-final tile-route tile-views tile-signoff
-tile-final: $(TILE)/6_final.gds tile-views
+tile-final: $(TILE)/7_eco.gds tile-views $(TILE)/final.png
 tile-route: $(TILE)/5_2_route.odb
 
 $(TILE)/3_3_scan_chain.odb: $(TILE)/placed.odb flow/common/scan_stitch.tcl flow/common/stage.tcl
@@ -102,21 +105,15 @@ $(TILE)/%.gds: $(TILE)/%.odb
 		-rd tech_file=$(TILE)/klayout.lyt -rd out_file=$@ \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE)/$(firstword $(subst _, ,$*))_gds.log
 
-tile-views: $(TILE)/views/pia_tile_slow.lib $(TILE)/views/pia_tile_typical.lib $(TILE)/views/pia_tile_fast.lib
-
-$(TILE)/views/pia_tile_%.lib: $(TILE)/6_final.odb flow/pia_tile/timing_view.tcl flow/pia_tile/views.sdc
-	VIEW_CORNER=$* $(call TILE_STAGE,flow/pia_tile/timing_view.tcl,views_$*)
-
-# timing ECO on the routed tile, judged on sign-off's own parasitics
-.PHONY: tile-eco
-tile-eco: $(TILE)/7_eco.gds $(TILE)/views_eco/pia_tile_slow.lib $(TILE)/views_eco/pia_tile_fast.lib
-
-$(TILE)/7_eco.odb: $(TILE)/6_final.odb $(TILE)/signoff/parasitics/SS.spef flow/pia_tile/eco.tcl flow/common/stage.tcl \
-		flow/pia_tile/band.tcl
+# slew and hold repair on the routed tile, on the final stage's parasitics; the views for the
+# top come from its database
+$(TILE)/7_eco.odb: $(TILE)/6_final.odb flow/pia_tile/eco.tcl flow/common/stage.tcl flow/pia_tile/band.tcl
 	$(call TILE_STAGE,flow/pia_tile/eco.tcl,7_eco)
 
-$(TILE)/views_eco/pia_tile_%.lib: $(TILE)/7_eco.odb flow/pia_tile/timing_view.tcl flow/pia_tile/views.sdc
-	VIEW_CORNER=$* VIEW_STAGE=7_eco VIEW_DIR=views_eco $(call TILE_STAGE,flow/pia_tile/timing_view.tcl,views_eco_$*)
+tile-views: $(TILE)/views/pia_tile_slow.lib $(TILE)/views/pia_tile_typical.lib $(TILE)/views/pia_tile_fast.lib
+
+$(TILE)/views/pia_tile_%.lib: $(TILE)/7_eco.odb flow/pia_tile/timing_view.tcl flow/pia_tile/views.sdc
+	VIEW_CORNER=$* VIEW_STAGE=7_eco $(call TILE_STAGE,flow/pia_tile/timing_view.tcl,views_$*)
 
 tile-signoff:
 	signoff run signoff/pia_tile.toml --out $(TILE)/signoff -j $(THREADS)

@@ -6,7 +6,7 @@ CHECK_OPENROAD := openroad -no_init -exit -threads $(CHECK_THREADS)
 CHECK_STA := sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 # the latest database of each level
-CHECK_TILE_DB ?= $(firstword $(wildcard build/pia_tile/6_final.odb) build/pia_tile/placed.odb)
+CHECK_TILE_DB ?= $(firstword $(wildcard build/pia_tile/7_eco.odb) build/pia_tile/placed.odb)
 CHECK_TOP_DB ?= $(firstword $(wildcard build/pia_top/6_final.odb) build/pia_top/placed.odb)
 
 # final views for flat timing and scan

@@ -120,8 +120,12 @@ the test or run that covers the finding, and its state in this checkout.
      - low
      - The outline is derived from measured areas, utilization is the target and the
        aspect reached is reported.
-     - first synthesis cell counts (``runs/001``); outlines of ``runs/002`` and
-       ``runs/003``; the final outline at RTL freeze is not yet done
+     - the tile's floorplan stage on the eight-segment netlist solves a 114.912 x
+       79.380 um tile for 52% and aspect 5.99 with the 2,080 um² estimate of the top's
+       logic. The top's floorplan stage and floorplan check reach 982.368 x 172.530 um,
+       aspect 5.69, 51.4% at floorplan and 51.86% after placement, because the own cells
+       measure 4,967.3 um² and the 256x64 stack sets the strip at 92.544 um (``spec.rst``,
+       Outlines)
    * - DR-16
      - Abutted 256x64 macros put their facing M4 supply stripes 0.048 um apart against
        0.072 um.

@@ -13,25 +13,23 @@ Tile outline
 
 The outline follows from the tile's measured cell area and from the top's outline. The
 core holds the synthesized cells at 58%, with every flop already counted at the size of
-its scan twin. Taps and the buffers of placement then bring it to 58.5%. The aspect is the
-one at which the top reaches 52% and a 6:1 outline, provided that the strip under the
-tiles stays at least as tall as the 84 um force SRAMs.
+its scan twin. Taps and the buffers of placement then brought it to 58.8% (``runs/002``).
+The aspect is the one at which the top reaches 52% and a 6:1 outline, provided that the
+strip under the tiles stays at least as tall as the 84 um force SRAMs.
 
-.. list-table:: Measured areas (first synthesis, ``N_SEG`` = 16)
+.. list-table:: Measured areas (tile floorplan stage, eight segments)
    :header-rows: 1
 
    * - item
      - value
    * - cells after synthesis
-     - 50,637
+     - 40,452
    * - cell area after synthesis
-     - 6,216.9 um²
-   * - flops (all DFFHQNx1) and clock gates
-     - 6,931 and 5
+     - 4,818.8 um²
    * - area added by the swap to SDFH
-     - 505.3 um²
+     - 355.5 um²
    * - core at 58%
-     - 11,589.9 um²
+     - 8,921.1 um²
 
 With A the tile's footprint, w its width and the fixed 62 um of channels and end columns,
 the top's width and area are
@@ -43,12 +41,9 @@ the top's width and area are
 
 The SRAMs take A_sram = 8,495 um² (four 16.72 x 42 um, four 16.72 x 84 um and one
 6.08 x 11.2 um macro). The top's own logic is taken as 13,000 cells at 0.16 um², so
-A_logic = 2,080 um². The top's synthesis has since measured 5,003 um² of its own cells
-(scan twins counted), and the strip must also hold the 92.5 um SRAM stacks with their
-bands, so the top built on this tile reaches 51.9% at 5.69:1 (``floorplan_top.rst``). The
-outline is to be solved again from the measured figures at RTL freeze. A 6:1
-outline gives W_top = √(6·A_top), and the strip is then W_top/6 − A/w. Where that strip
-would be lower than 84 um, the strip is set to 84 um and w is the larger root of
+A_logic = 2,080 um². A 6:1 outline gives W_top = √(6·A_top), and the strip is then
+W_top/6 − A/w. Where that strip would be lower than 84 um, the strip is set to 84 um and
+w is the larger root of
 
 .. code-block:: text
 
@@ -57,24 +52,34 @@ would be lower than 84 um, the strip is set to 84 um and w is the larger root of
 so that the top keeps 52% at the largest aspect the strip allows. The flow solves this in
 ``flow/pia_tile/floorplan.tcl`` from the netlist it reads, snaps the width to 0.432 um and
 the core height to two rows, and adds a margin of 0.432 um at the sides and 0.54 um at top
-and bottom, which keeps the outermost rails and their vias inside the die.
+and bottom, which keeps the outermost rails and their vias inside the die. The solve runs
+three times, each on the footprint snapped by the one before.
 
-.. list-table:: Outline from the first synthesis
+.. list-table:: Outline (tile floorplan stage)
    :header-rows: 1
 
    * - item
      - value
    * - tile die
-     - 129.600 x 91.260 um
+     - 114.912 x 79.380 um, 9,121.7 um²
    * - tile core
-     - 128.736 x 90.180 um, 11,609.4 um²
-   * - top outline
-     - 1,098.8 x 184.1 um, aspect 5.97
-   * - south strip
-     - 92.8 um
+     - 114.048 x 78.300 um, 8,930.0 um²
+   * - top outline as solved for the tile
+     - 981.3 x 163.7 um, aspect 5.99
+   * - south strip as solved for the tile
+     - 84.4 um
 
-The tile is larger than the 7,700 um² estimated in the Bontebok-PIA architecture (section
-Floorplan), so 6:1 and 52% are met together with a strip taller than the SRAMs. The aspect falls short of 6.00 only by the snapping of the width.
+The tile's footprint of 9,121.7 um² is larger than the 7,700 um² estimated in the
+Bontebok-PIA architecture (section Floorplan). With it the solve meets 52% with a strip
+just taller than the SRAMs, and its aspect falls short of 6.00 only by the snapping of the
+width.
+
+The top's own logic came out larger than A_logic. The top's floorplan stage measures
+4,967.3 um² of own cells (scan twins counted), 2.4 times the estimate, and its strip must
+also hold the 256x64 stacks with their bands (92.544 um). The top built on this tile is
+982.368 x 172.530 um with a 92.544 um strip, aspect 5.69, and is filled to 51.4% at
+floorplan and 51.86% after placement (``floorplan_top.rst``). The derivation of both
+outlines is in ``spec.rst`` (Outlines).
 
 Pins
 ====
@@ -119,10 +124,11 @@ Mesh band
 =========
 
 The mesh stages are registered at their input edge and drive the far edge across the
-tile's whole width. They occupy a band of their own along the north edge, from
-81.27 um to 90.72 um, and no other logic is placed in it. The band keeps the multipliers
-and the rest of the pipeline off the tracks that the 258 feedthrough nets need on M4 and
-M6. Each lane holds the rows beside its own pins, eastbound above westbound.
+tile's whole width. They occupy a band of their own along the north edge, from 69.39 um
+to 78.84 um in the tile's floorplan stage, and no other logic is placed in it. The band
+keeps the multipliers and the rest of the pipeline off the tracks that the 258
+feedthrough nets need on M4 and M6. Each lane holds the rows beside its own pins,
+eastbound above westbound.
 
 .. list-table:: Exclusive regions
    :header-rows: 1
@@ -142,8 +148,8 @@ M6. Each lane holds the rows beside its own pins, eastbound above westbound.
 
 The cells are found by connectivity. A register belongs to a lane when it is in the
 fan-out of that lane's input ports, and a repeater when it is in the fan-in of an output
-port of either lane. At 21.6 um the register fences are filled to 57% and 54%. The band
-costs 10.5% of the core, so the rows below it are filled to about 64%.
+port of either lane. The floorplan stage puts 129 cells in each register fence. The band
+takes 9.45 of the core's 78.30 um, or 12.1% of the core.
 
 Power grid
 ==========

@@ -38,7 +38,7 @@ the height of a 256x64 stack with the bands above and below it (see Memory clust
 core is a whole number of rows, so the tiles end within one row (0.27 um) of its north
 edge.
 
-.. list-table:: Outline reached
+.. list-table:: Outline reached (top floorplan stage)
    :header-rows: 1
 
    * - item
@@ -46,21 +46,27 @@ edge.
    * - tile abstract
      - 114.912 x 79.380 um
    * - own cells after synthesis, with scan twins
-     - 5,003 um²
+     - 4,967.3 um²
+   * - SRAMs and tile footprints
+     - 81,468.7 um²
    * - die
      - 982.368 x 172.530 um, aspect 5.69
+   * - core
+     - 981.504 x 171.450 um, 168,278.9 um²
    * - strip
      - 92.544 um, which is S_min
    * - channels
      - 6.048 um
    * - end columns
      - 10.368 um each
+   * - utilization at floorplan
+     - 51.4%
 
 With this tile the strip is set by the SRAM stack, since 52% would need a strip of
-90.6 um. The floorplan therefore starts at 51.4%, and placement ends at 51.9%. The own
-cells take 5,003 um², about 2.4 times the 2,080 um² that the tile's outline assumes, and
-the strip is 8.5 um taller than the 84 um SRAMs because of the bands above and below the
-stacks.
+90.5 um. The floorplan therefore starts at 51.4%, and placement ends at 51.86% (floorplan
+check). The own cells take 4,967.3 um², about 2.4 times the 2,080 um² that the tile's
+outline assumes, and the strip is 8.5 um taller than the 84 um SRAMs because of the bands
+above and below the stacks. The aspect is 5.69 where the tile's outline expects 5.99.
 
 Tile row
 ========
@@ -107,10 +113,11 @@ stripes of the two macros are 0.096 um apart, against the 0.072 um wide-metal sp
 stack is then 84.048 um tall, and 4 um of rows above it leave room for the clock trunk,
 which makes S_min = 92.544 um.
 
-The macros span 223.2 um. The logic between the pairs is placed by the global placer.
-After placement a position bank's read data reaches the farthest injector cell that
-takes it within 48 um of the bank's pins, and a force bank's within 110 um. With the
-force pairs 100 um from the middle, the farthest force bank's read data travelled 154 um.
+The macros span 223.2 um, from 379.728 um to 602.944 um. The logic between the pairs is
+placed by the global placer. After placement a position bank's read data reaches the
+farthest injector cell that takes it within 52.6 um of the bank's pins, and a force
+bank's within 111.8 um (floorplan check). With the force pairs 100 um from the middle, the
+farthest force bank's read data travelled 154 um.
 
 Feeders and end columns
 =======================
@@ -122,6 +129,25 @@ tile 0's ``rec_in_kind[0]`` and the one whose register takes tile 7's
 (i + 1)/(n + 1) of the way from the middle of the die to the end tile, in a square region
 just below the tile row that is sized for half density. The RTL has two stages each way,
 so the stages are fenced 160.3 um apart.
+
+.. list-table:: Feeder stages (top floorplan stage)
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - fence centre
+   * - west 0
+     - 179
+     - x = 330.9 um
+   * - west 1
+     - 179
+     - x = 170.6 um
+   * - east 1
+     - 114
+     - x = 651.5 um
+   * - east 0
+     - 114
+     - x = 811.7 um
 
 Each ``pia_mesh_port`` is found from the output port its register drives
 (``mesh_wb_out_valid`` on the west, ``mesh_eb_out_valid`` on the east) and fenced in its
@@ -291,18 +317,18 @@ chains are stitched, since the tiles tie their scan outputs low.
 Results
 =======
 
-These figures come from ``make top`` on four threads, with the tile's placed database of
-a 114.912 x 79.380 um tile. Timing is at SS with ideal clocks, placement parasitics, the
-specification's derates, the SRAMs' typical-only views and the tile's placement-stage
-model, so every timing figure is an estimate.
+These figures come from the placement run recorded in ``runs/003`` (``make top`` on four
+threads), with the tile's placed database of a 114.912 x 79.380 um tile. Timing is at SS
+with ideal clocks, placement parasitics, the specification's derates, the SRAMs'
+typical-only views and the tile's placement-stage model, so every timing figure is an
+estimate. The figures under Floorplan check and in the outline tables come from a later
+run of the same flow, whose timing is not recorded here.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - utilization after placement
-     - 51.9%
    * - setup WNS and TNS at SS
      - −5.7 ps and −66.4 ps, on writes into the range table (``u_config``)
    * - hold WNS at SS
@@ -310,12 +336,6 @@ model, so every timing figure is an estimate.
    * - slew above the limit
      - the eight buffers that drive the tiles' ``scan_en`` pins (about 4.7 ns, from the
        5,907 fF that the tile model gives that pin)
-   * - feeder hops, west
-     - 53.0, 161.2 and 201.8 um
-   * - feeder hops, east
-     - 200.1, 161.2 and 87.2 um
-   * - SRAM read data to the injector
-     - at most 48.4 um (position banks) and 110.4 um (force banks)
 
 .. list-table:: Run times
    :header-rows: 1
@@ -387,6 +407,22 @@ database with a force SRAM turned R90, tile 3 lowered by 5 um and tile 7 moved 6
    * - routing layers
      - placement layers at most M7, supply straps on M8 and M9 and no signal wire there,
        the tile abstract at most M6
+
+.. list-table:: Floorplan check on the placement of the outline above (passed)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - utilization
+     - 51.86%, core 981.504 x 171.450 um
+   * - feeder hops, west
+     - 70.0, 161.1 and 201.6 um
+   * - feeder hops, east
+     - 199.9, 161.2 and 100.9 um
+   * - SRAM read data to the injector
+     - 46.3 to 52.6 um (position banks) and 85.2 to 111.8 um (force banks)
+   * - memory cluster
+     - 223.2 um wide
 
 Clock tree and scan
 ===================

@@ -765,3 +765,98 @@ the port budgets of the tile.
 ``core_clk`` enters at the middle of the south edge. The top's tree reaches the eight
 tile clock pins with equal wire, and the strip's registers and SRAMs hang on a tree from
 the same root balanced to a tile pin's arrival plus the tile's own insertion delay.
+
+Outlines
+--------
+
+Both outlines are solved by the flow from the synthesized netlists. The figures here come
+from the tile's floorplan stage on the eight-segment netlist and from the top's floorplan
+stage and floorplan check, which were run on that tile's placed abstract.
+
+The tile's core holds its synthesized cells at 58%, with every flop counted at the area of
+its scan twin. Synthesis gives 4,818.8 um² of cells, and the swap to SDFH adds 355.5 um².
+
+.. code-block:: text
+
+   A_core = (4,818.8 + 355.5) / 0.58 = 8,921.1 um²
+
+The tile's width w is chosen for the top. With A the tile's footprint, the top holds eight
+footprints, the nine SRAMs and its own logic at 52%, and has 62 um of channels and end
+columns across its width.
+
+.. code-block:: text
+
+   A_sram  = 4·16.72·42 + 4·16.72·84 + 6.08·11.2    = 8,495.0 um²
+   A_logic = 13,000 cells · 0.16 um²                = 2,080 um² (estimate)
+   A_top   = (8·A + A_sram + A_logic) / 0.52
+   W_top   = 8·w + 7·6 + 2·10
+
+w is the width at which W_top = √(6·A_top). Where the strip W_top/6 − A/w would then be
+lower than 84 um, the height of a force SRAM, the strip is set to 84 um and w is the
+larger root of
+
+.. code-block:: text
+
+   8·84·w² + (8·A + 62·84 − A_top)·w + 62·A = 0
+
+which keeps 52% at the largest aspect that the strip allows. The width is snapped to
+0.432 um and the core height A_core / (w − 0.864) to 0.54 um (two rows), and the die adds
+0.432 um at the sides and 0.54 um at top and bottom. The solve runs three times, each on
+the footprint snapped by the one before. The strip limits the first, but the snapped tile
+is taller, so the later ones reach 6:1 above an 84 um strip and settle at w = 114.912 um.
+For this tile the stage predicts a top of 981.3 x 163.7 um with an 84.4 um strip, aspect
+5.99, which falls short of 6.00 by the snapping alone.
+
+The top is built on the tile as placed. Its grids make the end columns and the tile pitch
+whole multiples of 0.432 um, and its strip is the taller of two heights: the strip that
+gives 52% and S_min, the height of a 256x64 stack with 4.32 um below it and 4 um of rows
+above. A_used is the area of the top's own cells with scan twins (4,967.3 um²), the SRAMs
+and the eight tile footprints.
+
+.. code-block:: text
+
+   end column = 0.432·⌈10 / 0.432⌉                                   = 10.368 um
+   pitch      = 0.432·⌈(114.912 + 6) / 0.432⌉                        = 120.960 um
+   W          = 0.432·⌈(10.368 + 7·120.960 + 114.912 + 10) / 0.432⌉  = 982.368 um
+   A_used     = 4,967.3 + 8·114.912·79.380 + 8,495.0                 = 86,436.0 um²
+   strip_52   = A_used / 0.52 / (982.368 − 0.864) − 79.380 + 0.54    = 90.5 um
+   S_min      = 4.32 + 2·42 + 0.048 + 4                              = 92.368 um
+   strip      = 0.192·⌈max(S_min, strip_52) / 0.192⌉                 = 92.544 um
+   H          = 0.27·⌈(92.544 + 79.380 − 0.54) / 0.27⌉ + 1.08        = 172.530 um
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - item
+     - tile
+     - top
+   * - die
+     - 114.912 x 79.380 um, 9,121.7 um²
+     - 982.368 x 172.530 um, 169,488.0 um²
+   * - core
+     - 114.048 x 78.300 um, 8,930.0 um²
+     - 981.504 x 171.450 um, 168,278.9 um²
+   * - aspect
+     - 1.45
+     - 5.69
+   * - south strip
+     -
+     - 92.544 um
+   * - channels
+     -
+     - 6.048 um
+   * - end columns
+     -
+     - 10.368 um each
+   * - utilization
+     - 58.8% after placement (``runs/002``)
+     - 51.4% at floorplan, 51.86% after placement
+
+The top's own logic came out larger than the estimate that the tile's outline uses. Its
+floorplan stage measures 4,967.3 um² of own cells, 2.4 times the 2,080 um² of the tile's
+settings. At 52% these cells alone need a strip of 90.5 um rather than the 84.4 um that
+the tile's solve expects, and the 256x64 stack with its bands needs 92.544 um, which the
+tile's solve does not count either. The strip is therefore 92.544 um, 8.5 um taller than
+the force SRAMs, and the top reaches an aspect of 5.69 instead of 6.0. Its core is filled
+to 51.4% at floorplan and to 51.86% after placement, short of 52% because the stack and
+not the utilization sets the strip.

@@ -71,3 +71,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - not run
      - n/a
+   * - ``006_tile_grid_eco_signoff``
+     - tile
+     - sign-off after ECO, SIGNOFF PASS
+     - +8.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 5,690.9

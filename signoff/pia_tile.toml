@@ -3,8 +3,8 @@ design = "designs/pia_tile.json"
 
 [files]
 synth = "build/pia_tile/1_synth.v"
-odb = "build/pia_tile/6_final.odb"
-gds = "build/pia_tile/6_final.gds"
+odb = "build/pia_tile/7_eco.odb"
+gds = "build/pia_tile/7_eco.gds"
 
 [[mode]]
 name = "func"

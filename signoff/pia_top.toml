@@ -41,6 +41,6 @@ reason = "the chains and the flop that ends each array chain in the east end col
 [[macro]]
 name = "pia_tile"
 lef = "$tile_views/pia_tile.lef"
-gds = "$tile_build/6_final.gds"
+gds = "$tile_build/7_eco.gds"
 lib = { slow = "$tile_views/pia_tile_slow.lib", typical = "$tile_views/pia_tile_typical.lib", fast = "$tile_views/pia_tile_fast.lib" }
 report = "$tile_build/signoff/report.json"

@@ -29,7 +29,12 @@ report_clock_skew
 # the second setup pass keeps every buffer, so that it undoes no hold repair.
 # the chains reach the scan inputs straight from the port, where hold repair inserts nothing
 foreach port [get_ports scan_in*] {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $port]
+  set index [regsub {.*\[(\d+)\]} [get_full_name $port] {\1}]
+  set loads [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == input"]
+  lassign [[sta::sta_to_db_inst [[lindex $loads 0] instance]] getLocation] x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name scan_in_${index}_buffer -net_name scan_in_${index}_buffered
 }
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 10

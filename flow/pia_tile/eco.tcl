@@ -8,9 +8,9 @@ open_stage 6_final
 set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
-# slack is judged on the parasitics that sign-off extracted from the same database
-read_spef -corner slow $build/signoff/parasitics/SS.spef
-read_spef -corner fast $build/signoff/parasitics/FF.spef
+# slack and slew are judged on the final stage's extraction of the same database
+read_spef -corner slow $build/views/pia_tile.spef
+read_spef -corner fast $build/views/pia_tile.spef
 report_stage 7_eco_start
 
 # with both corners in one session the port budgets come out about 2 ps better for hold and
@@ -20,6 +20,12 @@ set setup_target 10.0
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set block [ord::get_db_block]
 set moved {}
+
+# every cell's master before the edits, so that new and resized cells are found after them
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 proc endpoint_slack {pin side} {
   set corner [dict get {max slow min fast} $side]
@@ -82,15 +88,10 @@ proc add_delay_cell {pin name} {
 remove_fillers
 global_route -start_incremental
 
-# scan inputs, a delay cell at the first flop of each chain
-foreach port [get_ports scan_in*] {
-  set index [regsub {.*\[(\d+)\]} [get_name $port] {\1}]
-  foreach pin [get_fanout -from $port -endpoints_only -flat] {
-    add_delay_cell $pin scan_in_$index
-  }
-}
+# long nets whose slew the routed wires pushed over the library's limit
+repair_design
 
-# link and mesh input hops, slow hold buffers first and a delay cell only where that is short
+# hold misses, slow hold buffers first and a delay cell only where that is short
 set hold_ends [lmap end [find_timing_paths -path_delay min -corner fast -slack_max $hold_target -group_path_count 1000] { $end pin }]
 puts "[llength $hold_ends] endpoints under the hold target"
 set hold_added 0
@@ -155,6 +156,15 @@ foreach pin $setup_ends {
 }
 
 # new and moved cells alone are legalized, inside their fences
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {$inst ni $moved} {
+      lappend moved $inst
+    }
+  }
+}
+puts "[llength $moved] cells new, resized or moved"
 join_band
 set held {}
 foreach inst [$block getInsts] {
@@ -179,7 +189,29 @@ foreach inst $moved {
 }
 global_route -end_incremental
 
-detailed_route -output_drc $build/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop on a pin left without an access point by a neighbour that moved
+# (DRT-1231), on a net that was not touched. That net's wires are destroyed too, and the
+# route is started again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/7_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 6 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+    error $message
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  puts "route attempt $attempt stopped at $inst_name/$pin_name, net [$net getName] is routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 check_antennas
 
 # fillers of both flavours alone, as in the final stage
@@ -189,7 +221,7 @@ global_connect
 save_stage 7_eco
 write_def $build/7_eco.def
 
-set views $build/views_eco
+set views $build/views
 file mkdir $views
 write_verilog $views/pia_tile.v
 write_abstract_lef -bloat_occupied_layers $views/pia_tile.lef

@@ -1,5 +1,5 @@
 source flow/pia_tile/settings.tcl
-read_db $build/6_final.odb
+read_db $build/7_eco.odb
 
 # fill and taps hide the routing at this scale
 gui::show {

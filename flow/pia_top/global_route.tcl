@@ -44,9 +44,16 @@ global_route -end_incremental -congestion_report_file $build/5_1_congestion_repa
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 6
-global_route -start_incremental
 detailed_placement -max_displacement $detail_max_displacement
-global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_timing.rpt
+
+# A whole route again, because the incremental one after hold repair ran for over half an
+# hour without ending, once it had dropped the rule of the west end column's clock root.
+# The hold buffers crowd the west end column's top rows, where the mesh lanes enter, and
+# overflowed M4 and M6 there by about 10% at the stage's derating. The last route takes
+# less derating and leaves what remains to the detailed router.
+set_global_routing_layer_adjustment M2-M7 0.15
+global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion_repair_timing.rpt -verbose \
+  -allow_congestion
 
 check_placement -verbose
 estimate_parasitics -global_routing

@@ -62,6 +62,9 @@ $(TOP)/placed_timing.rpt: $(TOP)/placed.odb flow/pia_top/timing.tcl constraints/
 $(TOP)/placed.png: $(TOP)/placed.odb flow/pia_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pia_top/picture.tcl 2>&1 | tee $(TOP)/picture.log
 
+$(TOP)/final.png: $(TOP)/6_final.odb flow/pia_top/picture_final.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pia_top/picture_final.tcl 2>&1 | tee $(TOP)/picture_final.log
+
 top-clean:
 	rm -rf $(TOP)
 
@@ -80,10 +83,10 @@ TOP_GDS_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(TOP_KIT)/lef/asap7sc7p
 	$(foreach ram,fakeram_256x64 fakeram_256x128 fakeram_32x46,$(TOP_KIT)/lef/$(ram).lef) \
 	$(TOP_TILE_BUILD)/views/pia_tile.lef
 TOP_GDS_CELLS := $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
-	$(TOP_TILE_BUILD)/6_final.gds
+	$(TOP_TILE_BUILD)/7_eco.gds
 
 .PHONY: top-final top-route top-grt top-cts top-signoff
-top-final: $(TOP)/6_final.gds
+top-final: $(TOP)/6_final.gds $(TOP)/final.png
 top-route: $(TOP)/5_2_route.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-cts: $(TOP)/4_3_repair.odb
@@ -112,7 +115,7 @@ $(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/pia_top/final.tcl flow/pia_top/clo
 
 # the lyt's lef paths count from the def's folder, or the vias are lost with a
 # warning only. The kit has no layout of the SRAMs, so they stay empty.
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP_TILE_BUILD)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP_TILE_BUILD)/7_eco.gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
 		--output $(TOP)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(realpath $(TOP))
 	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=pia_top -rd in_def=$(realpath $(TOP))/6_final.def \
