@@ -138,8 +138,9 @@ the test or run that covers the finding, and its state in this checkout.
      - medium
      - Bumps are fed as 16 um pads, the cluster is spread over about 300 um, and the
        drop is split 0.3% for the tile and 1.7% for the top.
-     - sign-off ``ir``: the tile reads 0.63% against its 0.3% share (``runs/004``); the
-       top is not yet run
+     - sign-off ``ir``: the tile reads 0.227% against its 0.3% share with the denser grid
+       of ``runs/006`` (0.63% in ``runs/004``); the top's run with the bumps as 16 um pads
+       (``signoff/pia_top.bumps.toml``) is not yet done
    * - DR-18
      - Node A has 500 local atoms and streams node B's border atoms, which B also evaluates
        among its own. A pair of A's local atom and B's atom is counted on both nodes when

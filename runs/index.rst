@@ -80,3 +80,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - 0
      - 5,690.9
+   * - ``007_top_route``
+     - top
+     - detailed route, running
+     - −177.3 (global route)
+     - −4,618
+     - +0.7
+     - 0
+     - 34 to 108 router violations
+     - 87,324.8 (with macros and tiles)

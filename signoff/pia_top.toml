@@ -1,6 +1,9 @@
 include = ["signoff/pia_top.limits.toml", "signoff/pia_top.bumps.toml"]
 design = "designs/pia_top.json"
 
+# eight tile netlists under the top make every tool run several times longer than at the tile
+patience = 4
+
 # the routed tile's views; the early run in CI points them at views of the placed tile
 [vars]
 tile_build = "build/pia_tile"

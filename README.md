@@ -8,86 +8,104 @@ four home atoms and one pair pipeline each) stand in a row under the top level
 atom stream, the F′ evaluator and nine SRAMs. The target is ASAP7 at 1.125 GHz
 (888.8 ps) at SS, 0.63 V, 100 C.
 
-![pia_top after placement](doc/images/pia_top_placed.png)
+![pia_tile routed](doc/images/pia_tile_routed.png)
 
-*The top after detailed placement (run 003): eight tiles along the north edge and the
-SRAM cluster in the middle of the south strip, coloured by placement density.*
+*The routed tile (run 006): the mesh band along the north edge, the link and scan pins on
+the west and east edges, and `core_clk` at the middle of the south edge.*
 
 ## Targets and results
 
-Figures are from commit `c92ea6e` and its runs, and name the run that made them. Timing before
-the clock tree is at SS with 5% derates, 27 ps of setup uncertainty and ideal clocks.
+Figures are from commit `0c13b9f` and its runs, and each names the run that made it.
+Timing is at SS for setup and FF for hold, with 5% derates and the specification's
+uncertainties, on extracted parasitics unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.125 GHz at SS | tile +32.3 ps, top −5.7 ps setup WNS after placement | `runs/002`, `runs/003` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | `runs/006` |
+| tile setup and hold | 0 ps slack | +8.6 ps setup, +7.8 ps hold | `runs/006` |
+| tile static IR drop | 0.3% share of the 2% per rail | 0.227% (1.59 mV) | `runs/006` |
+| tile power | | 13.1 mW on the workload (clock 3.7 mW) | `runs/006` |
+| tile clock | | latency 225 ps, skew 37 ps at SS | `runs/006` |
+| tile DRC, LVS, routing | clean | 0 router and DRC violations, LVS passed | `runs/006` |
 | throughput | 4 pairs a cycle | 4,000 pairs per 1,000 cycles, density and force passes | bench `test=workload` |
 | tile size | 28,000 cells | 40,452 cells at `N_SEG` = 8 | `runs/001` |
 | top's own logic | 13,000 cells | 31,185 cells | `runs/003` |
 | table segments | 16 planned, 8 to 24 | 8 | `runs/001` |
-| tile utilization | 58% | 58.8% | `runs/002` |
-| top utilization | 52% | 51.9% | `runs/003` |
-| top aspect | about 6:1 | 5.69 (982.4 x 172.5 um) | `runs/003` |
-| channels between tiles | at most 10 um | 6.048 um | `runs/003` |
+| tile utilization | 58% | 59.1% placed, 64.1% after routing | `runs/006` |
+| top utilization | 52% | 51.9% placed | `runs/007` |
+| top outline | about 6:1 | 982.368 x 172.530 um, 5.69 | `doc/spec.rst`, Outlines |
+| channels between tiles | at most 10 um | 6.048 um | `runs/007` |
 | mesh latency | at most 10 cycles | 9 cycles, checked in every bench run | bench |
-| tile sign-off, setup and hold | 0 ps slack | −24.1 ps setup at SS, −13.6 ps hold at FF (port paths) | `runs/004` |
-| tile clock skew | within the 100 ps array budget | 37 ps, latency 227 ps at SS | `runs/004` |
-| tile static IR drop | 0.3% share of 2% | 0.63% VDD, 0.41% VSS | `runs/004` |
-| tile DRC, LVS, routing | clean | 0 violations, LVS passed | `runs/004` |
-| SLVT share | at most 28% of cells | 12.3% of the routed tile, 15.0% of the placed top | `runs/004`, `checks/` |
-| skew across all tile registers | at most 100 ps | 69 ps at SS after the top's global route, on an earlier placement | `runs/005` |
-| top hold, IR drop, DRC, LVS | see `doc/spec.rst` | not yet measured (top not routed) | |
+| SLVT share | at most 28% of cells | 11.6% of the routed tile, 18.8% of the top after global route | `runs/006`, `runs/007` |
+| top setup and hold | 0 ps slack | −177.3 ps setup, +0.7 ps hold after global route, not yet extracted | `runs/007` |
+| skew across all tile registers | at most 100 ps | 85.7 ps at SS over tile and top registers after global route; flat timing not yet run | `runs/007` |
+| flat timing across the array | met | not yet run on the routed top | |
+| top IR drop, DRC, LVS | 1.7% share of the 2% per rail, clean | not yet measured (no top GDS) | |
 
 ## Status
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), a bit-exact reference
-model, the full-size RTL of both levels, the self-checking testbench, and both levels
-placed on their floorplans. The sign-off command passes `lock`, `design`, `bench`,
-`coverage` and `mutants` at both levels, and its early constraint runs pass on the placed
-tile and the top's netlist.
+model, the full-size RTL of both levels, the self-checking testbench, and the tile, which
+is routed, repaired by a scripted ECO and signed off with SIGNOFF PASS (`runs/006`).
+The RTL is frozen at commit `7ff908d` (see below). CI runs the sign-off command's `lock`,
+`design`, `bench`, `coverage` and `mutants` at both levels.
 
 Open, and not signed off:
 
-* The tile is 40,452 cells against 28,000, and the top's own logic is 31,185 against
-  13,000 (`signoff/pending`). The locked limits give twice the specification's cell
-  counts, which is listed there too.
-* The tile is routed, streamed to GDS with its views, and through a whole sign-off run
-  (`runs/004`, figures in `runs/signoff.csv`): 24 checks pass, and it fails on port-path
-  slack (−24 ps setup, −14 ps hold) and on IR drop (0.63% against 0.3%). A scripted ECO
-  for the slack (`make tile-eco`) exists, but its first run did not finish.
-* The top is placed, and its scan stitching, clock tree (an H-tree to the tile clock
-  pins; skew over all registers 69 ps at SS after global route), repair and global route
-  (no overflow, setup +4.5 ps, hold +5.9 ps at FF) ran once on an earlier placement
-  (`runs/005`). Its detailed route, GDS and sign-off run have not been done, and flat
-  timing has run only on the placed netlists.
-* The project's own checks (`checks/`, `make -k own-checks`) cover the four-state reset
-  simulation, the SLVT share, the mesh latency, flat timing and the scan shift.
-* Three mutants survive the bench at the top and two at the tile, each listed with its
-  reason in `tb/README.rst`. Both levels still pass the mutant bars (90% and 100% at the
-  top, 93% and 95% at the tile).
+* The top is placed on the routed tile's abstract, its clock trees are built and
+  repaired, and it is routed globally and in detail (`runs/007`). At this commit its
+  detailed route is still running, with 34 to 108 violations from the 16th to the 42nd
+  pass, around the west end column where the mesh lanes enter. After global route setup
+  misses by 177 ps on tile 0's mesh inputs, through delay cells that hold repair added and
+  the same paths do not need (+180 ps of hold slack without them), and on the reset to
+  the tiles, which needs repeaters. Both are for a scripted ECO on the routed top, which
+  is not written yet.
+* The top's fill, GDS and sign-off run, flat timing across the array with parasitics and
+  the scan shift through the top's chains have not been run.
+
+* The tile's 40,452 cells and the top's 31,185 own cells miss the specification's
+  estimates of 28,000 and 13,000 (`signoff/pending`). The tile's sign-off passes because
+  the locked limits give twice the specification's cell counts (56,000 and 26,000), which
+  is listed there too.
+* Sign-off's equivalence check of the tile left 9 of 14,614 compare points to random
+  simulation, and its DRC deck ran on 36 of the tile's 96 windows (`runs/006`).
+* One mutant survives the bench at the tile and three at the top, each listed with its
+  reason in `tb/README.rst`.
+
+## RTL freeze
+
+The RTL of both levels is frozen at commit `7ff908d`. It passes every bench run at both
+levels, with 99.7% line and 98.8% branch coverage at the top and 99.2% and 99.1% at the
+tile. Later RTL changes need a reason from a report, a review case or a failing test, and
+are made as ECOs (`flow/pia_tile/eco.tcl` shows the form of the layout side).
 
 ## Tools
 
 The project needs, as installed on the build machine: the `signoff` command (the
-project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator 5, KLayout, Python 3 and GNU make, with the ASAP7 kit of
-OpenROAD-flow-scripts.
+project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA, Yosys
+with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the
+ASAP7 kit of OpenROAD-flow-scripts.
 
 ## Build and test
 
 The test command is `bash .ci/run`, which runs `make ci`: sign-off's `lock`, `design`,
 `bench`, `coverage` and `mutants` checks at both levels, the tile's flow through
-placement with its floorplan check, the top's synthesis, and sign-off's early
-constraint runs on both levels. It takes about 15 minutes on 15 cores.
+placement with its floorplan check, the top's synthesis, and sign-off's early constraint
+runs on both levels, the top's on views of the placed tile. It took 14 minutes on 15
+cores at commit `0c13b9f`.
 
 | command | result |
 |---|---|
-| `make tile` | `build/pia_tile/placed.odb`, its floorplan check and picture |
-| `make top` | `build/pia_top/placed.odb`, its check, timing report and picture |
+| `make signoff` | both levels from the RTL to GDS, the tile's ECO, both sign-off runs and the project's own checks |
+| `make tile-final`, `make tile-signoff` | the routed and repaired tile with its GDS and views, and its sign-off run |
+| `make top-final`, `make top-signoff` | the routed top with its GDS, and its sign-off run |
+| `make -k own-checks` | the project's own checks (`checks/README.rst`) |
+| `make tile`, `make top` | placed databases, floorplan checks and pictures |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `build/` is a link to a cache folder, made by hand and never committed, so every result
-rebuilds from the committed files.
+rebuilds from the committed files. `signoff/pia_top.bumps.toml` is written by
+`flow/pia_top/bumps.tcl` from the top's power grid.
 
 ## Contents
 
@@ -99,6 +117,7 @@ rebuilds from the committed files.
 | `tb`, `tests` | testbench, its case generator and generated cases |
 | `constraints` | SDC of both levels in the `func` and `shift` modes |
 | `flow` | ORFS synthesis settings and the project's own Tcl stages |
+| `checks` | the project's own checks beside the sign-off command |
 | `signoff` | sign-off configurations, locked limits and the pending list |
 | `designs` | design descriptions for sign-off |
 | `doc` | specification, interface, floorplan, integration notes and design review |
