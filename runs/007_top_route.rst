@@ -87,6 +87,22 @@ the smallest that keeps 5 ps of hold at its endpoints, shrank 23 cells and broug
 all eight ``rst_n`` pins through one BUFx5 at 1.4 ns of slew on 72 fF, so its net needs
 repeaters. Both belong in a scripted ECO on the routed top, which is not written yet.
 
+Netlist names
+=============
+
+An early sign-off run on the global-routed database passed ``sdc``, ``constrained``,
+``exceptions`` and the taps with the tile's routed views. A run of ``ir`` on the same
+database could not start, first because Yosys refused the netlist written from it,
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\clock_balance_clock_end_column_east_0' because a signal with the same name was already created
+
+and then because extraction needs detailed routing. The clock buffers that
+``flow/pia_top/cts.tcl`` lays each drive a net of their own name, 49 in all. The final
+stage now renames such nets with a ``_net`` suffix before it writes the database and the
+netlist.
+
 Detailed route
 ==============
 

@@ -7,6 +7,15 @@ open_top_corners 5_2_route
 free_scan_enable
 set_propagated_clock [all_clocks]
 
+# Each clock buffer laid by script drives a net of its own name, and a Verilog reader
+# refuses a cell and a wire of one name, so such nets take a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # fillers alone, because decap placed after routing can break spacing to the wires
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement
