@@ -87,6 +87,10 @@ if {[llength [get_cells -quiet -hierarchical *]] < 300000} {
   fail "the linked design holds only [llength [get_cells -hierarchical *]] cells, so a tile netlist is missing"
 }
 
+# port budgets count from the built tree's mean arrival, as in the flow after the tree
+if {$clocks eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 
 if {!$placed_trial} {
