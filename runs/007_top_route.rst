@@ -107,9 +107,31 @@ Detailed route
 ==============
 
 The first pass took 25 minutes on 7 threads and left 9,734 violations, mostly end-of-line
-keep-out, short and spacing markers on M2 and M3, and the second took 31 minutes. The count fell to 111 by the tenth pass
-and has since moved between 34 and 108, on M4 and M6, which points at the crowded west
-end column. The router runs to its 64th pass.
+keep-out, short and spacing markers on M2 and M3, and the second took 31 minutes. The
+count fell to 111 by the tenth pass and then moved between 23 and 121, on M4 and M6,
+which points at the crowded west end column. The last passes, on the stubborn tiles,
+took 5 to over 15 minutes each, and after 64 passes (3 h 40 min) 23 violations remained,
+with the 65th and last still running when this record was written.
+
+Flat timing trial
+=================
+
+``checks/flat_timing.tcl`` ran on the global-routed top's netlist and the routed tile's
+netlist, at FF in func, with propagated clocks and no parasitics (wire delays not
+counted), only to try the script on the full hierarchy. It took 81 seconds. It showed
+that the script read the constraints with an ideal reference, so it now sets the clock
+tree as built first. The figures are no sign-off result:
+
+.. code-block:: text
+
+   flat_timing: func FF setup WNS 240.0 ps TNS 0.0 ps
+   flat_timing: func FF hold WNS -76.1 ps TNS -26502.6 ps
+   flat_timing: worst min path scan_in[5] to u_halo_port/out_data_q[108]$_DFFE_PP_/SI
+   flat_timing: rec      east  679.5 (3>4)                  56.6 (3>4)
+   flat_timing: mesh_eb  east  692.7 (3>4)                  90.3 (3>4)
+   flat_timing: scan     east  303.6 (3>4)                  481.9 (3>4)
+   flat_timing: mesh_wb  west  692.0 (4>3)                  89.6 (4>3)
+   flat_timing: tile flops 39008, clock arrival 167.8 to 174.8 ps, skew 6.9 ps (limit 100)
 
 Not run in this record: fill, GDS, the top's sign-off, flat timing with parasitics and
 the scan shift through the top's netlist.

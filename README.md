@@ -54,14 +54,17 @@ Open, and not signed off:
 
 * The top is placed on the routed tile's abstract, its clock trees are built and
   repaired, and it is routed globally and in detail (`runs/007`). At this commit its
-  detailed route is still running, with 34 to 108 violations from the 16th to the 42nd
-  pass, around the west end column where the mesh lanes enter. After global route setup
+  detailed route is still in its last pass, with 23 violations left after 64 passes,
+  around the west end column where the mesh lanes enter. After global route setup
   misses by 177 ps on tile 0's mesh inputs, through delay cells that hold repair added and
   the same paths do not need (+180 ps of hold slack without them), and on the reset to
   the tiles, which needs repeaters. Both are for a scripted ECO on the routed top, which
   is not written yet.
 * The top's fill, GDS and sign-off run, flat timing across the array with parasitics and
-  the scan shift through the top's chains have not been run.
+  the scan shift through the top's chains have not been run. Flat timing ran only as a
+  trial on the global-routed top without parasitics (`runs/007`).
+* The top's final stage renames 49 nets that share a name with a scripted clock buffer,
+  because Yosys refused the netlist otherwise; this runs first on the next final stage.
 
 * The tile's 40,452 cells and the top's 31,185 own cells miss the specification's
   estimates of 28,000 and 13,000 (`signoff/pending`). The tile's sign-off passes because
