@@ -16,8 +16,8 @@ foreach net [$block getNets] {
   }
 }
 
-# fillers alone, because decap placed after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fillers of both flavours alone, because decap placed after routing can break spacing to the wires
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 global_connect
 save_stage 6_final
