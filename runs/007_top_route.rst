@@ -110,8 +110,15 @@ The first pass took 25 minutes on 7 threads and left 9,734 violations, mostly en
 keep-out, short and spacing markers on M2 and M3, and the second took 31 minutes. The
 count fell to 111 by the tenth pass and then moved between 23 and 121, on M4 and M6,
 which points at the crowded west end column. The last passes, on the stubborn tiles,
-took 5 to over 15 minutes each, and after 64 passes (3 h 40 min) 23 violations remained,
-with the 65th and last still running when this record was written.
+took 5 to over 15 minutes each, and the route ended after 65 passes (4 hours) with 21
+violations. The final stage then stopped on its fill:
+
+.. code-block:: text
+
+   [ERROR DPL-0050] No fillers found for SLVTN.
+
+The top has SLVT cells, and the stage offered the LVT fillers alone. It now places both
+flavours, as the tile's does, and was started again on the routed database.
 
 Flat timing trial
 =================
@@ -134,4 +141,5 @@ tree as built first. The figures are no sign-off result:
    flat_timing: tile flops 39008, clock arrival 167.8 to 174.8 ps, skew 6.9 ps (limit 100)
 
 Not run in this record: fill, GDS, the top's sign-off, flat timing with parasitics and
-the scan shift through the top's netlist.
+the scan shift through the top's netlist. The routed database is
+``build/pia_top/5_2_route.odb``, which the next final stage starts from.

@@ -82,10 +82,10 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 5,690.9
    * - ``007_top_route``
      - top
-     - detailed route, last pass running
+     - detailed route
      - −177.3 (global route)
      - −4,618
      - +0.7
      - 0
-     - 23 router violations after 64 passes
+     - 21 router violations after 65 passes
      - 87,324.8 (with macros and tiles)

@@ -54,8 +54,9 @@ Open, and not signed off:
 
 * The top is placed on the routed tile's abstract, its clock trees are built and
   repaired, and it is routed globally and in detail (`runs/007`). At this commit its
-  detailed route is still in its last pass, with 23 violations left after 64 passes,
-  around the west end column where the mesh lanes enter. After global route setup
+  detailed route ended after its 65 passes with 21 violations, around the west end
+  column where the mesh lanes enter. The first final stage stopped for want of SLVT
+  fillers (fixed), so the top has no filled database or GDS at this commit. After global route setup
   misses by 177 ps on tile 0's mesh inputs, through delay cells that hold repair added and
   the same paths do not need (+180 ps of hold slack without them), and on the reset to
   the tiles, which needs repeaters. Both are for a scripted ECO on the routed top, which
