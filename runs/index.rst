@@ -89,3 +89,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - 21 router violations after 65 passes
      - 87,324.8 (with macros and tiles)
+   * - ``008_flat_timing``
+     - tile and top, flat
+     - flat timing with parasitics
+     - −276.3
+     - −6,914.3
+     - −1.9
+     - n/a
+     - n/a
+     - n/a

@@ -37,9 +37,9 @@ uncertainties, on extracted parasitics unless the row says otherwise.
 | channels between tiles | at most 10 um | 6.048 um | `runs/007` |
 | mesh latency | at most 10 cycles | 9 cycles, checked in every bench run | bench |
 | SLVT share | at most 28% of cells | 11.6% of the routed tile, 18.8% of the top after global route | `runs/006`, `runs/007` |
-| top setup and hold | 0 ps slack | −177.3 ps setup, +0.7 ps hold after global route, not yet extracted | `runs/007` |
-| skew across all tile registers | at most 100 ps | 85.7 ps at SS over tile and top registers after global route; flat timing not yet run | `runs/007` |
-| flat timing across the array | met | not yet run on the routed top | |
+| top setup and hold | 0 ps slack | −247.8 ps setup, −7.9 ps hold in the final stage's own report, extracted | `runs/007` |
+| skew across all tile registers | at most 100 ps | 79.2 ps at SS, 62.6 ps at FF, flat with parasitics | `runs/008` |
+| flat timing across the array | met | hops between tiles pass both ways; setup −276.3 ps at SS on the top's mesh inputs, hold −1.9 ps at FF | `runs/008` |
 | top IR drop, DRC, LVS | 1.7% share of the 2% per rail, clean | not yet measured (no top GDS) | |
 
 ## Status
@@ -55,15 +55,16 @@ Open, and not signed off:
 * The top is placed on the routed tile's abstract, its clock trees are built and
   repaired, and it is routed globally and in detail (`runs/007`). At this commit its
   detailed route ended after its 65 passes with 21 violations, around the west end
-  column where the mesh lanes enter. The first final stage stopped for want of SLVT
-  fillers (fixed), so the top has no filled database or GDS at this commit. After global route setup
+  column where the mesh lanes enter. Its final stage (fill, netlist, SPEF) ran, but the
+  GDS merge stopped on a LEF read twice (`Duplicate MACRO name: pia_tile`), so the top
+  has no GDS at this commit. After global route setup
   misses by 177 ps on tile 0's mesh inputs, through delay cells that hold repair added and
   the same paths do not need (+180 ps of hold slack without them), and on the reset to
   the tiles, which needs repeaters. Both are for a scripted ECO on the routed top, which
   is not written yet.
-* The top's fill, GDS and sign-off run, flat timing across the array with parasitics and
-  the scan shift through the top's chains have not been run. Flat timing ran only as a
-  trial on the global-routed top without parasitics (`runs/007`).
+* The top's GDS and sign-off run and
+  the scan shift through the top's chains have not been run. Flat timing ran with
+  parasitics on the routed top (`runs/008`).
 * The top's final stage renames 49 nets that share a name with a scripted clock buffer,
   because Yosys refused the netlist otherwise; this runs first on the next final stage.
 
