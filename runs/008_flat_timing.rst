@@ -5,7 +5,7 @@ Run 008: flat timing across the array
 ``make check-flat_timing`` timed the top's final netlist with eight copies of the routed
 tile's netlist in OpenSTA, with the top's SPEF from its final stage and the tile's SPEF
 for each instance, one session for each mode and corner. The top's database behind it is
-the routed one of ``runs/007``, with 21 router violations left and no GDS yet, so these
+the routed one of ``runs/007``, with 21 router violations left and no sign-off run, so these
 figures are a first look and not a sign-off result.
 
 .. list-table::

@@ -113,14 +113,19 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/pia_top/detail_route.tcl $(TOP_STA
 $(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/pia_top/final.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) flow/pia_top/final.tcl 2>&1 | tee $(TOP)/6_final.log
 
-# the lyt's lef paths count from the def's folder, or the vias are lost with a
-# warning only. The kit has no layout of the SRAMs, so they stay empty.
+# The lyt's lef paths count from the def's folder, or the vias are lost with a
+# warning only. The def is streamed from a folder of its own, because klayout also
+# reads every lef beside the def, and the placed tile's abstract lies in build/pia_top.
+# The kit has no layout of the SRAMs, so they stay empty.
+TOP_GDS_DIR := $(TOP)/gds
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP_TILE_BUILD)/7_eco.gds
+	mkdir -p $(TOP_GDS_DIR)
+	cp $(TOP)/6_final.def $(TOP_GDS_DIR)/6_final.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
-		--output $(TOP)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(realpath $(TOP))
-	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=pia_top -rd in_def=$(realpath $(TOP))/6_final.def \
+		--output $(TOP_GDS_DIR)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $$(realpath $(TOP_GDS_DIR))
+	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=pia_top -rd in_def=$$(realpath $(TOP_GDS_DIR))/6_final.def \
 		-rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
-		-rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ \
+		-rd tech_file=$(TOP_GDS_DIR)/klayout.lyt -rd out_file=$@ \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/6_gds.log
 
 # the bumps' feed points for the drop analysis, from the grid's M9 straps

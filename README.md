@@ -55,15 +55,14 @@ Open, and not signed off:
 * The top is placed on the routed tile's abstract, its clock trees are built and
   repaired, and it is routed globally and in detail (`runs/007`). At this commit its
   detailed route ended after its 65 passes with 21 violations, around the west end
-  column where the mesh lanes enter. Its final stage (fill, netlist, SPEF) ran, but the
-  GDS merge stopped on a LEF read twice (`Duplicate MACRO name: pia_tile`), so the top
-  has no GDS at this commit. After global route setup
+  column where the mesh lanes enter. Its final stage (fill, netlist, SPEF) ran, and its
+  GDS was streamed once the DEF was read from a folder without the placed tile's
+  abstract (KLayout had read that LEF twice). After global route setup
   misses by 177 ps on tile 0's mesh inputs, through delay cells that hold repair added and
   the same paths do not need (+180 ps of hold slack without them), and on the reset to
   the tiles, which needs repeaters. Both are for a scripted ECO on the routed top, which
   is not written yet.
-* The top's GDS and sign-off run and
-  the scan shift through the top's chains have not been run. Flat timing ran with
+* The top's sign-off run and the scan shift through the top's chains have not been run. Flat timing ran with
   parasitics on the routed top (`runs/008`).
 * The top's final stage renames 49 nets that share a name with a scripted clock buffer,
   because Yosys refused the netlist otherwise; this runs first on the next final stage.
