@@ -107,7 +107,7 @@ $(TILE)/%.gds: $(TILE)/%.odb
 
 # slew and hold repair on the routed tile, on the final stage's parasitics; the views for the
 # top come from its database
-$(TILE)/7_eco.odb: $(TILE)/6_final.odb flow/pia_tile/eco.tcl flow/common/stage.tcl flow/pia_tile/band.tcl
+$(TILE)/7_eco.odb: $(TILE)/6_final.odb flow/pia_tile/eco.tcl flow/common/eco.tcl flow/common/stage.tcl flow/pia_tile/band.tcl
 	$(call TILE_STAGE,flow/pia_tile/eco.tcl,7_eco)
 
 tile-views: $(TILE)/views/pia_tile_slow.lib $(TILE)/views/pia_tile_typical.lib $(TILE)/views/pia_tile_fast.lib

@@ -7,14 +7,14 @@ CHECK_STA := sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 # the latest database of each level
 CHECK_TILE_DB ?= $(firstword $(wildcard build/pia_tile/7_eco.odb) build/pia_tile/placed.odb)
-CHECK_TOP_DB ?= $(firstword $(wildcard build/pia_top/6_final.odb) build/pia_top/placed.odb)
+CHECK_TOP_DB ?= $(firstword $(wildcard build/pia_top/7_eco.odb) build/pia_top/placed.odb)
 
 # final views for flat timing and scan
 CHECK_TILE_NETLIST ?= build/pia_tile/views/pia_tile.v
 CHECK_TILE_SPEF ?= build/pia_tile/views/pia_tile.spef
 CHECK_TILE_CHAINS ?= build/pia_tile/scan_chains.txt
-CHECK_TOP_NETLIST ?= build/pia_top/6_final.v
-CHECK_TOP_SPEF ?= build/pia_top/6_final.spef
+CHECK_TOP_NETLIST ?= build/pia_top/7_eco.v
+CHECK_TOP_SPEF ?= build/pia_top/7_eco.spef
 CHECK_TOP_CHAINS ?= build/pia_top/scan_chains.txt
 
 .PHONY: own-checks check-four_state check-floorplan check-slvt_share check-mesh_latency check-flat_timing \

@@ -22,5 +22,9 @@ proc open_top_corners {stage} {
   }
   read_db $build/$stage.odb
   setup_stage
+  # The tile's timing views carry no slew limit on their input pins, so repair would leave a
+  # long top net into the tiles at any slew (the reset to all eight tiles reached 1.4 ns).
+  # The cell libraries' own limit is applied to every pin.
+  set_max_transition 320 [current_design]
   puts "tile views from $tile_views"
 }

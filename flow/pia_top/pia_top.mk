@@ -62,7 +62,7 @@ $(TOP)/placed_timing.rpt: $(TOP)/placed.odb flow/pia_top/timing.tcl constraints/
 $(TOP)/placed.png: $(TOP)/placed.odb flow/pia_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pia_top/picture.tcl 2>&1 | tee $(TOP)/picture.log
 
-$(TOP)/final.png: $(TOP)/6_final.odb flow/pia_top/picture_final.tcl
+$(TOP)/final.png: $(TOP)/7_eco.odb flow/pia_top/picture_final.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pia_top/picture_final.tcl 2>&1 | tee $(TOP)/picture_final.log
 
 top-clean:
@@ -86,7 +86,7 @@ TOP_GDS_CELLS := $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap
 	$(TOP_TILE_BUILD)/7_eco.gds
 
 .PHONY: top-final top-route top-grt top-cts top-signoff
-top-final: $(TOP)/6_final.gds $(TOP)/final.png
+top-final: $(TOP)/7_eco.gds $(TOP)/final.png
 top-route: $(TOP)/5_2_route.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-cts: $(TOP)/4_3_repair.odb
@@ -113,20 +113,24 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/pia_top/detail_route.tcl $(TOP_STA
 $(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/pia_top/final.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) flow/pia_top/final.tcl 2>&1 | tee $(TOP)/6_final.log
 
+# slew, setup and hold repair on the routed top, on the final stage's parasitics
+$(TOP)/7_eco.odb: $(TOP)/6_final.odb flow/pia_top/eco.tcl flow/common/eco.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
+	$(TOP_OPENROAD) flow/pia_top/eco.tcl 2>&1 | tee $(TOP)/7_eco.log
+
 # The lyt's lef paths count from the def's folder, or the vias are lost with a
 # warning only. The def is streamed from a folder of its own, because klayout also
 # reads every lef beside the def, and the placed tile's abstract lies in build/pia_top.
 # The kit has no layout of the SRAMs, so they stay empty.
 TOP_GDS_DIR := $(TOP)/gds
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP_TILE_BUILD)/7_eco.gds
+$(TOP)/7_eco.gds: $(TOP)/7_eco.odb $(TOP_TILE_BUILD)/7_eco.gds
 	mkdir -p $(TOP_GDS_DIR)
-	cp $(TOP)/6_final.def $(TOP_GDS_DIR)/6_final.def
+	cp $(TOP)/7_eco.def $(TOP_GDS_DIR)/7_eco.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
 		--output $(TOP_GDS_DIR)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $$(realpath $(TOP_GDS_DIR))
-	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=pia_top -rd in_def=$$(realpath $(TOP_GDS_DIR))/6_final.def \
+	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=pia_top -rd in_def=$$(realpath $(TOP_GDS_DIR))/7_eco.def \
 		-rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
 		-rd tech_file=$(TOP_GDS_DIR)/klayout.lyt -rd out_file=$@ \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/6_gds.log
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/7_gds.log
 
 # the bumps' feed points for the drop analysis, from the grid's M9 straps
 signoff/pia_top.bumps.toml: $(TOP)/2_3_pdn.odb flow/pia_top/bumps.tcl

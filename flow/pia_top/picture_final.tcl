@@ -1,5 +1,5 @@
 source flow/pia_top/settings.tcl
-read_db $build/6_final.odb
+read_db $build/7_eco.odb
 
 # signal routing over the tile row and the strip, without supplies, fill and taps
 gui::show {

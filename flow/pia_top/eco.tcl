@@ -1,0 +1,90 @@
+source flow/pia_top/corners.tcl
+source flow/pia_top/clock_report.tcl
+
+# the port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+open_top_corners 6_final
+free_scan_enable
+set_propagated_clock [all_clocks]
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use [get_lib_cells $delay_cells]
+
+# slack and slew are judged on the final stage's extraction of the same database
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+report_stage 7_eco_start
+
+# both corners in one session read the tile's port budgets a few ps away from sign-off,
+# which loads one corner at a time, so the targets carry a margin
+set hold_target 5.0
+set setup_target 10.0
+set block [ord::get_db_block]
+source flow/common/eco.tcl
+eco_record_masters
+
+remove_fillers
+global_route -start_incremental
+
+# long nets whose slew the routed wires pushed over the library's limit, the tile pins included
+repair_design
+
+# Delay cells that hold repair put on a path which misses setup are made as small as the hold
+# slack of every path through them allows, down to a plain buffer. Hold repair at the tree
+# stage judged them on estimated wires; the routed wires may have given the hold back.
+set setup_ends [lmap end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target -group_path_count 1000] { $end pin }]
+puts "[llength $setup_ends] endpoints under the setup target"
+set shrunk 0
+foreach pin $setup_ends {
+  foreach cell [path_cells $pin max] {
+    if {[endpoint_slack $pin max] >= $setup_target} {
+      break
+    }
+    set master [[$cell liberty_cell] name]
+    set index [lsearch -exact $delay_cells $master]
+    if {$index < 0} {
+      continue
+    }
+    set smaller [lreverse [lrange $delay_cells 0 [expr {$index - 1}]]]
+    lappend smaller BUFx2_ASAP7_75t_L
+    foreach next $smaller {
+      replace_cell $cell $next
+      if {[through_slack $cell min] < $hold_target} {
+        replace_cell $cell $master
+        break
+      }
+      set master $next
+    }
+    if {$master ne [lindex $delay_cells $index]} {
+      incr shrunk
+      puts "[get_full_name $cell]: [lindex $delay_cells $index] to $master"
+    }
+  }
+}
+puts "setup: $shrunk delay cells made smaller"
+
+eco_hold
+
+# setup misses that are left, faster flavour on the non-delay buffers
+set setup_ends [lmap end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target -group_path_count 1000] { $end pin }]
+eco_setup_flavour $setup_ends
+
+eco_legalize
+global_route -end_incremental
+eco_detailed_route $build/7_eco_drc.rpt
+check_antennas
+
+# fillers of both flavours alone, as in the final stage
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement
+global_connect
+save_stage 7_eco
+write_def $build/7_eco.def
+write_verilog $build/7_eco.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_eco.spef
+read_spef -corner slow $build/7_eco.spef
+read_spef -corner fast $build/7_eco.spef
+report_tree $build/7_clock.rpt
+report_stage 7_eco
