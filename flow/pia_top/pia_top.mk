@@ -3,7 +3,7 @@
 TOP := $(CURDIR)/build/pia_top
 TOP_RTL := $(sort $(wildcard rtl/top/*.v rtl/tile/*.v))
 TOP_VARIANT ?= base
-TOP_THREADS ?= 8
+TOP_THREADS ?= 10
 TOP_SYNTH := $(TOP)/orfs/results/asap7/pia_top/$(TOP_VARIANT)
 TOP_TILE := $(CURDIR)/build/pia_tile/placed.odb
 
@@ -91,7 +91,7 @@ top-route: $(TOP)/5_2_route.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-cts: $(TOP)/4_3_repair.odb
 
-$(TOP)/tile_early/pia_tile_%.lib: $(TOP_TILE_BUILD)/4_1_cts.odb flow/pia_top/tile_early_views.tcl
+$(TOP)/tile_early/pia_tile_%.lib: $(TOP_TILE_BUILD)/5_1_grt.odb flow/pia_top/tile_early_views.tcl
 	mkdir -p $(@D)
 	VIEW_CORNER=$* $(TOP_OPENROAD) flow/pia_top/tile_early_views.tcl 2>&1 | tee $(@D)/$*.log
 

@@ -12,8 +12,11 @@ define_corners $corner
 foreach file [corner_libraries $library] {
   read_liberty -corner $corner $file
 }
-read_db build/pia_tile/4_1_cts.odb
+# the tile's global-routed database; its wires are estimated from placement, the clock's on
+# M5 as in the tile's own clock tree stage (the guides file gives no parasitics)
+read_db build/pia_tile/5_1_grt.odb
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 
 read_sdc flow/pia_tile/views.sdc
 set_propagated_clock [all_clocks]
