@@ -633,10 +633,18 @@ worst path (``u_fprime/read_offset[2][6]`` to ``u_fprime/product_1[14]``) was la
    * - fill, netlist, parasitics
      - ``flow/pia_top/final.tcl``
      - ``6_final.odb``, ``6_final.v``, ``6_final.spef``
+   * - ECO on the routed top: slew repair, delay cells on setup misses made smaller, hold
+       fixes, incremental routing, fill, netlist, parasitics
+     - ``flow/pia_top/eco.tcl`` with ``flow/common/eco.tcl``
+     - ``7_eco.odb``, ``7_eco.v``, ``7_eco.spef``
    * - GDS, the tile's GDS merged, the SRAMs empty
      - KLayout ``def2stream.py``
-     - ``6_final.gds``
+     - ``7_eco.gds``
 
-``make top-final`` runs them in order, and ``make top-signoff`` runs the sign-off command.
-Until the routed tile's views exist in ``build/pia_tile/views``, the stages use views
-written from the tile's clock tree database by ``flow/pia_top/tile_early_views.tcl``.
+``make top-final`` runs them in order, and ``make top-signoff`` runs the sign-off command
+on ``7_eco``. Until the routed tile's views exist in ``build/pia_tile/views``, the stages
+use views written from the tile's global-routed database by
+``flow/pia_top/tile_early_views.tcl`` (wires estimated from placement, the clock's on M5).
+The stages from the global route on read the routed tile's views. The flow applies the
+cell libraries' 320 ps slew limit to every pin, since the tile's views carry none on their
+inputs.
