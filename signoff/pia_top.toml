@@ -6,14 +6,15 @@ patience = 4
 
 # the routed tile's views; the early run in CI points them at views of the placed tile
 [vars]
-top_odb = "build/pia_top/7_eco.odb"
+top_stage = "7_eco"
+top_odb = "build/pia_top/$top_stage.odb"
 tile_build = "build/pia_tile"
 tile_views = "build/pia_tile/views"
 
 [files]
 synth = "build/pia_top/1_synth.v"
 odb = "$top_odb"
-gds = "build/pia_top/7_eco.gds"
+gds = "build/pia_top/$top_stage.gds"
 
 [[mode]]
 name = "func"

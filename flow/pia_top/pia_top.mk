@@ -122,19 +122,21 @@ $(TOP)/7_eco.odb: $(TOP)/6_final.odb flow/pia_top/eco.tcl flow/common/eco.tcl fl
 # reads every lef beside the def, and the placed tile's abstract lies in build/pia_top.
 # The kit has no layout of the SRAMs, so they stay empty.
 TOP_GDS_DIR := $(TOP)/gds
-$(TOP)/7_eco.gds: $(TOP)/7_eco.odb $(TOP_TILE_BUILD)/7_eco.gds
+$(TOP)/%.gds: $(TOP)/%.odb $(TOP_TILE_BUILD)/7_eco.gds
 	mkdir -p $(TOP_GDS_DIR)
-	cp $(TOP)/7_eco.def $(TOP_GDS_DIR)/7_eco.def
+	cp $(TOP)/$*.def $(TOP_GDS_DIR)/$*.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
 		--output $(TOP_GDS_DIR)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $$(realpath $(TOP_GDS_DIR))
-	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=pia_top -rd in_def=$$(realpath $(TOP_GDS_DIR))/7_eco.def \
+	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=pia_top -rd in_def=$$(realpath $(TOP_GDS_DIR))/$*.def \
 		-rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
 		-rd tech_file=$(TOP_GDS_DIR)/klayout.lyt -rd out_file=$@ \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/7_gds.log
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/$*_gds.log
 
 # the bumps' feed points for the drop analysis, from the grid's M9 straps
 signoff/pia_top.bumps.toml: $(TOP)/2_3_pdn.odb flow/pia_top/bumps.tcl
 	$(TOP_OPENROAD) flow/pia_top/bumps.tcl 2>&1 | tee $(TOP)/bumps.log
 
+# TOP_STAGE_SIGNOFF=6_final judges the final stage before the ECO
+TOP_STAGE_SIGNOFF ?= 7_eco
 top-signoff: signoff/pia_top.bumps.toml
-	signoff run signoff/pia_top.toml --out $(TOP)/signoff -j $(TOP_THREADS)
+	signoff run signoff/pia_top.toml -D top_stage=$(TOP_STAGE_SIGNOFF) --out $(TOP)/signoff/$(TOP_STAGE_SIGNOFF) -j $(TOP_THREADS)
