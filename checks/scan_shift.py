@@ -93,6 +93,68 @@ def cell_models(model_dir, output):
     return len(modules)
 
 
+def used_masters(netlists):
+    masters = {}
+    instance = re.compile(r"^\s*(\w+_ASAP7_75t_(?:L|SL|R))\s+(?:\\\S+|\w+)\s*\(\s*(\S)", re.M)
+    for netlist in netlists:
+        with open(netlist) as source:
+            for master, first in instance.findall(source.read()):
+                masters.setdefault(master, set()).add(first == ")")
+    return masters
+
+
+# Verilator can't take the kit's sequential UDPs, so Yosys rebuilds the cells from the SS
+# Liberty files. Yosys skips the clock gates, because their state is a statetable, so they
+# are written here from that table. The latch is open while CLK is low and holds ENA | SE.
+def liberty_models(library_dir, netlists, output):
+    masters = used_masters(netlists)
+    if not masters:
+        fail("no kit cells in the netlists")
+    flavours = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
+    libraries = []
+    for flavour in sorted({master.rsplit("_", 1)[1] for master in masters}):
+        found = [os.path.join(library_dir, name) for name in sorted(os.listdir(library_dir))
+                 if re.match(rf"asap7sc7p5t_[A-Z]+_{flavours[flavour]}_SS_nldm_\d+\.lib(\.gz)?$", name)]
+        if not found:
+            fail(f"no SS Liberty files of {flavours[flavour]} cells in {library_dir}")
+        libraries += found
+
+    script = os.path.join(os.path.dirname(output), "liberty_models.ys")
+    library_models = os.path.join(os.path.dirname(output), "liberty_cells.v")
+    with open(script, "w") as commands:
+        for library in libraries:
+            commands.write(f"read_liberty -ignore_miss_func {library}\n")
+        commands.write(f"write_verilog -noattr {library_models}\n")
+    log = os.path.join(os.path.dirname(output), "liberty_models.log")
+    with open(log, "w") as messages:
+        result = subprocess.run(["yosys", "-q", "-s", script], stdout=messages, stderr=messages)
+    if result.returncode != 0:
+        fail(f"yosys failed, see {log}")
+    with open(library_models) as source:
+        text = source.read()
+    modules = {}
+    for module in re.findall(r"^module\s+\w+\b.*?^endmodule", text, re.M | re.S):
+        modules[re.match(r"module\s+(\w+)", module).group(1)] = module
+
+    with open(output, "w") as models:
+        for master in sorted(masters):
+            if master.startswith("ICG"):
+                models.write(f"module {master} (GCLK, ENA, SE, CLK);\n"
+                             "  output GCLK;\n"
+                             "  input ENA, SE, CLK;\n"
+                             "  reg IQ;\n"
+                             "  always @* if (!CLK) IQ = ENA | SE;\n"
+                             "  assign GCLK = CLK & IQ;\n"
+                             "endmodule\n\n")
+            elif master in modules:
+                models.write(modules[master] + "\n\n")
+            elif masters[master] == {True}:
+                models.write(f"module {master};\nendmodule\n\n")
+            else:
+                fail(f"no Liberty function for {master}")
+    return len(masters)
+
+
 def port_bit(name):
     match = re.match(r"(\w+)\[(\d+)\]$", name)
     if match:
@@ -110,15 +172,19 @@ def main():
     parser.add_argument("--extra", nargs="*", default=[], help="models of macros in the netlist")
     parser.add_argument("--out", default="build/checks/scan_shift")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus")
+    parser.add_argument("--jobs", type=int, default=4, help="Verilator compile jobs and simulation threads")
     arguments = parser.parse_args()
 
-    for tool in ("iverilog", "vvp"):
+    tools = {"icarus": ("iverilog", "vvp"), "verilator": ("verilator", "yosys", "make")}[arguments.simulator]
+    for tool in tools:
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
     for path in [arguments.netlist, arguments.chains] + arguments.extra:
         if not os.path.isfile(path):
             fail(f"{path} not found")
-    model_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
+    model_dir = os.path.join(platform, "verilog/stdcell" if arguments.simulator == "icarus" else "lib/NLDM")
     if not os.path.isdir(model_dir):
         fail(f"{model_dir} not found")
 
@@ -135,7 +201,10 @@ def main():
 
     os.makedirs(arguments.out, exist_ok=True)
     models = os.path.join(arguments.out, "cells.v")
-    count = cell_models(model_dir, models)
+    if arguments.simulator == "icarus":
+        count = cell_models(model_dir, models)
+    else:
+        count = liberty_models(model_dir, [arguments.netlist] + arguments.extra, models)
 
     # alternating bits, then random ones, then random fill that stays in the chains
     generator = random.Random(arguments.seed)
@@ -198,24 +267,59 @@ def main():
         source.write("\n".join(lines) + "\n")
 
     # simulation
-    program = os.path.join(arguments.out, "sim.vvp")
+    sources = [bench, arguments.netlist, models] + arguments.extra
     compile_log = os.path.join(arguments.out, "compile.log")
+    if arguments.simulator == "icarus":
+        program = os.path.join(arguments.out, "sim.vvp")
+        compiler = ["iverilog", "-g2012", "-o", program, "-s", "scan_shift_tb"] + sources
+        simulations = [["vvp", "-n", program]]
+    else:
+        build = os.path.join(arguments.out, "obj_dir")
+        compiler = ["verilator", "--binary", "--timing", "--top-module", "scan_shift_tb",
+                    "--Mdir", build, "-o", "scan_shift_sim", "-j", str(arguments.jobs),
+                    "--threads", str(arguments.jobs), "--timescale", "1ns/1ps",
+                    "-Wno-fatal", "-Wno-lint", "-Wno-style"] + sources
+        program = os.path.join(build, "scan_shift_sim")
+        simulations = [[program, f"+verilator+rand+reset+{value}"] for value in (0, 1)]
+    samples_path = os.path.join(arguments.out, "samples.txt")
+    if os.path.exists(samples_path):
+        os.remove(samples_path)
     with open(compile_log, "w") as log:
-        result = subprocess.run(["iverilog", "-g2012", "-o", program, "-s", "scan_shift_tb", bench,
-                                 arguments.netlist, models] + arguments.extra, stdout=log, stderr=log)
+        result = subprocess.run(compiler, stdout=log, stderr=log)
     if result.returncode != 0:
-        fail(f"iverilog failed, see {compile_log}")
+        fail(f"{compiler[0]} failed, see {compile_log}")
     run_log = os.path.join(arguments.out, "run.log")
+    runs = []
     with open(run_log, "w") as log:
-        result = subprocess.run(["vvp", "-n", program], stdout=log, stderr=log)
-    if result.returncode != 0:
-        fail(f"vvp exited with {result.returncode}, see {run_log}")
+        for index, simulation in enumerate(simulations):
+            result = subprocess.run(simulation, stdout=log, stderr=log)
+            if result.returncode != 0:
+                fail(f"{os.path.basename(simulation[0])} exited with {result.returncode}, see {run_log}")
+            if not os.path.isfile(samples_path):
+                fail(f"no {samples_path}")
+            if len(simulations) > 1:
+                with open(samples_path) as source:
+                    runs.append(source.read().splitlines())
+                os.replace(samples_path, os.path.join(arguments.out, f"samples_{index}.txt"))
+
+    # Verilator has two states, so every flop starts at 0 in one run and at 1 in the other.
+    # A bit on which the runs differ is written as x, as Icarus shows it.
+    if runs:
+        if len(set(map(len, runs))) != 1:
+            fail("the runs wrote different numbers of samples")
+        with open(samples_path, "w") as merged:
+            for lines in zip(*runs):
+                if len(set(map(len, lines))) != 1:
+                    fail("the runs wrote samples of different widths")
+                merged.write("".join(bits[0] if len(set(bits)) == 1 else "x" for bits in zip(*lines)) + "\n")
 
     # each output against its input delayed by the chain's length
-    with open(os.path.join(arguments.out, "samples.txt")) as source:
+    with open(samples_path) as source:
         samples = [line.strip() for line in source if line.strip()]
     if len(samples) != cycles:
         fail(f"{len(samples)} samples for {cycles} cycles")
+    if any(len(sample) != len(chains) for sample in samples):
+        fail(f"samples of other than {len(chains)} bits")
     failures = 0
     for position, chain in enumerate(chains):
         length = chain["length"]
