@@ -62,8 +62,10 @@ proc add_delay_cell {pin name} {
   lassign [$flop getLocation] x y
   insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${name}_delay -net_name ${name}_delayed
-  # the tool appends a number to the given names
-  set cell [lindex [get_cells ${name}_delay*] 0]
+  # the new cell is found as the load's driver, since the tool appends a number to the given
+  # names and puts the cell in the load's module
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  set cell [$driver instance]
   set previous [lindex $::delay_cells 0]
   foreach master [lrange $::delay_cells 1 end] {
     if {[endpoint_slack $pin min] >= $::hold_target} {
