@@ -165,11 +165,11 @@ proc eco_legalize {{before_placement {}}} {
 # The router can stop on a pin left without an access point by a neighbour that moved
 # (DRT-1231), on a net that was not touched. That net's wires are destroyed too, and the
 # route is started again.
-proc eco_detailed_route {report} {
+proc eco_detailed_route {report {passes 64}} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $passes -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break

@@ -70,7 +70,9 @@ eco_setup_flavour $setup_ends
 
 eco_legalize
 global_route -end_incremental
-eco_detailed_route $build/7_eco_drc.rpt
+# The top's main route spent its last 30 passes moving about 35 markers around, so the
+# ECO's route stops after 20 passes, and what remains is left to sign-off.
+eco_detailed_route $build/7_eco_drc.rpt 20
 check_antennas
 
 # fillers of both flavours alone, as in the final stage

@@ -1,5 +1,6 @@
 source flow/pia_top/settings.tcl
-read_db $build/7_eco.odb
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "7_eco"}]
+read_db $build/$stage.odb
 
 # signal routing over the tile row and the strip, without supplies, fill and taps
 gui::show {
@@ -8,5 +9,5 @@ gui::show {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::fit
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-  save_image -resolution [expr { $width / 2400.0 }] $build/final.png
+  save_image -resolution [expr { $width / 2400.0 }] $build/[expr {$stage eq "7_eco" ? "final" : $stage}].png
 } false
