@@ -98,3 +98,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - n/a
      - n/a
      - n/a
+   * - ``009_rebuild_top_route``
+     - tile, top
+     - tile sign-off (repeated), top detailed route
+     - tile +8.6, top −11.3 (global route)
+     - top −90
+     - tile +7.8, top −1.9 (global route)
+     - 0
+     - tile 0; top about 21 router violations after 64 passes
+     - tile 5,690.9; top 87,319.6 (with macros and tiles)

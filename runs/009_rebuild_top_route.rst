@@ -1,0 +1,133 @@
+==================================================
+Run 009: both levels rebuilt, top routed with ECO
+==================================================
+
+Both levels were built again from the committed files into an empty build folder: the
+tile with ``make tile-final`` (8 threads) and its sign-off run, and the top with ``make
+top`` (6 threads), ``make top-cts`` (6 threads) and ``make top-final`` (10 threads).
+
+Tile
+====
+
+Every stage of the tile gave the figures of ``runs/006`` again, so the flow repeats
+exactly at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - hold WNS at FF
+     - other
+   * - synthesis
+     - 
+     - 
+     - 40,452 cells
+   * - clock tree and repair
+     - +8.9 ps
+     - −9.5 ps
+     - 44,585 cells, 11.4% SLVT
+   * - global route
+     - +6.3 ps
+     - −9.9 ps
+     - no overflow
+   * - detailed route
+     - 
+     - 
+     - 13,142 violations after the first pass, 0 after the fourth
+   * - ECO (``7_eco``), in the stage's own session
+     - +2.8 ps
+     - +7.8 ps
+     - 2 buffers for slew, 4 delay cells, 3 hold cells moved, the same DRT-1231 retry
+   * - sign-off of ``7_eco``
+     - +8.6 ps
+     - +7.8 ps
+     - SIGNOFF PASS, 27 checks, the record of ``runs/006`` matched
+
+The ECO's procedures now stand in ``flow/common/eco.tcl`` for both levels, and the tile's
+ECO made the same edits with them.
+
+.. code-block:: text
+
+   figures: bench_pairs_per_kcycle=4000 synth_cells=40452 die_area_um2=9121.7 core_area_um2=8930
+   cell_area_um2=5690.9 wire_length_um=2.0927e+05 power_mw=13.107 period_ns=0.8888
+   setup_slack_ns=0.008561 hold_slack_ns=0.007845 timed_endpoints=20404 exceptions=2
+   excepted_endpoints=0
+   SIGNOFF PASS pia_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Top
+===
+
+Two changes came from ``runs/007``. The tree stage and its repair ran on views of the
+current tile (written from its global-routed database, clock wires on M5), where
+``runs/007`` had used the views of the older tile of ``runs/004``. The flow now applies the
+libraries' 320 ps slew limit to every pin, because the tile's views carry none, which had
+left the reset to the eight tiles at 1.4 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS at SS (ps)
+     - hold WNS at FF (ps)
+     - cells
+     - other
+   * - detailed placement, ideal clocks
+     - no negative slack
+     - +7.7
+     - 
+     - utilization 51.86%, floorplan check passed
+   * - scan chains
+     - −5.6 / −43
+     - −19.4
+     - 40,293
+     - 18.7% SLVT; four array chains of 9,753 flops, top chains of 3,088 and 3,089
+   * - clock trees
+     - −48.4 / −25,275
+     - −47.0
+     - 41,654
+     - 
+   * - setup and hold repair
+     - +10.1 / 0
+     - +6.0
+     - 42,532
+     - 859 hold cells, 8 of them in the west end column (243 in ``runs/007``)
+   * - global route, before repair
+     - −176.5 / −35,159
+     - −9.4
+     - 42,532
+     - no overflow
+   * - global route
+     - −11.3 / −90
+     - −1.9
+     - 42,707
+     - no overflow at 0.15 derating, 5.1% of the resources used; tile pins 24.9 ps apart
+       at SS, skew over tile and top registers 95.5 ps at SS and 48.3 ps at FF
+   * - detailed route
+     - 
+     - 
+     - 
+     - 9,110 violations after the first pass, 796 after the third, then between 21 and
+       154 up to the 64th
+
+The setup loss before the global route's repair is the reset again, and is repaired in
+the stage. The worst path after repair runs from the east feeder through the collector and
+the sequencer into the halo port, through a hold cell that the path does not need:
+
+.. code-block:: text
+
+   u_sequencer/_2178_/Y (NAND2x1_ASAP7_75t_L)   1219.0
+   u_halo_port/hold14520/Y (HB4xp67_ASAP7_75t_L)  1374.3
+   u_halo_port/answers_held[0]$_SDFF_PN0_/D      1399.2   slack −11.3
+
+Detailed routing took about three hours on 10 threads. Its first pass took 20 minutes and
+its second 24, and the last passes moved between 21 and 36 markers on M4 to M6 around.
+With the west end column now uncrowded, global route needed no congestion to be allowed.
+
+The scan shift check ran on the scan stage's netlist (``build/pia_top/4_1_scan.odb`` with
+the tile's global-routed netlist) as a trial: all six chains shifted 200 bits without an
+error, in Icarus (2 h 53 min) and in Verilator (22.5 min, of which 20 to compile), with
+identical samples. The top's check now uses Verilator.
+
+Not run at this record: the final stage, the ECO, the GDS and the top's sign-off run,
+flat timing on the rebuilt top and the scan shift on its routed netlist.

@@ -15,20 +15,21 @@ the west and east edges, and `core_clk` at the middle of the south edge.*
 
 ## Targets and results
 
-Figures are from commit `0c13b9f` and its runs, and each names the run that made it.
+Each figure names the run that made it. The tile's figures of `runs/006` (commit
+`0c13b9f`) came out the same when the tile was rebuilt at commit `3372053` (`runs/009`).
 Timing is at SS for setup and FF for hold, with 5% derates and the specification's
 uncertainties, on extracted parasitics unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | `runs/006` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks; 27 with the record check in `runs/009`) | `runs/006`, `runs/009` |
 | tile setup and hold | 0 ps slack | +8.6 ps setup, +7.8 ps hold | `runs/006` |
 | tile static IR drop | 0.3% share of the 2% per rail | 0.227% (1.59 mV) | `runs/006` |
 | tile power | | 13.1 mW on the workload (clock 3.7 mW) | `runs/006` |
 | tile clock | | latency 225 ps, skew 37 ps at SS | `runs/006` |
 | tile DRC, LVS, routing | clean | 0 router and DRC violations, LVS passed | `runs/006` |
 | throughput | 4 pairs a cycle | 4,000 pairs per 1,000 cycles, density and force passes | bench `test=workload` |
-| tile size | 28,000 cells | 40,452 cells at `N_SEG` = 8 | `runs/001` |
+| tile size | 28,000 cells | 40,452 cells at `N_SEG` = 8 | `runs/006` |
 | top's own logic | 13,000 cells | 31,185 cells | `runs/003` |
 | table segments | 16 planned, 8 to 24 | 8 | `runs/001` |
 | tile utilization | 58% | 59.1% placed, 64.1% after routing | `runs/006` |
@@ -52,20 +53,20 @@ The RTL is frozen at commit `7ff908d` (see below). CI runs the sign-off command'
 
 Open, and not signed off:
 
-* The top is placed on the routed tile's abstract, its clock trees are built and
-  repaired, and it is routed globally and in detail (`runs/007`). At this commit its
-  detailed route ended after its 65 passes with 21 violations, around the west end
-  column where the mesh lanes enter. Its final stage (fill, netlist, SPEF) ran, and its
-  GDS was streamed once the DEF was read from a folder without the placed tile's
-  abstract (KLayout had read that LEF twice). After global route setup
-  misses by 177 ps on tile 0's mesh inputs, through delay cells that hold repair added and
-  the same paths do not need (+180 ps of hold slack without them), and on the reset to
-  the tiles, which needs repeaters. Both are for a scripted ECO on the routed top, which
-  is not written yet.
-* The top's sign-off run and the scan shift through the top's chains have not been run. Flat timing ran with
-  parasitics on the routed top (`runs/008`).
-* The top's final stage renames 49 nets that share a name with a scripted clock buffer,
-  because Yosys refused the netlist otherwise; this runs first on the next final stage.
+* The top was rebuilt from an empty build folder with the current tile's views at its
+  tree stage (`runs/009`). Global route ended with no overflow at setup −11.3 ps and hold
+  −1.9 ps, against −177 ps in `runs/007`: hold repair no longer put delay cells on tile 0's
+  mesh inputs (8 hold cells in the west end column, 243 before), and the flow now holds
+  the tile pins to the libraries' 320 ps slew limit (the reset to the tiles had reached
+  1.4 ns). Three pins still exceeded it after global route (440 ps at tile 0's
+  `rec_in_data[7]`), which the ECO's slew repair is for. The detailed route (64 passes on 10 threads)
+  fell from 9,110 violations to about 21 in its last passes, on M4 to M6. At this commit
+  the final stage, the scripted ECO on the routed top (`flow/pia_top/eco.tcl`), the top's
+  GDS and its whole sign-off run were still to come.
+* Flat timing with parasitics ran on the top of `runs/007` (`runs/008`) and has not yet
+  been repeated on the rebuilt top. The scan shift through the top's six chains passed on
+  the scan-stage netlist of `runs/009` in Icarus and in Verilator with the same samples;
+  it has not yet run on the routed top's netlist.
 
 * The tile's 40,452 cells and the top's 31,185 own cells miss the specification's
   estimates of 28,000 and 13,000 (`signoff/pending`). The tile's sign-off passes because
