@@ -108,7 +108,12 @@ left the reset to the eight tiles at 1.4 ns.
      - 
      - 
      - 9,110 violations after the first pass, 796 after the third, then between 21 and
-       154 up to the 64th
+       154 up to the 64th, which left 21
+   * - final stage (``6_final``), extracted
+     - +3.6 / 0
+     - −1.9
+     - 42,707
+     - 
 
 The setup loss before the global route's repair is the reset again, and is repaired in
 the stage. The worst path after repair runs from the east feeder through the collector and
@@ -129,5 +134,22 @@ the tile's global-routed netlist) as a trial: all six chains shifted 200 bits wi
 error, in Icarus (2 h 53 min) and in Verilator (22.5 min, of which 20 to compile), with
 identical samples. The top's check now uses Verilator.
 
-Not run at this record: the final stage, the ECO, the GDS and the top's sign-off run,
-flat timing on the rebuilt top and the scan shift on its routed netlist.
+The 21 router violations lie where the hop lanes meet the tiles' mesh bands, on M4, M6
+and M7 at y = 162 to 169 um: spacing and shorts between a lane's wire and the tile's
+obstruction (tiles 2 and 7) and between lanes and a VSS strap in the channel between tiles
+3 and 4 (x = 488.3 um):
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: inst:g_tile\[7\].u_tile net:wb_data\[929\]
+           bbox = (857.0880, 162.0480) - (857.1950, 162.0800) on Layer M6
+   violation type: Metal Spacing
+           srcs: net:wb_data\[538\] net:VSS
+           bbox = (488.2640, 163.1970) - (488.4350, 163.2000) on Layer M6
+
+Flat timing on the final stage's netlist and parasitics, func at SS: setup +3.6 ps, hold
++14.7 ps, PASS.
+
+Not run at this record: the ECO, the GDS and the top's sign-off run, the rest of flat
+timing and the scan shift on the routed netlist.

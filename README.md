@@ -38,7 +38,7 @@ uncertainties, on extracted parasitics unless the row says otherwise.
 | channels between tiles | at most 10 um | 6.048 um | `runs/007` |
 | mesh latency | at most 10 cycles | 9 cycles, checked in every bench run | bench |
 | SLVT share | at most 28% of cells | 11.6% of the routed tile, 18.8% of the top after global route | `runs/006`, `runs/007` |
-| top setup and hold | 0 ps slack | −247.8 ps setup, −7.9 ps hold in the final stage's own report, extracted | `runs/007` |
+| top setup and hold | 0 ps slack | +3.6 ps setup, −1.9 ps hold in the final stage's own report, extracted | `runs/009` |
 | skew across all tile registers | at most 100 ps | 79.2 ps at SS, 62.6 ps at FF, flat with parasitics | `runs/008` |
 | flat timing across the array | met | hops between tiles pass both ways; setup −276.3 ps at SS on the top's mesh inputs, hold −1.9 ps at FF | `runs/008` |
 | top IR drop, DRC, LVS | 1.7% share of the 2% per rail, clean | not yet measured (no top GDS) | |
@@ -60,9 +60,10 @@ Open, and not signed off:
   the tile pins to the libraries' 320 ps slew limit (the reset to the tiles had reached
   1.4 ns). Three pins still exceeded it after global route (440 ps at tile 0's
   `rec_in_data[7]`), which the ECO's slew repair is for. The detailed route (64 passes on 10 threads)
-  fell from 9,110 violations to about 21 in its last passes, on M4 to M6. At this commit
-  the final stage, the scripted ECO on the routed top (`flow/pia_top/eco.tcl`), the top's
-  GDS and its whole sign-off run were still to come.
+  fell from 9,110 violations to 21, where the hop lanes meet the tiles' mesh bands. The
+  final stage read setup +3.6 ps and hold −1.9 ps, extracted. At this commit the scripted
+  ECO on the routed top (`flow/pia_top/eco.tcl`), the top's GDS and its whole sign-off run
+  were still running or to come.
 * Flat timing with parasitics ran on the top of `runs/007` (`runs/008`) and has not yet
   been repeated on the rebuilt top. The scan shift through the top's six chains passed on
   the scan-stage netlist of `runs/009` in Icarus and in Verilator with the same samples;
