@@ -196,12 +196,21 @@ if {$clocks eq "propagated"} {
   set earliest ""
   set latest ""
   set count 0
+  set unclocked 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     if {![string match {g_tile\[[0-7]\].u_tile/*} $name]} {
       continue
     }
-    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    # OpenSTA passes no edge through a clock gate whose SE is held at 1, so in shift the gated
+    # flops have no arrival and are counted apart
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9 || abs($early) > 1e9} {
+      incr unclocked
+      continue
+    }
+    set arrival [expr {($late + $early) / 2.0}]
     if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
       set earliest [list $arrival $name]
     }
@@ -217,6 +226,12 @@ if {$clocks eq "propagated"} {
   puts [format "flat_timing: tile flops %d, clock arrival %.1f to %.1f ps, skew %.1f ps (limit 100)" \
     $count [lindex $earliest 0] [lindex $latest 0] $skew]
   puts "flat_timing: earliest [lindex $earliest 1], latest [lindex $latest 1]"
+  if {$unclocked > 0} {
+    puts "flat_timing: $unclocked tile flops without a clock arrival, left out of the skew"
+    if {$mode eq "func"} {
+      lappend failures "$unclocked tile flops without a clock arrival"
+    }
+  }
   if {$skew > 100} {
     lappend failures [format "skew %.1f ps across the tiles" $skew]
   }
