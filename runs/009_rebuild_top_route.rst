@@ -148,8 +148,60 @@ obstruction (tiles 2 and 7) and between lanes and a VSS strap in the channel bet
            srcs: net:wb_data\[538\] net:VSS
            bbox = (488.2640, 163.1970) - (488.4350, 163.2000) on Layer M6
 
-Flat timing on the final stage's netlist and parasitics, func at SS: setup +3.6 ps, hold
-+14.7 ps, PASS.
+ECO
+===
 
-Not run at this record: the ECO, the GDS and the top's sign-off run, the rest of flat
-timing and the scan shift on the routed netlist.
+The ECO stage (``flow/pia_top/eco.tcl``) ran on the final stage's database and
+parasitics. It inserted 15 buffers on 14 nets over the slew limit, made no delay cell
+smaller (no setup miss under 10 ps ran through one), and added 26 delay cells at the hold
+misses under 5 ps: 47 cells new, resized or moved. Its detailed route left 998 violations
+after its first pass, which took about 20 minutes while another run shared the machine,
+and the stage was stopped there to free memory for the sign-off run below. The ECO
+database, its GDS and its sign-off are still to come.
+
+A dry run of the stage's edits on the global-routed database, with placement parasitics,
+first stopped where a delay cell at an SRAM pin took its module's path in its name; the
+shared procedure now finds the new cell as the load's driver.
+
+Flat timing
+===========
+
+``checks/flat_timing.tcl`` ran on the final stage's netlist and parasitics with the tile's
+final views (``make check-flat_timing`` with ``CHECK_TOP_NETLIST=build/pia_top/6_final.v``
+and ``CHECK_TOP_SPEF=build/pia_top/6_final.spef``, 2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - tile flop skew (ps)
+     - verdict
+   * - func SS
+     - +3.6
+     - +14.7
+     - 56.0
+     - PASS
+   * - func FF
+     - +186.9
+     - −1.9
+     - 41.1
+     - FAIL
+   * - shift SS
+     - +4,658.8
+     - +14.7
+     - 43.6 over 18,848 flops
+     - PASS
+
+The hold miss at FF is on the top's own logic, from ``u_collector/r2_word[113]`` to a
+force SRAM's ``wd_in[113]``, one of the 26 endpoints under 5 ps that the ECO gave a delay
+cell. Every hop between tiles passes with margin in both directions (worst hold at FF +66.6 ps on ``rec`` from tile
+3 to 4, worst setup at SS +103.2 ps on scan from tile 1 to 2).
+
+The shift sessions first stopped on a domain error: in shift, OpenSTA passes no edge
+through a clock gate whose SE is held at 1, so 20,160 tile flops have no clock arrival.
+The script now leaves them out of the skew, counts them, and fails only in func.
+
+Not run at this record: the ECO's route to the end, its GDS and sign-off, and the scan
+shift on the routed netlist.

@@ -33,14 +33,14 @@ uncertainties, on extracted parasitics unless the row says otherwise.
 | top's own logic | 13,000 cells | 31,185 cells | `runs/003` |
 | table segments | 16 planned, 8 to 24 | 8 | `runs/001` |
 | tile utilization | 58% | 59.1% placed, 64.1% after routing | `runs/006` |
-| top utilization | 52% | 51.9% placed | `runs/007` |
+| top utilization | 52% | 51.9% placed | `runs/007`, `runs/009` |
 | top outline | about 6:1 | 982.368 x 172.530 um, 5.69 | `doc/spec.rst`, Outlines |
 | channels between tiles | at most 10 um | 6.048 um | `runs/007` |
 | mesh latency | at most 10 cycles | 9 cycles, checked in every bench run | bench |
-| SLVT share | at most 28% of cells | 11.6% of the routed tile, 18.8% of the top after global route | `runs/006`, `runs/007` |
+| SLVT share | at most 28% of cells | 11.6% of the routed tile, 18.3% of the top after global route | `runs/006`, `runs/009` |
 | top setup and hold | 0 ps slack | +3.6 ps setup, −1.9 ps hold in the final stage's own report, extracted | `runs/009` |
-| skew across all tile registers | at most 100 ps | 79.2 ps at SS, 62.6 ps at FF, flat with parasitics | `runs/008` |
-| flat timing across the array | met | hops between tiles pass both ways; setup −276.3 ps at SS on the top's mesh inputs, hold −1.9 ps at FF | `runs/008` |
+| skew across all tile registers | at most 100 ps | 56.0 ps at SS, 41.1 ps at FF, flat with parasitics | `runs/009` |
+| flat timing across the array | met | hops between tiles pass both ways; setup +3.6 ps at SS, hold −1.9 ps at FF on one SRAM input (final stage, before the ECO) | `runs/009` |
 | top IR drop, DRC, LVS | 1.7% share of the 2% per rail, clean | not yet measured (no top GDS) | |
 
 ## Status
@@ -61,11 +61,13 @@ Open, and not signed off:
   1.4 ns). Three pins still exceeded it after global route (440 ps at tile 0's
   `rec_in_data[7]`), which the ECO's slew repair is for. The detailed route (64 passes on 10 threads)
   fell from 9,110 violations to 21, where the hop lanes meet the tiles' mesh bands. The
-  final stage read setup +3.6 ps and hold −1.9 ps, extracted. At this commit the scripted
-  ECO on the routed top (`flow/pia_top/eco.tcl`), the top's GDS and its whole sign-off run
-  were still running or to come.
-* Flat timing with parasitics ran on the top of `runs/007` (`runs/008`) and has not yet
-  been repeated on the rebuilt top. The scan shift through the top's six chains passed on
+  final stage read setup +3.6 ps and hold −1.9 ps, extracted, and its GDS was written.
+  The scripted ECO on the routed top (`flow/pia_top/eco.tcl`) made its edits (15 slew
+  buffers, 26 delay cells) and was stopped in its detailed route to free the machine for
+  the sign-off run, so the top's signed-off database is still the final stage's.
+* Flat timing with parasitics on the rebuilt top's final stage (`runs/009`): every hop
+  passes both ways and the tile flops' skew is 56.0 ps at SS, but hold misses by 1.9 ps
+  at FF on an SRAM input, which the ECO covers. The scan shift through the top's six chains passed on
   the scan-stage netlist of `runs/009` in Icarus and in Verilator with the same samples;
   it has not yet run on the routed top's netlist.
 
