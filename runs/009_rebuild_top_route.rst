@@ -193,6 +193,11 @@ and ``CHECK_TOP_SPEF=build/pia_top/6_final.spef``, 2 threads):
      - +14.7
      - 43.6 over 18,848 flops
      - PASS
+   * - shift FF
+     - +4,800.6
+     - −1.9
+     - 32.4 over 18,848 flops
+     - FAIL
 
 The hold miss at FF is on the top's own logic, from ``u_collector/r2_word[113]`` to a
 force SRAM's ``wd_in[113]``, one of the 26 endpoints under 5 ps that the ECO gave a delay
@@ -203,5 +208,19 @@ The shift sessions first stopped on a domain error: in shift, OpenSTA passes no 
 through a clock gate whose SE is held at 1, so 20,160 tile flops have no clock arrival.
 The script now leaves them out of the skew, counts them, and fails only in func.
 
-Not run at this record: the ECO's route to the end, its GDS and sign-off, and the scan
-shift on the routed netlist.
+Scan shift
+==========
+
+``make check-scan_shift-top`` with ``CHECK_TOP_NETLIST=build/pia_top/6_final.v`` (Verilator,
+4 jobs, 23 minutes) shifted every chain of the routed top without an error:
+
+.. code-block:: text
+
+   scan_shift: chain 0 scan_in[0] -> scan_out[0]: 9753 flops, inverting, 200 bits compared, 0 wrong
+   scan_shift: chain 4 scan_in[4] -> scan_out[4]: 3088 flops, not inverting, 6865 bits compared, 0 wrong
+   scan_shift: chain 5 scan_in[5] -> scan_out[5]: 3089 flops, inverting, 6864 bits compared, 0 wrong
+   scan_shift: PASS
+
+Chains 1 to 3 read as chain 0.
+
+Not run at this record: the ECO's route to the end, and its GDS and sign-off.
