@@ -112,8 +112,9 @@ the test or run that covers the finding, and its state in this checkout.
        about 37 ps of skew.
      - medium
      - Every capturing edge keeps hold margin in the tile's port budgets.
-     - ``checks/flat_timing.tcl`` at FF over every hop; run only on the placed netlists
-       without parasitics so far (worst hop hold +37.4 ps at FF)
+     - ``checks/flat_timing.tcl`` at FF over every hop, on the routed top's final stage
+       with parasitics: worst hop hold +66.6 ps at FF (``rec``, tile 3 to 4), worst hop
+       setup +103.2 ps at SS (``runs/009``)
    * - DR-15
      - At 0.16 um² a cell a tile is about 7,700 um², and the top is then 865 x 160 um
        at 52% (5.4:1), not 6:1.
