@@ -223,4 +223,41 @@ Scan shift
 
 Chains 1 to 3 read as chain 0.
 
+Sign-off of the final stage
+===========================
+
+The top's first whole sign-off run, on the final stage in func and shift (``make
+top-signoff TOP_STAGE_SIGNOFF=6_final TOP_THREADS=2``), reported these checks before it
+reached the DRC deck:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 98 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  structure    6 of 6 items passed, 118 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 297 s
+   PASS  bench        13 of 13 items passed, 597 s
+   PASS  coverage     3 of 3 items passed, 603 s
+   PASS  crossings    2 of 2 items passed, 634 s
+   PASS  placement    4 of 4 items passed, 668 s
+   PASS  gatesim      20 of 20 items passed, 900 s
+   FAIL  rtl          5 of 6 items passed, 1060 s
+           fail registers: 67 of 6178 registers' next states differ from the RTL: u_fprime.read_index[0][0], ...
+   PASS  grid         7 of 7 items passed, 1361 s
+   PASS  power        3 of 3 items passed, 1845 s
+
+The deck then cut the top's GDS into 357 windows, and with two jobs it would have needed
+about four hours, longer than the session had left. The run was stopped at 47 minutes,
+and the checks it had not reached were started in a run of their own with five jobs
+(``--only``, below). The DRC deck has not run on the top.
+
+The ``rtl`` miss is one of register matching, not of logic: 44 registers of the RTL and
+119 of the netlist have no partner (``collector_answer_index``, ``rho_index`` and
+``rho_value`` against ``u_halo_port.in_data_q[106]`` and up), and the 67 registers whose
+next states differ all read them (``u_fprime.read_index`` and ``read_offset``,
+``u_injector.plan_*``, ``u_halo_port.answer_buffer``). The equivalence of the final
+netlist to the synthesised one passed.
+
 Not run at this record: the ECO's route to the end, and its GDS and sign-off.

@@ -64,12 +64,21 @@ Open, and not signed off:
   final stage read setup +3.6 ps and hold −1.9 ps, extracted, and its GDS was written.
   The scripted ECO on the routed top (`flow/pia_top/eco.tcl`) made its edits (15 slew
   buffers, 26 delay cells) and was stopped in its detailed route to free the machine for
-  the sign-off run, so the top's signed-off database is still the final stage's.
+  the sign-off run, so the top's judged database is still the final stage's.
+* The top's whole sign-off run on the final stage (both modes) passed lock, size, design,
+  structure, equiv, bench, coverage, crossings, placement, gatesim, grid and power, and
+  failed `rtl` (67 of 6,178 registers, a register-matching miss listed in
+  `signoff/pending`). It was stopped before the DRC deck, which cut the top into 357
+  windows (about four hours on two jobs), and the checks it had not reached ran on their
+  own (`runs/009`). The DRC deck has not run on the top, so the top has no whole run with
+  a verdict yet.
 * Flat timing with parasitics on the rebuilt top's final stage (`runs/009`): every hop
   passes both ways and the tile flops' skew is 56.0 ps at SS, but hold misses by 1.9 ps
-  at FF on an SRAM input, which the ECO covers. The scan shift through the top's six chains passed on
-  the scan-stage netlist of `runs/009` in Icarus and in Verilator with the same samples;
-  it has not yet run on the routed top's netlist.
+  at FF on an SRAM input, which the ECO covers. The scan shift through the top's six
+  chains passed on the routed top's final netlist (Verilator, 23 minutes), and on the
+  scan-stage netlist in Icarus and Verilator with identical samples.
+* The whole flow takes about seven hours from an empty build folder on this machine
+  (tile two hours, top detailed route three), longer than one working session.
 
 * The tile's 40,452 cells and the top's 31,185 own cells miss the specification's
   estimates of 28,000 and 13,000 (`signoff/pending`). The tile's sign-off passes because
