@@ -201,8 +201,9 @@ and ``CHECK_TOP_SPEF=build/pia_top/6_final.spef``, 2 threads):
 
 The hold miss at FF is on the top's own logic, from ``u_collector/r2_word[113]`` to a
 force SRAM's ``wd_in[113]``, one of the 26 endpoints under 5 ps that the ECO gave a delay
-cell. Every hop between tiles passes with margin in both directions (worst hold at FF +66.6 ps on ``rec`` from tile
-3 to 4, worst setup at SS +103.2 ps on scan from tile 1 to 2).
+cell. Every hop between tiles passes with margin in both directions (worst hold at FF
++66.6 ps on ``rec`` from tile 3 to 4, worst setup at SS +103.2 ps on scan from tile 1
+to 2).
 
 The shift sessions first stopped on a domain error: in shift, OpenSTA passes no edge
 through a clock gate whose SE is held at 1, so 20,160 tile flops have no clock arrival.
@@ -252,6 +253,14 @@ The deck then cut the top's GDS into 357 windows, and with two jobs it would hav
 about four hours, longer than the session had left. The run was stopped at 47 minutes,
 and the checks it had not reached were started in a run of their own with five jobs
 (``--only``, below). The DRC deck has not run on the top.
+
+Of the run with ``--only`` (mutants, macros, routing, ir, lvs, the timing checks, levels
+and record, 5 jobs), ``mutants`` had passed when this record was written (three survivors,
+in ``g_tile[0].u_tile.accumulate.start_buffer``, ``u_config.send_cutoff`` and a force
+SRAM wrapper's ``rst_n``). Its timing reports so far read hold −1.9 ps at FF in func (the
+same endpoint as flat timing), hold +10.4 ps at TT, setup +203.4 ps at FF and +147.1 ps at
+TT in func, and setup +4,690 ps and hold +14.7 ps at SS in shift. Its verdict, the
+``routing``, ``ir`` and ``lvs`` results and func at SS were still to come.
 
 The ``rtl`` miss is one of register matching, not of logic: 44 registers of the RTL and
 119 of the netlist have no partner (``collector_answer_index``, ``rho_index`` and
