@@ -257,10 +257,23 @@ and the checks it had not reached were started in a run of their own with five j
 Of the run with ``--only`` (mutants, macros, routing, ir, lvs, the timing checks, levels
 and record, 5 jobs), ``mutants`` had passed when this record was written (three survivors,
 in ``g_tile[0].u_tile.accumulate.start_buffer``, ``u_config.send_cutoff`` and a force
-SRAM wrapper's ``rst_n``). Its timing reports so far read hold −1.9 ps at FF in func (the
-same endpoint as flat timing), hold +10.4 ps at TT, setup +203.4 ps at FF and +147.1 ps at
-TT in func, and setup +4,690 ps and hold +14.7 ps at SS in shift. Its verdict, the
-``routing``, ``ir`` and ``lvs`` results and func at SS were still to come.
+SRAM wrapper's ``rst_n``). Its timing reports agree with the flow and with flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - func
+     - +3.6 / +147.1 / +203.4
+     - +14.7 / +10.4 / −1.9
+   * - shift
+     - +4,690.1 / +4,775.2 / not yet reported
+     - +14.7 / +10.4 / not yet reported
+
+Its verdict and the ``routing``, ``ir`` and ``lvs`` results were still to come when this
+record was written.
 
 The ``rtl`` miss is one of register matching, not of logic: 44 registers of the RTL and
 119 of the netlist have no partner (``collector_answer_index``, ``rho_index`` and
