@@ -272,8 +272,16 @@ SRAM wrapper's ``rst_n``). Its timing reports agree with the flow and with flat 
      - +4,690.1 / +4,775.2 / not yet reported
      - +14.7 / +10.4 / not yet reported
 
-Its verdict and the ``routing``, ``ir`` and ``lvs`` results were still to come when this
-record was written.
+``lvs`` failed on two shorts, both among the router's 21 violations at the hop lanes:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 3204 s
+           fail shorts: 2 shorts: VDD to wb_data[284] to wb_data[291] to wb_data[931],
+           VSS to eb_data[573] to eb_data[575] to wb_data[528]
+
+Its verdict and the ``routing`` and ``ir`` results were still to come when this record
+was written.
 
 The ``rtl`` miss is one of register matching, not of logic: 44 registers of the RTL and
 119 of the netlist have no partner (``collector_answer_index``, ``rho_index`` and
