@@ -41,7 +41,7 @@ uncertainties, on extracted parasitics unless the row says otherwise.
 | top setup and hold | 0 ps slack | +3.6 ps setup, −1.9 ps hold in the final stage's own report, extracted | `runs/009` |
 | skew across all tile registers | at most 100 ps | 56.0 ps at SS, 41.1 ps at FF, flat with parasitics | `runs/009` |
 | flat timing across the array | met | hops between tiles pass both ways; setup +3.6 ps at SS, hold −1.9 ps at FF on one SRAM input (final stage, before the ECO) | `runs/009` |
-| top IR drop, DRC, LVS | 1.7% share of the 2% per rail, clean | not yet measured: the GDS of the final stage exists, the DRC deck has not run on it, and IR and LVS had not reported when this commit was made | `runs/009` |
+| top IR drop, DRC, LVS | 1.7% share of the 2% per rail, clean | LVS: 2 supply shorts at the hop lanes' router violations; the DRC deck has not run on the top; IR had not reported when this commit was made | `runs/009` |
 
 ## Status
 
