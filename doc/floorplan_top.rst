@@ -231,6 +231,16 @@ The M5 and M6 straps stop at the tiles, whose abstracts block those layers.
 The M9 straps of the two rails alternate 25 um apart, so one strap of each rail lies
 under every bump of the node's 50 um bump array.
 
+In the channels between tiles, the grid's M6 stubs crossed the hop lanes at the heights
+of the tiles' M6 mesh pins, and in three channels an M7 strap stood within 0.2 um of a
+tile edge. The detailed route of ``runs/009`` left its last 21 violations and two supply
+shorts exactly there. No cell stands in a channel, so the ECO stage
+(``flow/pia_top/channel_power.tcl``) removes the channels' M6 stubs and their vias from
+0.408 um below the tile's lowest M6 signal pin upwards, ends the channels' M5 and M7
+straps at that height, and routes again the nets that the routed stage's report names.
+The floorplan's grid is unchanged, so the routed stage is the same; a later rebuild can
+take the trim into the grid stage itself.
+
 The vias between M6 and M7 are cut at a pitch of 0.078 um and those between M8 and M9 at
 0.114 um, which leaves 0.046 um between the 0.032 um V6 cuts and 0.074 um between the
 0.04 um V8 cuts. pdngen's default arrays above M6 are closer than the kit allows. M8 and M9

@@ -23,6 +23,10 @@ source flow/common/eco.tcl
 eco_record_masters
 
 remove_fillers
+# the hop lanes' last violations at the tile edges (flow/pia_top/channel_power.tcl)
+source flow/pia_top/channel_power.tcl
+trim_channel_power 0.408
+reroute_reported_nets $build/5_2_route_drc.rpt
 global_route -start_incremental
 
 # long nets whose slew the routed wires pushed over the library's limit, the tile pins included
@@ -70,6 +74,18 @@ eco_setup_flavour $setup_ends
 
 eco_legalize
 global_route -end_incremental
+# The router rips up every wire of a net with a non-default rule when it reads a routed
+# database: in the first ECO run it routed the eight clock roots again, with double spacing
+# against the M1 and M2 rails at their pins, and kept 96 violations there (runs/010). The
+# roots' wires stay as the main route drew them, with its spacing, and lose the rule here.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "$ndr_nets nets lose their non-default rule before the route"
 # The top's main route spent its last 30 passes moving about 35 markers around, so the
 # ECO's route stops after 20 passes, and what remains is left to sign-off.
 eco_detailed_route $build/7_eco_drc.rpt 20

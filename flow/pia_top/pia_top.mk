@@ -114,7 +114,7 @@ $(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/pia_top/final.tcl flow/pia_top/clo
 	$(TOP_OPENROAD) flow/pia_top/final.tcl 2>&1 | tee $(TOP)/6_final.log
 
 # slew, setup and hold repair on the routed top, on the final stage's parasitics
-$(TOP)/7_eco.odb: $(TOP)/6_final.odb flow/pia_top/eco.tcl flow/common/eco.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
+$(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/5_2_route.odb flow/pia_top/eco.tcl flow/pia_top/channel_power.tcl flow/common/eco.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) flow/pia_top/eco.tcl 2>&1 | tee $(TOP)/7_eco.log
 
 # The lyt's lef paths count from the def's folder, or the vias are lost with a
