@@ -112,9 +112,10 @@ the test or run that covers the finding, and its state in this checkout.
        about 37 ps of skew.
      - medium
      - Every capturing edge keeps hold margin in the tile's port budgets.
-     - ``checks/flat_timing.tcl`` at FF over every hop, on the routed top's final stage
-       with parasitics: worst hop hold +66.6 ps at FF (``rec``, tile 3 to 4), worst hop
-       setup +103.2 ps at SS (``runs/009``)
+     - ``checks/flat_timing.tcl`` at FF over every hop, on the routed top's ECO stage
+       with parasitics: worst hop hold +66.5 ps at FF (``rec``, tile 3 to 4), worst hop
+       setup +105.2 ps at SS (``scan``, tile 1 to 2), flat timing PASS in func and shift
+       at SS and FF (``runs/010``; +66.6 and +103.2 ps on the final stage, ``runs/009``)
    * - DR-15
      - At 0.16 um² a cell a tile is about 7,700 um², and the top is then 865 x 160 um
        at 52% (5.4:1), not 6:1.
@@ -133,7 +134,8 @@ the test or run that covers the finding, and its state in this checkout.
      - low
      - The upper macro sits one M4 pitch above abutment.
      - the top floorplan places the upper macro one M4 pitch above abutment
-       (``floorplan_top.rst``); router DRC at the top not yet run
+       (``floorplan_top.rst``); the top's ECO stage routes with no router violation and
+       sign-off's DRC deck passed on 357 of its 1,782 windows (``runs/010``)
    * - DR-17
      - The SRAMs' 21 mW on a cluster 150 um wide read 2.7% drop with single-point bumps.
      - medium

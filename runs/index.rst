@@ -107,3 +107,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - tile 0; top about 21 router violations after 64 passes
      - tile 5,690.9; top 87,319.6 (with macros and tiles)
+   * - ``010_top_eco_signoff``
+     - top
+     - ECO, whole sign-off run, flat timing, scan shift
+     - top +11.4
+     - 0
+     - top +5.2
+     - 0
+     - 0 router violations; DRC deck passed on 357 windows; LVS passed
+     - 87,322.2 (with macros and tiles)

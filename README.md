@@ -17,6 +17,8 @@ the west and east edges, and `core_clk` at the middle of the south edge.*
 
 Each figure names the run that made it. The tile's figures of `runs/006` (commit
 `0c13b9f`) came out the same when the tile was rebuilt at commit `3372053` (`runs/009`).
+The top's figures of `runs/010` come from the flow at commit `0d6d81a`; the next commit
+moves the ECO's delay cells onto the macro pins they drive, and has no run recorded yet.
 Timing is at SS for setup and FF for hold, with 5% derates and the specification's
 uncertainties, on extracted parasitics unless the row says otherwise.
 
@@ -37,11 +39,11 @@ uncertainties, on extracted parasitics unless the row says otherwise.
 | top outline | about 6:1 | 982.368 x 172.530 um, 5.69 | `doc/spec.rst`, Outlines |
 | channels between tiles | at most 10 um | 6.048 um | `runs/007` |
 | mesh latency | at most 10 cycles | 9 cycles, checked in every bench run | bench |
-| SLVT share | at most 28% of cells | 11.6% of the routed tile, 18.3% of the top after global route | `runs/006`, `runs/009` |
-| top setup and hold | 0 ps slack | +3.6 ps setup, −1.9 ps hold in the final stage's own report, extracted | `runs/009` |
-| skew across all tile registers | at most 100 ps | 56.0 ps at SS, 41.1 ps at FF, flat with parasitics | `runs/009` |
-| flat timing across the array | met | hops between tiles pass both ways; setup +3.6 ps at SS, hold −1.9 ps at FF on one SRAM input (final stage, before the ECO) | `runs/009` |
-| top IR drop, DRC, LVS | 1.7% share of the 2% per rail, clean | LVS: 2 supply shorts at the hop lanes' router violations; the DRC deck has not run on the top; IR had not reported when this commit was made | `runs/009` |
+| SLVT share | at most 28% of cells | 11.6% of the routed tile, 18.3% of the top after its ECO | `runs/006`, `runs/010` |
+| top setup and hold | 0 ps slack | +11.4 ps setup, +5.2 ps hold after the ECO, in the stage's own report, extracted | `runs/010` |
+| skew across all tile registers | at most 100 ps | 52.3 ps at SS, 39.4 ps at FF, flat with parasitics | `runs/010` |
+| flat timing across the array | met | PASS in func and shift at SS and FF: setup +11.4 ps at SS, hold +5.2 ps at FF; every hop between tiles passes both ways (worst hold +66.5 ps) | `runs/010` |
+| top IR drop, DRC, LVS | 1.7% share of the 2% per rail, clean | DRC deck passed on 357 of 1,782 windows, LVS passed, router 0 violations; IR had not reported when this commit was made | `runs/010` |
 
 ## Status
 
@@ -53,30 +55,25 @@ The RTL is frozen at commit `7ff908d` (see below). CI runs the sign-off command'
 
 Open, and not signed off:
 
-* The top was rebuilt from an empty build folder with the current tile's views at its
-  tree stage (`runs/009`). Global route ended with no overflow at setup −11.3 ps and hold
-  −1.9 ps, against −177 ps in `runs/007`: hold repair no longer put delay cells on tile 0's
-  mesh inputs (8 hold cells in the west end column, 243 before), and the flow now holds
-  the tile pins to the libraries' 320 ps slew limit (the reset to the tiles had reached
-  1.4 ns). Three pins still exceeded it after global route (440 ps at tile 0's
-  `rec_in_data[7]`), which the ECO's slew repair is for. The detailed route (64 passes on 10 threads)
-  fell from 9,110 violations to 21, where the hop lanes meet the tiles' mesh bands. The
-  final stage read setup +3.6 ps and hold −1.9 ps, extracted, and its GDS was written.
-  The scripted ECO on the routed top (`flow/pia_top/eco.tcl`) made its edits (15 slew
-  buffers, 26 delay cells) and was stopped in its detailed route to free the machine for
-  the sign-off run, so the top's judged database is still the final stage's.
-* The top's whole sign-off run on the final stage (both modes) passed lock, size, design,
-  structure, equiv, bench, coverage, crossings, placement, gatesim, grid and power, and
-  failed `rtl` (67 of 6,178 registers, a register-matching miss listed in
-  `signoff/pending`). It was stopped before the DRC deck, which cut the top into 357
-  windows (about four hours on two jobs), and the checks it had not reached ran on their
-  own (`runs/009`). The DRC deck has not run on the top, so the top has no whole run with
-  a verdict yet.
-* Flat timing with parasitics on the rebuilt top's final stage (`runs/009`): every hop
-  passes both ways and the tile flops' skew is 56.0 ps at SS, but hold misses by 1.9 ps
-  at FF on an SRAM input, which the ECO covers. The scan shift through the top's six
-  chains passed on the routed top's final netlist (Verilator, 23 minutes), and on the
-  scan-stage netlist in Icarus and Verilator with identical samples.
+* The top is routed and repaired by its scripted ECO (`runs/010`, on the build of
+  `runs/009`). The main route had left 21 violations and two supply shorts where the hop
+  lanes meet the tiles' mesh bands, caused by the grid's M6 stubs and M7 straps in the
+  channels between tiles; the ECO stage now cuts that power back under the band
+  (`flow/pia_top/channel_power.tcl`), routes those nets again, and takes the clock roots'
+  non-default rule off before its route, which had otherwise drawn the roots anew with 96
+  violations. Its route ended with no violation, at setup +11.4 ps (SS) and hold +5.2 ps
+  (FF), extracted. Flat timing passes in func and shift at SS and FF, and the scan shift
+  through all six chains passes on the ECO's netlist.
+* The top's whole sign-off run on the ECO stage, both modes (`runs/010`): lock, size,
+  design, bench, structure, equiv, coverage, gatesim, placement, mutants, crossings, grid,
+  parasitics, slack (setup and hold at every corner), corners, drc (357 of 1,782 windows),
+  exceptions, constrained, sdc and power pass; lvs passes on its items. It fails
+  `electrical` (ten slew and load misses, all ECO delay cells placed tens of um from the
+  SRAM pins they drive), `clocks` (8 of 6,181 clock pins at 79 ps against 60 ps at TT, one
+  leaf buffer in the force SRAM cluster) and `macros` (the top's tile master is the placed
+  tile's abstract with the routed tile's obstructions added), and `rtl` stays open as a
+  register-matching miss. Each stands in `signoff/pending`. The ECO now moves delay cells
+  onto the macro pins they drive; that run and the clock and abstract repairs are next.
 * The whole flow takes about seven hours from an empty build folder on this machine
   (tile two hours, top detailed route three), longer than one working session.
 
