@@ -68,6 +68,31 @@ puts "setup: $shrunk delay cells made smaller"
 
 eco_hold
 
+# A delay cell is first placed at its load's origin, which for an SRAM is the macro's corner,
+# tens of um from the pin: in runs/010 such cells drove up to 26 fF with 0.50 ns of slew at
+# SS, over the library's limits. Delay cells that drive a macro pin move onto that pin, and
+# legalizing puts them at the nearest free site beside it.
+set at_pins 0
+foreach inst $::moved {
+  if {[[$inst getMaster] getName] ni $delay_cells} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set box [$load getBBox]
+        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr at_pins
+        break
+      }
+    }
+  }
+}
+puts "$at_pins delay cells moved onto the macro pins that they drive"
+
 # setup misses that are left, faster flavour on the non-delay buffers
 set setup_ends [lmap end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target -group_path_count 1000] { $end pin }]
 eco_setup_flavour $setup_ends
@@ -106,3 +131,4 @@ read_spef -corner slow $build/7_eco.spef
 read_spef -corner fast $build/7_eco.spef
 report_tree $build/7_clock.rpt
 report_stage 7_eco
+report_check_types -max_slew -max_capacitance -violators
