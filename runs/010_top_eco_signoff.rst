@@ -203,6 +203,24 @@ that it would need about three hours, and started again at 12 jobs. The run's li
            fail lef/pia_tile: 10 differences from the LEF that the layout was made with: the
            obstructions on M6, the obstructions on M5, the obstructions on M4, the obstructions
            on M3, the obstructions on M2 and 5 more
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 5.1594 % (at most 1.7), 36.1 mV at u_fprime_table/u_macro (536.992, 9.744)
+           fail drop/VSS: 3.9733 % (at most 1.7), 27.8 mV at u_fprime_table/u_macro (536.992, 9.744)
+           note: static, with ideal supplies: VDD at the 513 points of power.sources; VSS at the 540 points of power.sources
+   PASS  routing      6 of 6 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for pia_top: run once with --record, and commit it
+   figures: bench_pairs_per_kcycle=4000 synth_cells=35516 die_area_um2=1.6949e+05 core_area_um2=1.6828e+05
+   cell_area_um2=5853.5 wire_length_um=4.4113e+05 power_mw=177.12 period_ns=0.8888 setup_slack_ns=0.011421
+   hold_slack_ns=0.005185 timed_endpoints=34296 exceptions=2 excepted_endpoints=0
+   SIGNOFF FAIL pia_top (not signed off): 23 passed; failed: macros, ir, lvs, clocks, electrical, record;
+   open: rtl; not applicable: frozen, antenna, rebuilt, faults
+
+The run took 2 h 14 min at 12 jobs, of which the DRC deck's 357 windows took about 80
+minutes.
 
 What the misses are:
 
@@ -225,8 +243,15 @@ What the misses are:
   (``flow/pia_top/global_route.tcl``), so its tile master differs from the routed tile's
   LEF that the configuration names. Not yet repaired: the top's flow should read the
   routed tile's abstract, or replace the master's obstructions rather than add to them.
+* ``ir``: the static drop peaks at 5.16% (VDD) and 3.97% (VSS) at the F′ table SRAM, near
+  the die's south edge in the middle of the strip, against the 1.7% share. Not yet
+  analysed: the small macro's connection to the grid (M5 straps of the SRAM grid across its
+  M4 supply stripes) is the first suspect.
+* ``record``: the top has no row in ``runs/signoff.csv`` yet; it is written with
+  ``--record`` once the top's run passes.
 * ``rtl`` stays open as in ``runs/009`` (``signoff/pending``).
 
 Setup and hold pass at every corner in both modes (``slack``, 36 items), the DRC deck
-passes on its 357 windows, and ``grid``, ``power``, ``crossings``, ``gatesim`` and ``equiv``
-pass.
+passes on its 357 windows, the router's checker finds no marker (``routing``), and
+``grid``, ``power`` (177.1 mW, each tile counted at its own run's 13.11 mW),
+``crossings``, ``gatesim`` and ``equiv`` pass.

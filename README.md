@@ -32,7 +32,7 @@ uncertainties, on extracted parasitics unless the row says otherwise.
 | tile DRC, LVS, routing | clean | 0 router and DRC violations, LVS passed | `runs/006` |
 | throughput | 4 pairs a cycle | 4,000 pairs per 1,000 cycles, density and force passes | bench `test=workload` |
 | tile size | 28,000 cells | 40,452 cells at `N_SEG` = 8 | `runs/006` |
-| top's own logic | 13,000 cells | 31,185 cells | `runs/003` |
+| top's own logic | 13,000 cells | 35,516 cells at synthesis (sign-off size check) | `runs/010` |
 | table segments | 16 planned, 8 to 24 | 8 | `runs/001` |
 | tile utilization | 58% | 59.1% placed, 64.1% after routing | `runs/006` |
 | top utilization | 52% | 51.9% placed | `runs/007`, `runs/009` |
@@ -40,10 +40,12 @@ uncertainties, on extracted parasitics unless the row says otherwise.
 | channels between tiles | at most 10 um | 6.048 um | `runs/007` |
 | mesh latency | at most 10 cycles | 9 cycles, checked in every bench run | bench |
 | SLVT share | at most 28% of cells | 11.6% of the routed tile, 18.3% of the top after its ECO | `runs/006`, `runs/010` |
-| top setup and hold | 0 ps slack | +11.4 ps setup, +5.2 ps hold after the ECO, in the stage's own report, extracted | `runs/010` |
+| top setup and hold | 0 ps slack | +11.4 ps setup, +5.2 ps hold after the ECO, sign-off at every corner in both modes | `runs/010` |
+| top power | | 177.1 mW on the workload, each tile counted at its own run's 13.11 mW | `runs/010` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; electrical, clocks, macros, ir and record fail, rtl open | `runs/010` |
 | skew across all tile registers | at most 100 ps | 52.3 ps at SS, 39.4 ps at FF, flat with parasitics | `runs/010` |
 | flat timing across the array | met | PASS in func and shift at SS and FF: setup +11.4 ps at SS, hold +5.2 ps at FF; every hop between tiles passes both ways (worst hold +66.5 ps) | `runs/010` |
-| top IR drop, DRC, LVS | 1.7% share of the 2% per rail, clean | DRC deck passed on 357 of 1,782 windows, LVS passed, router 0 violations; IR had not reported when this commit was made | `runs/010` |
+| top IR drop, DRC, LVS | 1.7% share of the 2% per rail, clean | IR 5.16% (VDD) and 3.97% (VSS) at the F′ table SRAM, failing; DRC deck passed on 357 of 1,782 windows, LVS passed, router and checker 0 violations | `runs/010` |
 
 ## Status
 
@@ -71,13 +73,15 @@ Open, and not signed off:
   `electrical` (ten slew and load misses, all ECO delay cells placed tens of um from the
   SRAM pins they drive), `clocks` (8 of 6,181 clock pins at 79 ps against 60 ps at TT, one
   leaf buffer in the force SRAM cluster) and `macros` (the top's tile master is the placed
-  tile's abstract with the routed tile's obstructions added), and `rtl` stays open as a
-  register-matching miss. Each stands in `signoff/pending`. The ECO now moves delay cells
+  tile's abstract with the routed tile's obstructions added), `ir` (5.16% static drop at
+  the F′ table SRAM against 1.7%) and `record` (no recorded figures for the top yet), and
+  `rtl` stays open as a register-matching miss: SIGNOFF FAIL. Each stands in
+  `signoff/pending`. The ECO now moves delay cells
   onto the macro pins they drive; that run and the clock and abstract repairs are next.
 * The whole flow takes about seven hours from an empty build folder on this machine
   (tile two hours, top detailed route three), longer than one working session.
 
-* The tile's 40,452 cells and the top's 31,185 own cells miss the specification's
+* The tile's 40,452 cells and the top's 35,516 own cells miss the specification's
   estimates of 28,000 and 13,000 (`signoff/pending`). The tile's sign-off passes because
   the locked limits give twice the specification's cell counts (56,000 and 26,000), which
   is listed there too.
