@@ -116,3 +116,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - 0 router violations; DRC deck passed on 357 windows; LVS passed
      - 87,322.2 (with macros and tiles)
+   * - ``011_top_eco_delay_cells``
+     - top
+     - ECO with delay cells at macro pins; electrical, clocks and slack only
+     - top +12.4
+     - 0
+     - top +0.2
+     - 0
+     - 0 router violations; other checks not run
+     - 87,322.2 (with macros and tiles)

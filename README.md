@@ -17,8 +17,10 @@ the west and east edges, and `core_clk` at the middle of the south edge.*
 
 Each figure names the run that made it. The tile's figures of `runs/006` (commit
 `0c13b9f`) came out the same when the tile was rebuilt at commit `3372053` (`runs/009`).
-The top's figures of `runs/010` come from the flow at commit `0d6d81a`; the next commit
-moves the ECO's delay cells onto the macro pins they drive, and has no run recorded yet.
+The top's figures of `runs/010` come from the flow at commit `0d6d81a`. Commit `f22ea4f`
+moves the ECO's delay cells onto the macro pins they drive; its run (`runs/011`) has only
+the electrical, clocks and slack checks: every slew and load limit met, setup +12.4 ps and
+hold +0.18 ps.
 Timing is at SS for setup and FF for hold, with 5% derates and the specification's
 uncertainties, on extracted parasitics unless the row says otherwise.
 
@@ -75,9 +77,10 @@ Open, and not signed off:
   leaf buffer in the force SRAM cluster) and `macros` (the top's tile master is the placed
   tile's abstract with the routed tile's obstructions added), `ir` (5.16% static drop at
   the F′ table SRAM against 1.7%) and `record` (no recorded figures for the top yet), and
-  `rtl` stays open as a register-matching miss: SIGNOFF FAIL. Each stands in
-  `signoff/pending`. The ECO now moves delay cells
-  onto the macro pins they drive; that run and the clock and abstract repairs are next.
+  `rtl` stays open as a register-matching miss: SIGNOFF FAIL. The ECO now moves delay
+  cells onto the macro pins they drive, which cleared `electrical` (`runs/011`, a run of
+  electrical, clocks and slack only); the other misses stand in `signoff/pending`, and the clock leaf, the F′ SRAM's drop, the tile
+  abstract and a whole run of the new ECO stage are next.
 * The whole flow takes about seven hours from an empty build folder on this machine
   (tile two hours, top detailed route three), longer than one working session.
 
