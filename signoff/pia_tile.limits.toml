@@ -20,3 +20,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 114.912 x 79.380 um, from the 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9122

@@ -61,3 +61,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_pairs_per_kcycle"
 min = 4000
+
+# outline at RTL freeze: 982.368 x 172.530 um, from the 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 169488
