@@ -5,3 +5,9 @@ setattr -mod -set keep_hierarchy 1 pia_mesh_port {$paramod*pia_feeder*}
 
 # keep_hierarchy -min_cost needs a cost on every black box
 setattr -mod -set gate_cost_equivalent 1 =pia_tile
+
+# registers keep their RTL names: equal registers stay apart and no state
+# machine is recoded, so that the netlist's registers pair with the RTL's
+yosys proc
+setattr -set fsm_encoding {"none"} w:*
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$aldff} {t:$dffsr} {t:$dlatch}
