@@ -1,13 +1,6 @@
 source flow/common/open.tcl
 source flow/common/stage.tcl
 
-# The routed tile's views are used once they exist. Until then the top runs
-# on early views written from the tile's clock tree database.
-set tile_views build/pia_tile/views
-if {![file exists $tile_views/pia_tile_fast.lib]} {
-  set tile_views $build/tile_early
-}
-
 proc open_top_corners {stage} {
   global platform rams build tile_views
   define_corners slow fast

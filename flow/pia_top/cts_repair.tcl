@@ -17,11 +17,11 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 
 # the second setup pass keeps every buffer, so that it undoes no hold repair
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 10
 detailed_placement -max_displacement $detail_max_displacement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 10
 detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose
 estimate_parasitics -placement

@@ -14,18 +14,44 @@ read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
 report_stage 7_eco_start
 
-# both corners in one session read the tile's port budgets a few ps away from sign-off,
-# which loads one corner at a time, so the targets carry a margin
-set hold_target 5.0
+# Both corners in one session read the tile's port budgets a few ps away from sign-off,
+# which loads one corner at a time, so the targets carry a margin. The hold target also
+# covers the move of delay cells onto macro pins after repair, which cost 5 ps in runs/011.
+set hold_target 10.0
 set setup_target 10.0
 set block [ord::get_db_block]
 source flow/common/eco.tcl
 eco_record_masters
 
 remove_fillers
-# the hop lanes' last violations at the tile edges (flow/pia_top/channel_power.tcl)
-source flow/pia_top/channel_power.tcl
-trim_channel_power 0.408
+# The nets that the router's report of the routed stage names are routed again.
+proc reroute_reported_nets {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS} && $name ni $names} {
+      lappend names $name
+    }
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "reroute_reported_nets: net $name of $report not found"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "[llength $names] nets named in $report are routed again"
+}
+
+# nets at the main route's last violations are routed again
 reroute_reported_nets $build/5_2_route_drc.rpt
 global_route -start_incremental
 

@@ -7,26 +7,6 @@ open_top_corners 4_3_repair
 free_scan_enable
 set_propagated_clock [all_clocks]
 
-# The routed tile's abstract blocks M1 to M6 0.389 um higher than the placed
-# tile's abstract that the floorplan read. Its obstructions are added to the
-# tile master, over the old ones, so that no top wire enters that band.
-set abstract build/pia_tile/views/pia_tile.lef
-if {[file exists $abstract]} {
-  set master [[ord::get_db] findMaster pia_tile]
-  set file [open $abstract]
-  regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} [read $file] -> obstructions
-  close $file
-  foreach line [split $obstructions \n] {
-    if {[regexp {LAYER\s+(\S+)} $line -> layer]} {
-      continue
-    }
-    if {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
-      odb::dbBox_create $master [[ord::get_db_tech] findLayer $layer] \
-        [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
-    }
-  }
-}
-
 # hold repair may use the kit's delay cells, which the platform's *xp* pattern bars
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
@@ -43,7 +23,7 @@ global_route -end_incremental -congestion_report_file $build/5_1_congestion_repa
 # setup repair keeps every buffer, so that it undoes no hold repair
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 10
 detailed_placement -max_displacement $detail_max_displacement
 
 # A whole route again, because the incremental one after hold repair ran for over half an

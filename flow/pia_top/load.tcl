@@ -9,9 +9,7 @@ proc read_top_libraries {} {
   foreach ram $rams {
     read_liberty $platform/lib/NLDM/$ram.lib
   }
-  if {[file exists $tile_lib]} {
-    read_liberty $tile_lib
-  }
+  read_liberty $tile_lib
 }
 
 proc open_top_stage {stage} {

@@ -5,7 +5,6 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.v rtl/tile/*.v))
 TOP_VARIANT ?= base
 TOP_THREADS ?= 10
 TOP_SYNTH := $(TOP)/orfs/results/asap7/pia_top/$(TOP_VARIANT)
-TOP_TILE := $(CURDIR)/build/pia_tile/placed.odb
 
 # the tile's cell restrictions, given on the command line because the platform resets them
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -32,19 +31,22 @@ $(TOP)/1_synth.v: $(TOP_RTL) flow/pia_top/config.mk flow/pia_top/synth_keep.tcl
 	cp $(TOP_SYNTH)/1_2_yosys.v $@
 	cp $(TOP)/orfs/reports/asap7/pia_top/$(TOP_VARIANT)/synth_stat.txt $(TOP)/1_synth_stat.txt
 
-# abstract and slow-corner model of the placed tile
-$(TOP)/pia_tile.lef: $(TOP_TILE) flow/pia_top/tile_views.tcl $(TOP_COMMON)
-	mkdir -p $(TOP)
-	$(TOP_OPENROAD) flow/pia_top/tile_views.tcl 2>&1 | tee $(TOP)/tile_views.log
+# Every stage of the top reads the routed tile's abstract and timing views,
+# the ones that sign-off compares.
+TOP_TILE_BUILD := $(CURDIR)/build/pia_tile
+TOP_TILE_VIEWS := $(TOP_TILE_BUILD)/views/pia_tile_slow.lib $(TOP_TILE_BUILD)/views/pia_tile_fast.lib
+TOP_COMMON += $(TOP_TILE_BUILD)/views/pia_tile.lef $(TOP_TILE_BUILD)/views/pia_tile_slow.lib
 
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(TOP)/pia_tile.lef $(TOP_COMMON) \
+$(TOP_TILE_BUILD)/views/pia_tile.lef: $(TOP_TILE_BUILD)/7_eco.odb
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(TOP_COMMON) \
 		flow/pia_top/floorplan.tcl flow/pia_top/place_pins.tcl flow/pia_top/place_groups.tcl
 	$(TOP_OPENROAD) flow/pia_top/floorplan.tcl 2>&1 | tee $(TOP)/2_1_floorplan.log
 
 $(TOP)/2_2_tapcell.odb: $(TOP)/2_1_floorplan.odb flow/pia_top/tapcell.tcl
 	$(TOP_OPENROAD) flow/pia_top/tapcell.tcl 2>&1 | tee $(TOP)/2_2_tapcell.log
 
-$(TOP)/2_3_pdn.odb: $(TOP)/2_2_tapcell.odb flow/pia_top/pdn.tcl
+$(TOP)/2_3_pdn.odb: $(TOP)/2_2_tapcell.odb flow/pia_top/pdn.tcl flow/pia_top/grid.tcl flow/pia_top/channel_power.tcl
 	$(TOP_OPENROAD) flow/pia_top/pdn.tcl 2>&1 | tee $(TOP)/2_3_pdn.log
 
 $(TOP)/2_4_scan.odb: $(TOP)/2_3_pdn.odb flow/pia_top/scan_swap.tcl
@@ -69,12 +71,6 @@ top-clean:
 	rm -rf $(TOP)
 
 # pia_top from placement to GDS
-# The stages run on the routed tile's views once build/pia_tile/views holds
-# them, and on early views from the tile's clock tree database until then.
-TOP_TILE_BUILD := $(CURDIR)/build/pia_tile
-TOP_TILE_VIEWS := $(if $(wildcard $(TOP_TILE_BUILD)/views/pia_tile_fast.lib),\
-	$(TOP_TILE_BUILD)/views/pia_tile_slow.lib $(TOP_TILE_BUILD)/views/pia_tile_fast.lib,\
-	$(TOP)/tile_early/pia_tile_slow.lib $(TOP)/tile_early/pia_tile_fast.lib)
 TOP_STAGE := flow/pia_top/corners.tcl flow/pia_top/settings.tcl flow/common/open.tcl \
 	flow/common/stage.tcl flow/common/asap7.tcl constraints/pia_top.func.sdc $(TOP_TILE_VIEWS)
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
@@ -90,10 +86,6 @@ top-final: $(TOP)/7_eco.gds $(TOP)/final.png
 top-route: $(TOP)/5_2_route.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-cts: $(TOP)/4_3_repair.odb
-
-$(TOP)/tile_early/pia_tile_%.lib: $(TOP_TILE_BUILD)/5_1_grt.odb flow/pia_top/tile_early_views.tcl
-	mkdir -p $(@D)
-	VIEW_CORNER=$* $(TOP_OPENROAD) flow/pia_top/tile_early_views.tcl 2>&1 | tee $(@D)/$*.log
 
 $(TOP)/4_1_scan.odb: $(TOP)/placed.odb flow/pia_top/scan_chain.tcl $(TOP_TILE_BUILD)/scan_chains.txt $(TOP_STAGE)
 	$(TOP_OPENROAD) flow/pia_top/scan_chain.tcl 2>&1 | tee $(TOP)/4_1_scan.log
@@ -114,7 +106,7 @@ $(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/pia_top/final.tcl flow/pia_top/clo
 	$(TOP_OPENROAD) flow/pia_top/final.tcl 2>&1 | tee $(TOP)/6_final.log
 
 # slew, setup and hold repair on the routed top, on the final stage's parasitics
-$(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/5_2_route.odb flow/pia_top/eco.tcl flow/pia_top/channel_power.tcl flow/common/eco.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
+$(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/5_2_route.odb flow/pia_top/eco.tcl flow/common/eco.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) flow/pia_top/eco.tcl 2>&1 | tee $(TOP)/7_eco.log
 
 # The lyt's lef paths count from the def's folder, or the vias are lost with a

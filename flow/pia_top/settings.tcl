@@ -2,9 +2,9 @@
 set build build/pia_top
 set netlist $build/1_synth.v
 set sdc constraints/pia_top.func.sdc
-set tile_odb build/pia_tile/placed.odb
-set tile_lef $build/pia_tile.lef
-set tile_lib $build/pia_tile_slow.lib
+set tile_views build/pia_tile/views
+set tile_lef $tile_views/pia_tile.lef
+set tile_lib $tile_views/pia_tile_slow.lib
 set rams {fakeram_256x64 fakeram_256x128 fakeram_32x46}
 
 # floorplan
