@@ -165,3 +165,4 @@ ci-early:
 	done
 	signoff run signoff/pia_top.toml --early $(TOP)/1_synth.v --out $(CI)/pia_top.early \
 	  -D tile_views=$(CI_TILE_VIEWS) -D tile_build=$(CI)/no_tile_layout
+-include flow/handoff/handoff.mk
