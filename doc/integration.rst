@@ -2,59 +2,425 @@
 Integration notes
 ==================
 
-``pia_top`` is a hardened block with one clock, one reset, the halo port to the node and
-the two directions of the node's east-west mesh channel. Each node chip carries four
-copies. This page lists what the chip must provide and what it can rely on.
+``pia_top`` is a hardened block with one clock, one reset, the halo port to the node, both
+directions of the node's east-west mesh channel and six scan chains. Each node chip
+carries four copies. The block is not signed off. Its last whole sign-off run, on the ECO
+stage of ``runs/010``, ended SIGNOFF FAIL. The top is now being rebuilt from a new
+synthesis, so every figure of the top given here comes from the earlier database of
+``runs/010`` or ``runs/011``, and the figures still to be measured on the final database
+are listed under Open items.
+
+Outline and orientation
+=======================
+
+The die is 982.368 x 172.530 um, and its core is inset 0.432 um at the sides and 0.54 um
+at top and bottom (``spec.rst``, Outlines). The eight tiles stand in a row along the north
+edge. The SRAMs, the feeders and the halo port fill the south strip, and the halo port's
+pins lie under the SRAM cluster in the middle of the south edge. The north edge has no
+pins.
+
+The block is built, timed and checked in R0 only. Its pins stand on the kit's tracks when
+its origin is placed on a multiple of 0.432 um in x and 0.192 um in y, the grids on which
+the block's own tracks coincide (``floorplan_top.rst``, Outline). Every mesh pin on the west
+edge stands at the height and on the layer of its partner on the east edge, so two
+arrays placed side by side at the same y join their mesh channels with straight wires.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - order
+   * - west
+     - ``mesh_eb_in_valid``, ``mesh_eb_in_data``, ``mesh_wb_out_valid``,
+       ``mesh_wb_out_data``
+     - M4 and M6
+     - from the north: eastbound valid, eastbound data from bit 127 down to 0, then the
+       same for westbound, one pin on every free track
+   * - west
+     - ``scan_in[3:0]``
+     - M4
+     - below the mesh pins, bit 3 to the north, every fourth track
+   * - east
+     - ``mesh_eb_out_*``, ``mesh_wb_in_*``, ``scan_out[3:0]``
+     - M4 and M6
+     - facing the west pin of the same name with ``_in`` and ``_out`` exchanged, at the
+       same height and on the same layer
+   * - south
+     - ``rst_n``, ``core_clk``, ``scan_en``
+     - M5
+     - at the middle of the edge, ``core_clk`` on the M5 track nearest the middle,
+       ``rst_n`` nine tracks (0.432 um) west of it and ``scan_en`` nine tracks east
+   * - south
+     - ``halo_*``, ``scan_in[5:4]``, ``scan_out[5:4]``
+     - M5
+     - under the SRAM cluster, over nine tenths of its width at a pitch of whole M5
+       tracks (0.72 um), in the order that the pin placer chooses
+
+Each west and east pin takes the layer, height and shape of the pin of the same name on
+the end tile that it faces (tile 0 on the west, tile 7 on the east), so its wire crosses
+the end column straight. The tiles' own pins follow the order in the table, and an M6
+track within 0.54 um of an M6 supply strap takes no pin (``floorplan.rst``, Pins). West
+and east pins are 0.24 um long at the die edge and as wide as their layer's minimum
+width. South pins are 0.024 x 0.24 um.
+
+The order of the halo pins is chosen by OpenROAD's pin placer to shorten the wires to the
+halo port, and it can change with every build. ``make handoff`` writes the full pin list
+of the final database to ``build/handoff/pia_top/pia_top_pins.tsv`` (name, bus and bit,
+direction, side, layer, centre and size of every pin shape), and the chip takes the order
+from there.
+
+Every input is timed as driven by a ``BUFx2_ASAP7_75t_L`` and every output into 5 fF, with
+the libraries' 320 ps slew limit on every pin. Every signal port has a buffer at its pin.
+The chip must drive each input at least as strongly and load each output with no more
+than 5 fF, or time the ports again with its own drivers and loads.
+
+Port timing
+===========
+
+Every port is synchronous to the rising edge of ``core_clk``. The budgets count from the
+mean clock arrival at the block's registers, not from the clock pin. An input delay is the
+part of the path outside the block, from the clock edge at that mean arrival to the data
+at the pin, and an output delay is the part from the pin to the outside register,
+including its setup. The rest of the period, less the 27 ps setup uncertainty, is kept
+inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay, max and min (ps)
+     - output delay, max and min (ps)
+     - kept inside (ps)
+   * - ``halo_in_valid``, ``halo_in_data``, ``halo_out_ready``
+     - functional
+     - 400, 0
+     -
+     - 461.8
+   * - ``halo_in_ready``, ``halo_out_valid``, ``halo_out_data``
+     - functional
+     -
+     - 400, 0
+     - 461.8
+   * - ``mesh_eb_in_*``, ``mesh_wb_in_*``, ``rst_n``, ``scan_en``, ``scan_in``
+     - functional
+     - 445, 0
+     -
+     - 416.8
+   * - ``mesh_eb_out_*``, ``mesh_wb_out_*``, ``scan_out``
+     - functional
+     -
+     - 445, 0
+     - 416.8
+   * - every port but ``core_clk``
+     - scan shift
+     - 2,500, 0
+     - 2,500, 0
+     - 7,473
+
+The minimum delays of 0 mean that an input must not change before the block's mean clock
+arrival, and that an output does not change before it. The functional figures are the
+specification's halo and mesh budgets, and the other ports take the mesh budget.
+
+.. list-table:: Port results (sign-off of the ECO stage, ``runs/010``)
+   :header-rows: 1
+
+   * - item
+     - result
+   * - every path from or to a port
+     - met at SS, TT and FF in both modes
+   * - worst output setup
+     - +143.8 ps at SS (``scan_out[5]``)
+   * - worst output hold
+     - +39.8 ps at FF (``halo_out_data[89]``)
+   * - worst input path at TT
+     - +147.3 ps (``halo_out_ready`` to the halo port's output register)
+   * - registers on port paths, from the mean arrival
+     - within 26.3 ps at SS, 30.1 ps at TT and 41.4 ps at FF, against 44.4 ps (5% of the
+       period)
 
 Clock
 =====
 
-``core_clk`` enters at the middle of the south edge and runs at up to 1.125 GHz
-(888.8 ps). It is the only clock. Scan shift uses the same pin at 100 MHz with
-``scan_en`` high. The block's own tree balances the eight tiles and the south strip, so
-the chip delivers the clock to one pin and needs no skew budget inside the block.
+``core_clk`` is the only clock. It runs at 1.125 GHz (888.8 ps) in the functional mode and
+at 100 MHz (10 ns) in scan shift, with 27 ps of setup and 8 ps of hold uncertainty in both.
+It enters on M5 at the middle of the south edge, where the pin drives exactly one
+``BUFx12_ASAP7_75t_L`` (``clock_entry``, in the netlist of ``runs/011``). That buffer feeds
+the H-tree to the eight tile clock pins and the tree of the south strip, and the block
+balances both, so the chip delivers the clock to this one pin.
 
-Reset
-=====
+.. list-table:: Clock latency and skew (``runs/010``)
+   :header-rows: 1
 
-``rst_n`` is synchronous and active low. It must be held low for at least 16 cycles of a
-running clock. The block leaves reset two cycles after the first edge that samples
-``rst_n`` high, and ``halo_in_ready`` rises no earlier than that edge. A flit that the
-node offers in the cycle when ``rst_n`` is first sampled low may be handshaken and is
-then discarded, so the node must treat every command that was not answered before reset
-as lost.
+   * - corner
+     - mean arrival at the registers after the pin (ps)
+     - skew across tile and top registers (ps)
+     - skew across all tile registers, flat (ps)
+   * - SS
+     - 536.5
+     - 85.6
+     - 52.3
+   * - TT
+     - 401.6
+     -
+     -
+   * - FF
+     - 322.6
+     - 53.9
+     - 39.4
 
-Reset keeps SRAM contents, tile tables and the range table, but a command that was
-running when reset arrived may have written part of them. After a reset the software
-must write the parameters, the tables and the range table again and issue ``CLEAR``
-before the next pass.
+The latency comes from sign-off's clock check, the skew across tile and top registers from
+the ECO stage's own report, and the flat skew from ``checks/flat_timing.tcl`` with
+parasitics. The specification allows 100 ps of skew across all tiles.
 
-Mesh channel
-============
-
-The mesh stages belong to the network and are not reset. They forward a flit in every
-cycle, in reset and out of it, and a flit crosses the array in nine cycles. The network
-must hold its valid bits low while it is in reset, which flushes the stages within the
-minimum reset length. Both mesh directions are timed with 445 ps of input and output
-delay at the block's pins.
+The array expects the chip's registers at its ports to be clocked at its mean arrival, so
+the chip's tree must reach the block's clock pin earlier than those registers by the
+latency above, at every corner. Any difference comes out of the outside part of the
+budget. A chip register clocked earlier than the mean must delay its data into the block
+by at least as much, for hold, and one clocked later must delay the block's outputs into
+itself by at least as much. The four arrays of a node should get ``core_clk`` with equal
+latency. Where two arrays are joined directly by the mesh channel, each keeps 416.8 ps
+inside, which leaves 888.8 − 27 − 2 · 416.8 = 28.2 ps for the wire between them and the
+offset between their mean arrivals, and for hold the launching array's mean arrival must
+not be earlier than the capturing array's.
 
 Halo port
 =========
 
-The halo port is a valid/ready pair in each direction with 128-bit flits. Both
-directions are registered at the pins and timed with 400 ps of input and output delay.
-Commands run in order and answers return in order. A ``PASS``, ``CLEAR`` or ``FEVAL``
-holds ``halo_in_ready`` low from the cycle after its acceptance until its ``DONE`` flit
-has been taken, so the node should queue its next commands rather than wait on
-``halo_in_ready`` for progress. ``halo_out_ready`` never stalls a pass, because reads are
-separate commands.
+The halo port carries 128-bit flits under valid and ready in each direction. A flit is
+transferred at a rising edge at which valid and ready are both high. Commands are
+executed one at a time in the order they are accepted, and answered in the same order
+(``spec.rst``, Halo port).
+
+``halo_in_ready`` and ``halo_out_valid`` each come from a register, gated by the port's
+reset register, and neither depends on the node's valid or ready in the same cycle.
+``halo_out_data`` comes straight from a register and holds its flit until it is taken.
+``halo_in_data`` is registered at every edge. ``halo_in_valid`` and ``halo_out_ready``
+pass through a few gates into registers, and ``halo_out_ready`` also enables the 128
+output data registers. The node may drive both from its own logic within its 400 ps.
+
+A two-entry buffer behind the input register lets the port take a flit in every cycle
+while commands keep draining. A ``PASS``, ``CLEAR`` or ``FEVAL`` holds ``halo_in_ready``
+low from the cycle after its acceptance until its ``DONE`` flit has been taken, and at
+most two answers wait in the block before the commands that answer stall. The node must
+therefore take answers without waiting for ``halo_in_ready``, or the port can never
+proceed. Reads are separate commands, so a slow ``halo_out_ready`` delays a pass only at
+its ``DONE``.
+
+Mesh channel
+============
+
+Each direction of the mesh channel carries 128 data bits and a valid bit, with no flow
+control. It is registered once in each tile, at the tile's input edge, and once more in
+the mesh output port in the end column at the far end of the row, which makes nine
+register stages. A flit on ``mesh_eb_in`` in cycle n is on ``mesh_eb_out`` in cycle n + 9,
+and likewise westbound, against the specification's limit of ten cycles. Every bench run
+checks this latency.
+
+The stages belong to the network. The array never reads or drives the channel, and the
+stages forward in every cycle, in reset and out of it. They are not reset, so after power
+up the outputs are unknown until the network has held each input valid low for nine
+cycles. The first register behind an input pin is in the end tile, past the 10.368 um end
+column and the port buffer, and the last register ahead of an output pin is the mesh
+port's, inside the end column.
+
+Reset
+=====
+
+``rst_n`` is active low and synchronous, with no synchronizer inside the block. It is
+sampled by one register at the port and timed as an input with the mesh budget, so the
+chip must drive it from a register clocked by ``core_clk``. It must be held low for at
+least 16 cycles of a running clock. It is registered once more in each tile and in the
+top's own logic, and the whole array leaves reset at the same edge, two cycles after the
+first edge that samples ``rst_n`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - in reset
+     - after reset
+   * - ``halo_in_ready``
+     - low from the first edge that samples ``rst_n`` low
+     - high after the third edge that samples ``rst_n`` high, so the first flit is taken
+       at the fourth
+   * - ``halo_in_valid``, ``halo_in_data``
+     - ignored, and a flit taken at the first edge that samples ``rst_n`` low is
+       discarded
+     - taken from the fourth edge
+   * - ``halo_out_valid``
+     - low from the first edge that samples ``rst_n`` low
+     - low until the first answer
+   * - ``halo_out_data``, ``halo_out_ready``
+     - not used while ``halo_out_valid`` is low
+     - as in operation
+   * - ``mesh_eb_out_*``, ``mesh_wb_out_*``
+     - the inputs of nine cycles before
+     - the same
+   * - ``scan_out``
+     - the last flop of each chain, known from the second edge of reset
+     - the same, without function in the functional mode
+
+Every command that was not answered before reset is lost. Reset clears every valid bit,
+state machine, counter and parameter. It keeps the SRAM contents, the tile tables and the
+range table, but a command that was running may have written part of them, so after a
+reset the software must write the parameters, the tables and the range table again and
+issue ``CLEAR`` before the next pass. The bench checks these rules (``+test=reset``, with a
+reset in a stream of flits, in a force pass and in a ``CLEAR``), and ``make
+check-four_state`` checks in a four-state simulation that no control output is unknown
+after reset.
+
+Scan
+====
+
+Four chains thread the tiles from west to east, and two run through the top's own flops.
+Each tile's part of an array chain ends in a lockup latch that is open while ``core_clk``
+is low, so the hop to the next tile launches on the falling edge. After tile 7 each array
+chain passes one rising-edge flop in the east end column (``scan_end_0`` to
+``scan_end_3``), so ``scan_out[3:0]`` launches on a rising edge like every other output.
+Chains 4 and 5 have no lockup latch. The scan flops' outputs invert, and a chain whose
+length is odd returns its input inverted.
+
+.. list-table:: Chains (``runs/010``)
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - flops
+     - inverting
+   * - 0 to 3
+     - ``scan_in[k]`` (west), ``scan_out[k]`` (east)
+     - 9,753 each (8 · 1,219 in the tiles and ``scan_end_k``)
+     - yes
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]`` (south)
+     - 3,088
+     - no
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]`` (south)
+     - 3,089
+     - yes
+
+``make handoff`` writes the chains to ``build/handoff/pia_top/pia_top_scan_chains.tsv``
+and their order, cell by cell, to ``pia_top_scan_order.tsv``.
+
+In scan shift, ``scan_en`` is held at 1, ``core_clk`` runs at 100 MHz or slower, and every
+port has 2,500 ps of input and output delay. In the functional mode ``scan_en`` is held at
+0. Both modes hold it constant, so its own transitions are timed in neither, and it must be
+switched while ``core_clk`` is stopped. ``scan_en`` is also the test enable of every clock
+gate in the tiles, which are open throughout shift. On the ECO stage of ``runs/010``,
+shift met setup with +4,690.9 ps at SS and hold with +5.2 ps at FF, and the scan shift
+simulation passed every chain.
 
 Power
 =====
 
-The block takes its supply from the node's bump array through an M8/M9 mesh, one bump a
-rail every 50 um. The static IR drop inside the block is held to 1.7% for the top level
-and 0.3% inside each tile, which leaves the rest of the 2% per rail to the chip.
+The block has one supply, ``VDD`` and ``VSS``, with no power switch. It takes it from the
+node's bump array through the top's M8 and M9, whose straps belong to the block over its
+whole outline. The bumps stand one a rail every 50 um along each row, ``VDD`` and ``VSS``
+alternating 25 um apart, in rows 50 um apart centred on the die's height, which gives
+three rows at 36.265, 86.265 and 136.265 um. Each bump is a 16 um pad over a group of its
+rail's M9 straps. ``flow/pia_top/bumps.tcl`` writes the bumps from the grid to
+``signoff/pia_top.bumps.toml``, with each pad as feed points every 2 um along every M9
+strap under it. In ``runs/010`` the block was fed at 57 ``VDD`` and 60 ``VSS`` bumps.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - layers
+     - use
+   * - M1 to M6
+     - the tiles' cells and wiring inside the tiles, and the top's cells, signals and
+       straps in the strip and the end columns
+   * - M7
+     - the top's signals over the tiles (the top routes signals on M2 to M7 and the clock
+       on M4 to M7), and ``VDD`` and ``VSS`` straps 0.544 um wide every 10.8 um
+   * - M8
+     - ``VDD`` and ``VSS`` straps 2 um wide, alternating every 3 um, east to west across
+       the die
+   * - M9
+     - groups of five 2 um straps 3 um apart (14 um wide), one group a rail every 50 um
+       with the rails 25 um apart, north to south, the block's supply pins
+
+The chip routes nothing across the block on any layer from M1 to M9. The M8 and M9 rows
+above are those of the grid script (``flow/pia_top/grid.tcl``), which also gives the F′
+table SRAM a dense grid of its own from its pins up to M8. The database of ``runs/010``
+had an older grid with one 1.6 um M9 strap a rail every 50 um and 1.6 um M8 straps every
+25 um.
+
+The specification allows a static drop of 2% per rail from the bumps to the cells. The
+drops of the two levels add, so the share is 0.3% inside a tile and 1.7% in the top's
+grid. Sign-off feeds each rail at its bump pads as ideal sources, so the drop ahead of the
+bumps is not in these figures. The SRAMs' currents are their typical-only Liberty views
+and the specification's 2 mW per 256x64, 3 mW per 256x128 and 1 mW for the 32x46, so the
+top's drop is an estimate.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured
+     - run
+   * - ``pia_tile``
+     - 0.3%
+     - 0.227% (1.59 mV) on ``VDD``
+     - ``runs/006``
+   * - ``pia_top``, older grid
+     - 1.7%
+     - 5.16% (36.1 mV) on ``VDD`` and 3.97% (27.8 mV) on ``VSS``, worst at the F′ table
+       SRAM, failing
+     - ``runs/010``
+   * - ``pia_top``, current grid
+     - 1.7%
+     - not measured
+     - open
+
+.. list-table:: Power on the workload (bench ``+test=workload``, functional mode, TT)
+   :header-rows: 1
+
+   * - item
+     - power
+     - run
+   * - ``pia_tile``
+     - 13.1 mW, of which 3.7 mW in the clock
+     - ``runs/006``
+   * - ``pia_top`` in all
+     - 177.1 mW
+     - ``runs/010``
+   * - the top's own cells
+     - 22.8 mW, of which 9.1 mW in the clock
+     - ``runs/010``
+   * - eight tiles
+     - 104.9 mW, each at the 13.11 mW of its own run
+     - ``runs/010``
+   * - nine SRAMs
+     - 49.5 mW, estimate (28.5 mW from their typical-only Liberty views and the
+       specification's 21 mW)
+     - ``runs/010``
+
+The activity comes from a simulation without cell delays, so glitch power is left out.
+
+Open items
+==========
+
+These figures are not yet measured on the final database of the rebuilt top:
+
+* the static IR drop with the current grid (the older grid failed at 5.16%),
+* the clock latency, skew and clock-pin slew with the current clock tree, which gives
+  each SRAM a leaf buffer of its own (``runs/010`` had 8 of 6,181 clock pins at 79 ps
+  against 60 ps at TT),
+* the port results and the workload power,
+* the lengths of chains 4 and 5, since the new synthesis has 6,244 flops in the top's own
+  logic where the chains above hold 6,177,
+* the order of the halo pins, which the hand-off pin list gives,
+* the top's whole sign-off run. ``runs/010`` also failed on the tile's abstract
+  (``macros``) and on the missing record, with ``rtl`` open.
 
 Software limits
 ===============
