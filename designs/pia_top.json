@@ -55,7 +55,8 @@
       "+test=hazards +seed=3",
       "+test=reset",
       "+test=reset +seed=2",
-      "+test=nodes"
+      "+test=nodes",
+      "+test=limits"
     ]
   },
   "spec": "doc/spec.rst",

@@ -115,6 +115,7 @@ class PiaModel:
         self.tables = [[None] * N_SEG for _ in range(3)]
         self.ranges = [None] * RANGE_ENTRIES
         self.passes = []
+        self.fevals = []
         self.reset()
 
     # reset and lost writes
@@ -250,6 +251,8 @@ class PiaModel:
 
     def evaluate_fprime(self):
         shift = 12 + self.fp_shift
+        clamps = {"high": 0, "low": 0}
+        self.fevals.append(clamps)
         for index in range(self.n_local):
             word = self.word(index)
             rho = max(0, word.rho)
@@ -261,7 +264,12 @@ class PiaModel:
             row = self.ftab[segment]
             if row is None:
                 raise UnknownState("F' table row %d used before it was written" % segment)
-            word.fprime = interpolate(row[0], row[1], row[2], u)
+            wide = interpolate_wide(row[0], row[1], row[2], u)
+            if wide > 32767:
+                clamps["high"] += 1
+            elif wide < -32768:
+                clamps["low"] += 1
+            word.fprime = sat(wide, 16)
 
     # passes
 

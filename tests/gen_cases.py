@@ -959,6 +959,109 @@ def case_nodes():
         len(ghosts), sum(1 for i, j in pairs if i < owned_a <= j), doubled)
 
 
+def largest_force():
+    """The largest |f| that one pair can bring, with s at either 16-bit limit and the
+    largest component that the tables reach."""
+    reach = math.isqrt((pm.N_SEG << 19) - 1)
+    return max(abs(pm.rnd(s * d, 8)) for s in (-32768, 32767) for d in (-reach, reach))
+
+
+def fprime_limit_rows(rng):
+    rows = [
+        (32767, 1, 0),
+        (-32768, -1, 0),
+        (32767, 16383, 16383),
+        (-32768, -16384, -16384),
+        (0, 16383, 16383),
+        (0, -16384, -16384),
+    ]
+    while len(rows) < 31:
+        rows.append((rng.choice((-32768, -20000, 0, 20000, 32767)),
+                     rng.choice((-16384, -8000, 0, 8000, 16383)),
+                     rng.choice((-16384, -8000, 0, 8000, 16383))))
+    rows.append((32767, 16383, 16383))
+    return rows
+
+
+def case_limits():
+    case = Case("limits", 8)
+    case.mode(20, 20)
+    rng = random.Random(81)
+
+    # one record against 32 home atoms at the largest force
+    centre = (-1000, 500, 300)
+    reach = math.isqrt((pm.N_SEG << 19) - 1)
+    offsets = [(reach, 0, 0), (-reach, 0, 0), (0, reach, 0), (0, -reach, 0),
+               (0, 0, reach), (0, 0, -reach), (reach, 0, 0)]
+    atoms = [centre] * 32 + [tuple(c + o for c, o in zip(centre, offset)) for offset in offsets]
+    for segment in range(pm.N_SEG):
+        case.send(f_wtab(0, segment, 32767, 0, 0))
+        case.send(f_wtab(1, segment, -32768, 0, 0))
+        case.send(f_wtab(2, segment, 0, 0, 0))
+    case.param(pm.PARAM_RC2, 0xffffff)
+    case.param(pm.PARAM_TAB_SHIFT, 7)
+    case.load_positions(atoms, 32)
+    case.load_ranges([[(32, len(atoms) - 1)]])
+    case.param(pm.PARAM_N_LOCAL, 32)
+    case.clear()
+    case.run_pass(0)
+    force = case.run_pass(1)
+    case.read_all(len(atoms))
+
+    top = 32 * largest_force()
+    sums = [case.model.word(32 + number).forces()[number // 2 % 3] for number in range(6)]
+    if force.clamps["record"] or sums != [top, -top] * 3 or top >= 1 << 23:
+        raise AssertionError("limits: record sums %s, %d clamps, bound %d"
+                             % (sums, force.clamps["record"], top))
+
+    # F' past both 16-bit limits, and exactly at them
+    rows = fprime_limit_rows(rng)
+    case.load_ftable(rows)
+    case.param(pm.PARAM_FP_SHIFT, 0)
+    rhos = [2047, 2048, 4095, (1 << 12) | 2048, (1 << 12) | 2049, (1 << 12) | 4095,
+            2 << 12, (2 << 12) | 4095, (3 << 12) | 4095, (3 << 12) | 1,
+            (4 << 12) | 4095, (5 << 12) | 4095, -5000, 1 << 17, (1 << 23) - 1]
+    while len(rhos) < 64:
+        rhos.append(rng.randrange(1 << (17 if len(rhos) % 2 else 23)))
+    case.param(pm.PARAM_N_LOCAL, len(rhos))
+    case.clear()
+    for index, rho in enumerate(rhos):
+        case.send(f_addrho(index, rho))
+    case.feval()
+    case.read_all(len(rhos))
+    fprimes = [case.model.word(index).fprime for index in range(6)]
+    if fprimes != [32767, 32767, 32767, -32768, -32768, -32768]:
+        raise AssertionError("limits: F' at the row 0 and 1 edges %s" % fprimes)
+    case.param(pm.PARAM_FP_SHIFT, 7)
+    case.feval()
+    case.read_all(len(rhos))
+    clamps = case.model.fevals[-2:]
+    if any(min(feval.values()) == 0 for feval in clamps):
+        raise AssertionError("limits: F' clamps %s" % clamps)
+
+    # every force field of the force word to both 29-bit limits and back
+    atom = 5
+    high = (1 << 23) - 1
+    low = -(1 << 23)
+    for first, second in (((low, high, high), (high, low, low)),
+                          ((high, low, low), (low, high, high))):
+        for step in range(33):
+            case.send(f_addforce(atom, *first), now=step % 2 == 1)
+            if step in (0, 31, 32):
+                case.send(f_read(atom))
+        held = tuple((1 << 28) - 1 if value > 0 else -(1 << 28) for value in first)
+        if case.model.word(atom).forces() != held:
+            raise AssertionError("limits: force word at %s, not held at the limits"
+                                 % (case.model.word(atom).forces(),))
+        for step in range(32):
+            case.send(f_addforce(atom, *second), now=step % 2 == 0)
+        case.send(f_read(atom), now=True)
+    if case.model.word(atom).forces() != (-1, -32, -32):
+        raise AssertionError("limits: force word ends at %s" % (case.model.word(atom).forces(),))
+    case.finish()
+    return case, "record sums +-%d; F' clamps %s" % (top, clamps)
+
+
 BUILDERS = [
     case_workload,
     lambda: case_batches(2, "batches"),
@@ -967,6 +1070,7 @@ BUILDERS = [
     lambda: case_hazards(5, "hazards"),
     case_reset,
     case_nodes,
+    case_limits,
 ]
 
 
@@ -978,6 +1082,9 @@ def main(argv):
         for name, text in case.render().items():
             path = os.path.join(CASES, name)
             if check:
+                if not os.path.exists(path):
+                    stale.append(name)
+                    continue
                 with open(path) as handle:
                     if handle.read() != text:
                         stale.append(name)
