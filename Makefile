@@ -8,6 +8,22 @@ SHELL := /bin/bash
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
+# stamped targets whose inputs and outputs still hash as recorded are dated just after their
+# newest input, once in each top-level make and before it compares any dates
+STAMPS := python3 flow/common/stamps.py
+ifndef STAMPS_RESTORED
+STAMPS_SUMMARY := $(shell $(STAMPS) restore $(BUILD))
+ifneq ($(.SHELLSTATUS),0)
+$(error stamps: the stage stamps in $(BUILD)/stamps could not be checked)
+endif
+export STAMPS_RESTORED := 1
+endif
+
+# last line of every stage recipe, as $(call stage_done,threads,other outputs)
+# make expands a whole recipe before its first line runs, so the date taken here is the start
+stage_done = @$(STAMPS) record $(BUILD) --start $(shell date +%s.%N) --threads $(1) \
+	$(addprefix --output=,$(2)) $@ $(filter-out FORCE,$^)
+
 .PHONY: all
 all: tile
 
@@ -39,34 +55,43 @@ $(TILE)/1_synth.v: $(TILE_RTL) flow/pia_tile/config.mk
 	$(TILE_ORFS) $(TILE_SYNTH)/1_2_yosys.v
 	cp $(TILE_SYNTH)/1_2_yosys.v $@
 	cp $(TILE)/orfs/reports/asap7/pia_tile/$(TILE_VARIANT)/synth_stat.txt $(TILE)/1_synth_stat.txt
+	$(call stage_done,$(THREADS))
 
 TILE_STAGE = LEVEL=pia_tile $(OPENROAD) $(1) 2>&1 | tee $(TILE)/$(2).log
 
 $(TILE)/2_1_floorplan.odb: $(TILE)/1_synth.v flow/pia_tile/floorplan.tcl flow/pia_tile/band.tcl $(TILE_COMMON)
 	$(call TILE_STAGE,flow/pia_tile/floorplan.tcl,2_1_floorplan)
+	$(call stage_done,$(THREADS))
 
 $(TILE)/2_2_tapcell.odb: $(TILE)/2_1_floorplan.odb flow/common/tapcell.tcl
 	$(call TILE_STAGE,flow/common/tapcell.tcl,2_2_tapcell)
+	$(call stage_done,$(THREADS))
 
 $(TILE)/2_3_pdn.odb: $(TILE)/2_2_tapcell.odb flow/pia_tile/pdn.tcl
 	$(call TILE_STAGE,flow/pia_tile/pdn.tcl,2_3_pdn)
+	$(call stage_done,$(THREADS))
 
 $(TILE)/2_4_scan.odb: $(TILE)/2_3_pdn.odb flow/common/scan_swap.tcl
 	$(call TILE_STAGE,flow/common/scan_swap.tcl,2_4_scan)
+	$(call stage_done,$(THREADS))
 
 $(TILE)/3_1_global_place.odb: $(TILE)/2_4_scan.odb flow/pia_tile/global_place.tcl flow/pia_tile/band.tcl
 	$(call TILE_STAGE,flow/pia_tile/global_place.tcl,3_1_global_place)
+	$(call stage_done,$(THREADS))
 
 $(TILE)/placed.odb: $(TILE)/3_1_global_place.odb flow/pia_tile/detail_place.tcl
 	$(call TILE_STAGE,flow/pia_tile/detail_place.tcl,3_2_detail_place)
+	$(call stage_done,$(THREADS))
 
 tile-picture: $(TILE)/placed.png
 
 $(TILE)/placed.png: $(TILE)/placed.odb flow/pia_tile/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pia_tile/picture.tcl 2>&1 | tee $(TILE)/picture.log
+	$(call stage_done,1)
 
 $(TILE)/final.png: $(TILE)/7_eco.odb flow/pia_tile/picture_final.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pia_tile/picture_final.tcl 2>&1 | tee $(TILE)/picture_final.log
+	$(call stage_done,1)
 
 tile-clean:
 	rm -rf $(TILE)
@@ -78,18 +103,23 @@ tile-route: $(TILE)/5_2_route.odb
 
 $(TILE)/3_3_scan_chain.odb: $(TILE)/placed.odb flow/common/scan_stitch.tcl flow/common/stage.tcl
 	$(call TILE_STAGE,flow/common/scan_stitch.tcl,3_3_scan_chain)
+	$(call stage_done,$(THREADS),$(TILE)/scan_chains.txt)
 
 $(TILE)/4_1_cts.odb: $(TILE)/3_3_scan_chain.odb flow/pia_tile/clock_tree.tcl flow/common/stage.tcl flow/pia_tile/band.tcl
 	$(call TILE_STAGE,flow/pia_tile/clock_tree.tcl,4_1_cts)
+	$(call stage_done,$(THREADS))
 
 $(TILE)/5_1_grt.odb: $(TILE)/4_1_cts.odb flow/pia_tile/global_route.tcl flow/common/stage.tcl flow/pia_tile/band.tcl
 	$(call TILE_STAGE,flow/pia_tile/global_route.tcl,5_1_grt)
+	$(call stage_done,$(THREADS))
 
 $(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/pia_tile/detail_route.tcl flow/common/stage.tcl
 	$(call TILE_STAGE,flow/pia_tile/detail_route.tcl,5_2_route)
+	$(call stage_done,$(THREADS))
 
 $(TILE)/6_final.odb: $(TILE)/5_2_route.odb flow/pia_tile/final.tcl flow/common/stage.tcl
 	$(call TILE_STAGE,flow/pia_tile/final.tcl,6_final)
+	$(call stage_done,$(THREADS),$(TILE)/6_final.def)
 
 # the lyt's lef paths count from the def's folder, or the vias are lost with a warning only
 ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -104,16 +134,19 @@ $(TILE)/%.gds: $(TILE)/%.odb
 		-rd in_files="$(TILE_CELL_GDS)" -rd seal_file="" -rd layer_map="" \
 		-rd tech_file=$(TILE)/klayout.lyt -rd out_file=$@ \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE)/$(firstword $(subst _, ,$*))_gds.log
+	$(call stage_done,1)
 
 # slew and hold repair on the routed tile, on the final stage's parasitics; the views for the
 # top come from its database
 $(TILE)/7_eco.odb: $(TILE)/6_final.odb flow/pia_tile/eco.tcl flow/common/eco.tcl flow/common/stage.tcl flow/pia_tile/band.tcl
 	$(call TILE_STAGE,flow/pia_tile/eco.tcl,7_eco)
+	$(call stage_done,$(THREADS),$(TILE)/7_eco.def $(addprefix $(TILE)/views/pia_tile.,v lef spef))
 
 tile-views: $(TILE)/views/pia_tile_slow.lib $(TILE)/views/pia_tile_typical.lib $(TILE)/views/pia_tile_fast.lib
 
 $(TILE)/views/pia_tile_%.lib: $(TILE)/7_eco.odb flow/pia_tile/timing_view.tcl flow/pia_tile/views.sdc
 	VIEW_CORNER=$* VIEW_STAGE=7_eco $(call TILE_STAGE,flow/pia_tile/timing_view.tcl,views_$*)
+	$(call stage_done,$(THREADS))
 
 tile-signoff:
 	signoff run signoff/pia_tile.toml --out $(TILE)/signoff -j $(THREADS)

@@ -47,6 +47,7 @@ $(CHECKS)/flat_timing/%.log: FORCE
 	TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF) \
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) \
 	$(CHECK_STA) checks/flat_timing.tcl 2>&1 | grep -v '^Warning' | tee $@
+	$(call stage_done,$(CHECK_THREADS))
 
 # placed databases, no parasitics and ideal clocks, for trials before routing
 check-flat_timing-placed:

@@ -30,6 +30,7 @@ $(TOP)/1_synth.v: $(TOP_RTL) flow/pia_top/config.mk flow/pia_top/synth_keep.tcl
 	$(TOP_ORFS) $(TOP_SYNTH)/1_2_yosys.v
 	cp $(TOP_SYNTH)/1_2_yosys.v $@
 	cp $(TOP)/orfs/reports/asap7/pia_top/$(TOP_VARIANT)/synth_stat.txt $(TOP)/1_synth_stat.txt
+	$(call stage_done,$(TOP_THREADS))
 
 # Every stage of the top reads the routed tile's abstract and timing views,
 # the ones that sign-off compares.
@@ -42,30 +43,39 @@ $(TOP_TILE_BUILD)/views/pia_tile.lef: $(TOP_TILE_BUILD)/7_eco.odb
 $(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(TOP_COMMON) \
 		flow/pia_top/floorplan.tcl flow/pia_top/place_pins.tcl flow/pia_top/place_groups.tcl
 	$(TOP_OPENROAD) flow/pia_top/floorplan.tcl 2>&1 | tee $(TOP)/2_1_floorplan.log
+	$(call stage_done,$(TOP_THREADS))
 
 $(TOP)/2_2_tapcell.odb: $(TOP)/2_1_floorplan.odb flow/pia_top/tapcell.tcl
 	$(TOP_OPENROAD) flow/pia_top/tapcell.tcl 2>&1 | tee $(TOP)/2_2_tapcell.log
+	$(call stage_done,$(TOP_THREADS))
 
 $(TOP)/2_3_pdn.odb: $(TOP)/2_2_tapcell.odb flow/pia_top/pdn.tcl flow/pia_top/grid.tcl flow/pia_top/channel_power.tcl
 	$(TOP_OPENROAD) flow/pia_top/pdn.tcl 2>&1 | tee $(TOP)/2_3_pdn.log
+	$(call stage_done,$(TOP_THREADS))
 
 $(TOP)/2_4_scan.odb: $(TOP)/2_3_pdn.odb flow/pia_top/scan_swap.tcl
 	$(TOP_OPENROAD) flow/pia_top/scan_swap.tcl 2>&1 | tee $(TOP)/2_4_scan.log
+	$(call stage_done,$(TOP_THREADS))
 
 $(TOP)/3_1_global_place.odb: $(TOP)/2_4_scan.odb flow/pia_top/global_place.tcl constraints/pia_top.func.sdc
 	$(TOP_OPENROAD) flow/pia_top/global_place.tcl 2>&1 | tee $(TOP)/3_1_global_place.log
+	$(call stage_done,$(TOP_THREADS))
 
 $(TOP)/placed.odb: $(TOP)/3_1_global_place.odb flow/pia_top/detail_place.tcl
 	$(TOP_OPENROAD) flow/pia_top/detail_place.tcl 2>&1 | tee $(TOP)/3_2_detail_place.log
+	$(call stage_done,$(TOP_THREADS))
 
 $(TOP)/placed_timing.rpt: $(TOP)/placed.odb flow/pia_top/timing.tcl constraints/pia_top.func.sdc
 	$(TOP_OPENROAD) flow/pia_top/timing.tcl 2>&1 | tee $(TOP)/placed_timing.log
+	$(call stage_done,$(TOP_THREADS))
 
 $(TOP)/placed.png: $(TOP)/placed.odb flow/pia_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pia_top/picture.tcl 2>&1 | tee $(TOP)/picture.log
+	$(call stage_done,1)
 
 $(TOP)/final.png: $(TOP)/7_eco.odb flow/pia_top/picture_final.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pia_top/picture_final.tcl 2>&1 | tee $(TOP)/picture_final.log
+	$(call stage_done,1)
 
 top-clean:
 	rm -rf $(TOP)
@@ -89,25 +99,32 @@ top-cts: $(TOP)/4_3_repair.odb
 
 $(TOP)/4_1_scan.odb: $(TOP)/placed.odb flow/pia_top/scan_chain.tcl $(TOP_TILE_BUILD)/scan_chains.txt $(TOP_STAGE)
 	$(TOP_OPENROAD) flow/pia_top/scan_chain.tcl 2>&1 | tee $(TOP)/4_1_scan.log
+	$(call stage_done,$(TOP_THREADS),$(TOP)/scan_chains.txt)
 
 $(TOP)/4_2_cts.odb: $(TOP)/4_1_scan.odb flow/pia_top/cts.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) flow/pia_top/cts.tcl 2>&1 | tee $(TOP)/4_2_cts.log
+	$(call stage_done,$(TOP_THREADS))
 
 $(TOP)/4_3_repair.odb: $(TOP)/4_2_cts.odb flow/pia_top/cts_repair.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) flow/pia_top/cts_repair.tcl 2>&1 | tee $(TOP)/4_3_repair.log
+	$(call stage_done,$(TOP_THREADS))
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_3_repair.odb flow/pia_top/global_route.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) flow/pia_top/global_route.tcl 2>&1 | tee $(TOP)/5_1_grt.log
+	$(call stage_done,$(TOP_THREADS))
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/pia_top/detail_route.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) flow/pia_top/detail_route.tcl 2>&1 | tee $(TOP)/5_2_route.log
+	$(call stage_done,$(TOP_THREADS))
 
 $(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/pia_top/final.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) flow/pia_top/final.tcl 2>&1 | tee $(TOP)/6_final.log
+	$(call stage_done,$(TOP_THREADS),$(addprefix $(TOP)/6_final.,def v spef))
 
 # slew, setup and hold repair on the routed top, on the final stage's parasitics
 $(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/5_2_route.odb flow/pia_top/eco.tcl flow/common/eco.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) flow/pia_top/eco.tcl 2>&1 | tee $(TOP)/7_eco.log
+	$(call stage_done,$(TOP_THREADS),$(addprefix $(TOP)/7_eco.,def v spef))
 
 # The lyt's lef paths count from the def's folder, or the vias are lost with a
 # warning only. The def is streamed from a folder of its own, because klayout also
@@ -123,10 +140,12 @@ $(TOP)/%.gds: $(TOP)/%.odb $(TOP_TILE_BUILD)/7_eco.gds
 		-rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
 		-rd tech_file=$(TOP_GDS_DIR)/klayout.lyt -rd out_file=$@ \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/$*_gds.log
+	$(call stage_done,1)
 
 # the bumps' feed points for the drop analysis, from the grid's M9 straps
 signoff/pia_top.bumps.toml: $(TOP)/2_3_pdn.odb flow/pia_top/bumps.tcl
 	$(TOP_OPENROAD) flow/pia_top/bumps.tcl 2>&1 | tee $(TOP)/bumps.log
+	$(call stage_done,$(TOP_THREADS))
 
 # TOP_STAGE_SIGNOFF=6_final judges the final stage before the ECO
 TOP_STAGE_SIGNOFF ?= 7_eco

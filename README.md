@@ -128,6 +128,22 @@ cores at commit `0c13b9f`.
 rebuilds from the committed files. `signoff/pia_top.bumps.toml` is written by
 `flow/pia_top/bumps.tcl` from the top's power grid.
 
+### Stage stamps and wall times
+
+Make judges the flow's stages by content, so a new checkout over a kept build folder
+rebuilds nothing that is unchanged. When a stage's recipe succeeds, `flow/common/stamps.py`
+writes the SHA-256 of its prerequisites and of the files it writes to a stamp in
+`build/stamps/`, and appends the target, start, end, seconds and threads to
+`build/stage_times.tsv`. Failed stages are not listed there.
+
+At the start of each top-level make, every stamped target whose prerequisites and own
+files still match their stamp is dated just after its newest prerequisite, in dependency
+order. A target whose stamp is unreadable or no longer matches is given a date of zero, so
+it is rebuilt with every stage after it. A target without a stamp, and a prerequisite added
+to a rule after the stamp was written, are judged by their dates as before. A file that
+cannot be hashed stops make. Hashes are cached under each file's inode, size, mtime and
+ctime, since every write changes the ctime.
+
 ## Contents
 
 | folder | contents |
