@@ -156,13 +156,39 @@ include checks/checks.mk
 
 # sign-off of every level from the RTL, then the project's own checks
 
-.PHONY: signoff
+# parts that do not need each other run side by side on 15 cores and 47 GB: the tile's flow
+# at the 8 threads of its recorded runs beside the top's synthesis, the top's flow at 10
+# (about 24 GB in its ECO) beside the tile's sign-off at 5 jobs, and the top's sign-off at 12
+# jobs (about 14 GB) beside the own checks at 3 threads
+SIGNOFF_TILE_THREADS := 8
+SIGNOFF_TOP_THREADS := 10
+SIGNOFF_TILE_JOBS := 5
+SIGNOFF_TOP_JOBS := 12
+SIGNOFF_CHECK_THREADS := 3
+
+# with -k a failing part stops only the parts that need it
+.PHONY: signoff signoff-tile-flow signoff-top-synth signoff-top-flow signoff-tile signoff-top signoff-checks
 signoff:
-	$(MAKE) tile-final
-	$(MAKE) tile-signoff
-	$(MAKE) top-final
-	$(MAKE) top-signoff
-	$(MAKE) -k own-checks
+	$(MAKE) -k -j 3 signoff-tile signoff-top signoff-checks
+
+signoff-tile-flow:
+	$(MAKE) -j 1 tile-final THREADS=$(SIGNOFF_TILE_THREADS)
+
+signoff-top-synth:
+	$(MAKE) -j 1 top-synth TOP_THREADS=$(SIGNOFF_TOP_THREADS)
+
+signoff-top-flow: signoff-tile-flow signoff-top-synth
+	$(MAKE) -j 1 top-final TOP_THREADS=$(SIGNOFF_TOP_THREADS)
+
+signoff-tile: signoff-tile-flow
+	$(MAKE) -j 1 tile-signoff THREADS=$(SIGNOFF_TILE_JOBS)
+
+signoff-top: signoff-top-flow
+	$(MAKE) -j 1 top-signoff TOP_THREADS=$(SIGNOFF_TOP_JOBS)
+
+signoff-checks: signoff-tile-flow signoff-top-flow
+	$(MAKE) -j 1 -k own-checks CHECK_THREADS=$(SIGNOFF_CHECK_THREADS) \
+		THREADS=$(SIGNOFF_CHECK_THREADS) TOP_THREADS=$(SIGNOFF_CHECK_THREADS)
 
 # continuous integration
 

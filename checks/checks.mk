@@ -69,7 +69,7 @@ check-scan_shift-tile:
 
 # Icarus takes about three hours through the top's chains, Verilator about twenty minutes
 check-scan_shift-top:
-	python3 checks/scan_shift.py --top pia_top --simulator verilator --jobs 4 --netlist $(CHECK_TOP_NETLIST) \
+	python3 checks/scan_shift.py --top pia_top --simulator verilator --jobs $(CHECK_THREADS) --netlist $(CHECK_TOP_NETLIST) \
 		--chains $(CHECK_TOP_CHAINS) --out $(CHECKS)/scan_shift/pia_top \
 		--extra $(CHECK_TILE_NETLIST) sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeram_32x46.v
 

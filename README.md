@@ -117,7 +117,7 @@ cores at commit `0c13b9f`.
 
 | command | result |
 |---|---|
-| `make signoff` | both levels from the RTL to GDS, the tile's ECO, both sign-off runs and the project's own checks |
+| `make signoff` | both levels from the RTL to GDS, the tile's ECO, both sign-off runs and the project's own checks, with independent parts side by side |
 | `make tile-final`, `make tile-signoff` | the routed and repaired tile with its GDS and views, and its sign-off run |
 | `make top-final`, `make top-signoff` | the routed top with its GDS, and its sign-off run |
 | `make -k own-checks` | the project's own checks (`checks/README.rst`) |
@@ -143,6 +143,10 @@ it is rebuilt with every stage after it. A target without a stamp, and a prerequ
 to a rule after the stamp was written, are judged by their dates as before. A file that
 cannot be hashed stops make. Hashes are cached under each file's inode, size, mtime and
 ctime, since every write changes the ctime.
+
+`make signoff` runs the top's synthesis beside the tile's flow, the tile's sign-off beside
+the top's flow, and the project's own checks beside the top's sign-off, with the thread
+counts set in the `Makefile`. A part that fails stops only the parts that need it.
 
 ## Contents
 
