@@ -7,10 +7,11 @@ import sys
 import time
 
 SUFFIX = '.stamp'
+CHUNK = 1 << 20
 STEP_NS = 1_000_000
 
-# A cached hash is trusted only for a file that was last changed this long before it was
-# read. A write in the same tick of the kernel's clock can keep size, mtime and ctime.
+# a cached hash is trusted only for a file last changed this long before it was read,
+# because a write in the same tick of the kernel's clock can keep size, mtime and ctime
 SETTLED_SECONDS = 2.0
 
 
@@ -72,8 +73,11 @@ class Hashes:
 
         started = time.time()
         try:
+            digest = hashlib.sha256()
             with open(path, 'rb') as file:
-                value = hashlib.file_digest(file, 'sha256').hexdigest()
+                while block := file.read(CHUNK):
+                    digest.update(block)
+            value = digest.hexdigest()
             after = os.stat(path)
         except OSError as error:
             raise StampError(f'{path}: {error.strerror}')
@@ -83,8 +87,8 @@ class Hashes:
             self.used[path] = (key, value)
         return value
 
-    # A file dated back by us is cached at once, because any later write moves its mtime
-    # away from the value set here.
+    # a file whose date is set here is cached at once, because any later write moves its
+    # mtime to the present, away from the value set
     def set_mtime(self, path, mtime_ns, value):
         os.utime(path, ns=(os.stat(path).st_atime_ns, mtime_ns))
         if mtime_ns / 1e9 < time.time() - SETTLED_SECONDS:
