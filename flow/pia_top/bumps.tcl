@@ -3,8 +3,8 @@ read_db $build/2_3_pdn.odb
 set block [ord::get_db_block]
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 
-# bump rows 50 um apart, centred on the die. Each rail has a bump on each of its M9
-# straps in every row, so the two rails alternate 25 um apart along a row.
+# bump rows 50 um apart, centred on the die. Each rail has a bump over each of its
+# groups of M9 straps in every row, so the two rails alternate 25 um apart along a row.
 set bump_pitch 50.0
 set pad_size 16.0
 set point_step 2.0
@@ -40,6 +40,6 @@ foreach rail {VDD VSS} {
     error "no M9 strap of $rail"
   }
   puts $output "sources.$rail = \[\n  [join $points ",\n  "],\n\]"
-  puts "$rail: [expr {[llength $points] / 9}] bumps in [llength $rows] rows"
+  puts "$rail: [llength $points] feed points on M9 straps in [llength $rows] bump rows"
 }
 close $output

@@ -1,14 +1,15 @@
 # Power shapes in the channels between tiles, cut back below the tiles' mesh band.
 #
 # The channels carry the hops between facing tile pins, on M4 and M6. In the band at the
-# top of the tile that holds the M6 hop pins, the top grid's M6 stubs cross the channels
-# at the same heights as those pins, and its M7 straps may stand within 0.2 um of a tile
-# edge. The router then had to jog hop wires around them at the tile edge, and left its
-# last violations and two supply shorts there (runs/009). No cell stands in a channel, so
-# the grid's shapes there feed nothing in the band: the M6 stubs and the vias on them are
+# top of the tile that holds the M6 hop pins, the grid's M6 stubs cross the channels at
+# the same heights as those pins, and some M7 straps stand within 0.2 um of a tile edge.
+# The router then had to jog hop wires around them at the tile edge, and left its last
+# violations and two supply shorts there (runs/009). No cell stands in a channel, so the
+# grid's shapes there feed nothing in the band: the M6 stubs and the vias on them are
 # removed above the band's lower edge, and the M5 and M7 straps in the channels end at it.
-# The straps keep their vias to M8 and to the stubs below the band.
-proc trim_channel_power {margin} {
+# A strap closer to a tile edge than the clearance ends at the tile row instead, with its
+# vias. The straps keep their vias to M8 and to the stubs below.
+proc trim_channel_power {margin clearance} {
   set block [ord::get_db_block]
   # the band starts a margin below the lowest signal pin on M6 of the tile's abstract
   set master [[ord::get_db] findMaster pia_tile]
@@ -45,7 +46,7 @@ proc trim_channel_power {margin} {
     set west [[lindex $tiles $k 1] getBBox]
     set east [[lindex $tiles [expr {$k + 1}] 1] getBBox]
     set y0 [expr {[$west yMin] + $band_low}]
-    lappend regions [list [$west xMax] $y0 [$east xMin] [[$block getDieArea] yMax]]
+    lappend regions [list [$west xMax] $y0 [$east xMin] [[$block getDieArea] yMax] [$west yMin]]
   }
   set removed 0
   set cut 0
@@ -54,14 +55,18 @@ proc trim_channel_power {margin} {
     foreach swire [[$block findNet $name] getSWires] {
       foreach box [$swire getWires] {
         foreach region $regions {
-          lassign $region rx0 ry0 rx1 ry1
-          if {[$box xMax] <= $rx0 || [$box xMin] >= $rx1 || [$box yMax] <= $ry0 || [$box yMin] >= $ry1} {
+          lassign $region rx0 ry0 rx1 ry1 row_y
+          set end_y $ry0
+          if {min([$box xMin] - $rx0, $rx1 - [$box xMax]) < [ord::microns_to_dbu $clearance]} {
+            set end_y $row_y
+          }
+          if {[$box xMax] <= $rx0 || [$box xMin] >= $rx1 || [$box yMax] <= $end_y || [$box yMin] >= $ry1} {
             continue
           }
           if {[$box isVia]} {
             set cx [expr {([$box xMin] + [$box xMax]) / 2}]
             set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$cx > $rx0 && $cx < $rx1 && $cy > $ry0} {
+            if {$cx > $rx0 && $cx < $rx1 && $cy > $end_y} {
               odb::dbSBox_destroy $box
               incr vias
             }
@@ -74,7 +79,7 @@ proc trim_channel_power {margin} {
           if {[$box xMin] < $rx0 || [$box xMax] > $rx1} {
             error "trim_channel_power: $name $layer shape [$box xMin] [$box yMin] [$box xMax] [$box yMax] leaves its channel"
           }
-          if {$layer ne "M6" && [$box yMin] < $ry0} {
+          if {$layer ne "M6" && [$box yMin] < $end_y} {
             set shape [$box getWireShapeType]
             set direction [$box getDirection]
             set x0 [$box xMin]
@@ -82,7 +87,7 @@ proc trim_channel_power {margin} {
             set y0 [$box yMin]
             set tech_layer [$box getTechLayer]
             odb::dbSBox_destroy $box
-            odb::dbSBox_create $swire $tech_layer $x0 $y0 $x1 $ry0 $shape $direction
+            odb::dbSBox_create $swire $tech_layer $x0 $y0 $x1 $end_y $shape $direction
             incr cut
           } else {
             odb::dbSBox_destroy $box
@@ -97,31 +102,4 @@ proc trim_channel_power {margin} {
   if {$removed == 0} {
     error "trim_channel_power: no shape found in the channels' band"
   }
-}
-
-# The nets that the router's report of the routed stage names are routed again.
-proc reroute_reported_nets {report} {
-  set block [ord::get_db_block]
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set names {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-    if {$name ni {VDD VSS} && $name ni $names} {
-      lappend names $name
-    }
-  }
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "reroute_reported_nets: net $name of $report not found"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "[llength $names] nets named in $report are routed again"
 }
