@@ -164,37 +164,46 @@ foreach inst [$block getInsts] {
 }
 puts "$joined tree buffers joined their fence"
 
-# each SRAM to the nearest leaf of the register tree
-set leaves {}
+# Each SRAM gets a leaf buffer of its own beside its clock pin, a copy of the
+# nearest leaf buffer of the register tree on that buffer's input. On a shared
+# leaf, one BUFx8 drove two force SRAMs' clocks and a bank's flops at 79 ps of
+# slew at TT, over the 60 ps limit (runs/010).
+set leaf_drivers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match SDFH* $master] && ![string match DFF* $master]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [lsearch -exact $leaves $net] >= 0} {
+  if {$net eq "NULL"} {
     continue
   }
-  lappend leaves $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] &&
+        [lsearch -exact $leaf_drivers [$iterm getInst]] < 0} {
+      lappend leaf_drivers [$iterm getInst]
+    }
+  }
 }
 foreach iterm $rams {
   set box [$iterm getBBox]
   set best ""
   set best_distance 0
-  foreach net $leaves {
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        set other [[$driver getInst] getBBox]
-        set distance [expr {abs([center_x $other] - [center_x $box]) + abs([$other yMin] - [$box yMin])}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
+  foreach driver $leaf_drivers {
+    set other [$driver getBBox]
+    set distance [expr {abs([center_x $other] - [center_x $box]) + abs([$other yMin] - [$box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "%s clock from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set sram [[$iterm getInst] getName]
+  set name clock_sram_[regsub -all {[^A-Za-z0-9]+} [string map {/u_macro {}} $sram] _]
+  set input [[$best findITerm A] getNet]
+  set leaf_net [clock_buffer $name [$best getMaster] [center_x $box] [$box yMin] $input]
+  $iterm connect $leaf_net
+  puts [format "%s clock from %s, beside a copy of %s (%s) %.1f um away" $sram $name [$best getName] \
+    [[$best getMaster] getName] [ord::dbu_to_microns $best_distance]]
 }
 detailed_placement -max_displacement $detail_max_displacement
 
