@@ -63,7 +63,8 @@ the test or run that covers the finding, and its state in this checkout.
        8,000,000 depending on arrival order with 24-bit saturation at each add.
      - medium
      - Force fields are 29 bits wide in the SRAM and saturated to 24 bits at read-out.
-     - bench run ``test=saturate``
+     - bench runs ``test=saturate`` and ``test=limits`` (each force field driven to both
+       29-bit limits and back)
    * - DR-08
      - The lockup latch launches scan_out at the falling edge, 444.4 ps, against a
        required time of 416.8 ps.
