@@ -84,3 +84,9 @@ reason = "scan flops, chains and lockup latches are added after placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch, open while core_clk is low, so the hop to the next tile launches on the falling edge"
+
+# the tile alone, with record sums at both 24-bit limits on its link input
+[[extra_bench]]
+top = "pia_tile_tb"
+files = ["tb/pia_tile_tb.sv"]
+plusargs = ["+test=tile_saturate"]
