@@ -59,17 +59,30 @@ proc module_cells { inst } {
 # feeder stages
 # The pia_feeder that drives tile 0's link input and the one that takes tile
 # 7's link output are found through those pins. A feeder holds its stages as
-# registers valid_q[i], kind_q[i] and data_q[i], stage 0 at its input. Each
-# stage is fenced in a box sized for half density just below the tile row,
-# the stages spread evenly between the middle of the die and the end tile.
+# registers valid_q[i], kind_q[i] and data_q[i], stage 0 at its input, where
+# synthesis names the last stage's registers after the output ports they drive
+# (out_valid, out_kind, out_data). Each stage is fenced in a box sized for half
+# density just below the tile row, the stages spread evenly between the middle
+# of the die and the end tile.
 foreach {side tile pin direction end_x} [list west $tile_first {rec_in_kind[0]} OUTPUT $end_column \
                                                east $tile_last {rec_out_kind[0]} INPUT $row_east] {
   set register [register_on [[$tile findITerm $pin] getNet] $direction]
   set stages [dict create]
+  set outputs {}
   foreach inst [module_cells $register] {
-    if { [regexp {(valid|kind|data)_q\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> field stage] } {
+    set name [string map {\\ {}} [$inst getName]]
+    if { [regexp {(valid|kind|data)_q\[([0-9]+)\]} $name -> field stage] } {
       dict lappend stages $stage $inst
+    } elseif { [regexp {/out_(valid|kind|data)(\[[0-9]+\])?\$} $name] } {
+      lappend outputs $inst
     }
+  }
+  if { [llength $outputs] > 0 } {
+    set last [expr { [llength [dict keys $stages]] }]
+    if { [dict exists $stages $last] } {
+      error "$side feeder: stage $last found both by index and by output name"
+    }
+    dict set stages $last $outputs
   }
   set order [lsort -integer [dict keys $stages]]
   if { $side eq "east" } {
