@@ -1,0 +1,18 @@
+source flow/common/asap7.tcl
+suppress_message STA 1212
+
+# one corner a session, or the fast model takes the slow clock-to-output
+set corner $::env(CORNER)
+set out $::env(OUT)
+define_corners $corner
+foreach file [corner_libraries [dict get {slow SS typical TT fast FF} $corner]] {
+  read_liberty -corner $corner $file
+}
+read_db build/pia_tile/$::env(STAGE).odb
+
+# the views' SDC sets no driving cell, because write_timing_model would count it into every arc
+read_sdc flow/pia_tile/views.sdc
+set_propagated_clock [all_clocks]
+read_spef $out/pia_tile_$corner.spef
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name pia_tile_$corner $out/pia_tile_$corner.lib
