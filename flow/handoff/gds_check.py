@@ -176,24 +176,46 @@ if arguments.tile_gds:
     if inner is None:
         fail(f"the top GDS holds no cell {tile_top.name}")
     else:
-        def contents(source, cell):
-            table = Counter()
-            for index in cell.called_cells() + [cell.cell_index()]:
-                called = source.cell(index)
-                for layer in source.layer_indexes():
-                    count = called.shapes(layer).size()
-                    if count:
-                        info = source.get_info(layer)
-                        table[(called.name, info.layer, info.datatype)] += count
-                for instance in called.each_inst():
-                    table[(called.name, source.cell(instance.cell_index).name, "instances")] += instance.size()
-            return table
+        # geometry is compared merged, because the top's stream takes each standard cell from the
+        # kit's GDS and again from the tile's and holds its shapes twice
+        def cells(source, cell):
+            return {source.cell(index).name: source.cell(index) for index in cell.called_cells() + [cell.cell_index()]}
 
-        if contents(layout, inner) != contents(tile_layout, tile_top) or inner.bbox() != tile_top.bbox():
-            fail(f"cell {tile_top.name} in the top GDS differs from {arguments.tile_gds}")
+        def layers(source):
+            return {(source.get_info(index).layer, source.get_info(index).datatype): index
+                    for index in source.layer_indexes()}
+
+        def placements(source, cell):
+            return Counter((source.cell(instance.cell_index).name, str(instance.cplx_trans))
+                           for instance in cell.each_inst() for _ in range(instance.size()))
+
+        top_cells = cells(layout, inner)
+        tile_cells = cells(tile_layout, tile_top)
+        top_layers = layers(layout)
+        tile_layers = layers(tile_layout)
+        different = set(top_cells) ^ set(tile_cells)
+        doubled = 0
+        for name in set(top_cells) & set(tile_cells):
+            for key in set(top_layers) | set(tile_layers):
+                top_shapes = top_cells[name].shapes(top_layers[key]) if key in top_layers else None
+                tile_shapes = tile_cells[name].shapes(tile_layers[key]) if key in tile_layers else None
+                top_region = db.Region(top_shapes) if top_shapes is not None else db.Region()
+                tile_region = db.Region(tile_shapes) if tile_shapes is not None else db.Region()
+                if not (top_region ^ tile_region).is_empty():
+                    different.add(name)
+                elif top_shapes is not None and tile_shapes is not None and top_shapes.size() != tile_shapes.size():
+                    doubled += 1
+            if placements(layout, top_cells[name]) != placements(tile_layout, tile_cells[name]):
+                different.add(name)
+        if different or inner.bbox() != tile_top.bbox():
+            fail(f"cell {tile_top.name} in the top GDS differs from {arguments.tile_gds} in "
+                 f"{len(different)} cells, such as {sorted(different)[:5]}")
         else:
-            print(f"gds_check: {arguments.level}: cell {tile_top.name} equals the handed-off tile GDS, "
-                  f"{len(inner.called_cells())} cells below it")
+            print(f"gds_check: {arguments.level}: cell {tile_top.name} has the geometry of the handed-off tile GDS, "
+                  f"{len(tile_cells)} cells and their placements")
+        if doubled:
+            print(f"gds_check: {arguments.level}: note: {doubled} layers of cells under {tile_top.name} hold "
+                  f"the same shapes more than once")
 
 if failures:
     print(f"gds_check: {arguments.level} FAIL, {len(failures)} problems")
