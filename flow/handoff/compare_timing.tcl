@@ -67,7 +67,7 @@ foreach {model_path flat_path} $runs {
     puts [format "%-26s %-5s %9.2f %9.2f %8.2f %s" $path $delay $model_slack $flat_slack $difference $flag]
   }
   puts [format "%d of %d paths differ by more than %.1f ps, the model up to %.1f ps optimistic and %.1f ps pessimistic" \
-    $beyond [dict size $flat] $tolerance $worst_optimistic [expr {-$worst_pessimistic}]]
+    $beyond [dict size $flat] $tolerance $worst_optimistic [expr {abs($worst_pessimistic)}]]
   incr failures $beyond
 }
 

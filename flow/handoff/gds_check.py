@@ -97,6 +97,7 @@ for layer in lef_pins:
 lef_label_layers = pin_layers(abstract, ".LABEL")
 pin_count = 0
 label_count = 0
+failures_before = len(failures)
 for layer, index in sorted(lef_pins.items()):
     lef_region = db.Region(macro.shapes(index)).transformed(db.ICplxTrans(abstract.dbu / layout.dbu))
     gds_index = gds_pin_layers[layer]
@@ -134,9 +135,10 @@ for layer, index in sorted(lef_pins.items()):
         if not any(polygon.bbox().contains(position) for polygon in owner.get(name, [])):
             fail(f"layer {layer}: GDS label {name} at {position.to_dtype(layout.dbu)} is off its LEF pin")
     label_count += len(gds_labels)
-print(f"gds_check: {arguments.level}: GDS top cell {top.name}, {box.to_dtype(layout.dbu).width():.3f} x "
-      f"{box.to_dtype(layout.dbu).height():.3f} um as the die and the LEF; {pin_count} pin shapes and "
-      f"{label_count} labels as in the LEF")
+if len(failures) == failures_before:
+    print(f"gds_check: {arguments.level}: GDS top cell {top.name}, {box.to_dtype(layout.dbu).width():.3f} x "
+          f"{box.to_dtype(layout.dbu).height():.3f} um as the die and the LEF; {pin_count} pin shapes and "
+          f"{label_count} labels as in the LEF")
 
 # macros where the database placed them
 if macros:

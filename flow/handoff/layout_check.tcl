@@ -38,12 +38,30 @@ proc pin_table {terms origin} {
   return $table
 }
 
+# obstructions as one merged shape a layer, since an abstract may cover an area with several boxes
 proc obstruction_table {master} {
-  set shapes {}
+  set layers {}
   foreach box [$master getObstructions] {
-    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set shape [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set layer [[$box getTechLayer] getName]
+    dict set layers $layer [expr {[dict exists $layers $layer] ? [odb::orSet [dict get $layers $layer] $shape] : $shape}]
   }
-  return [lsort $shapes]
+  return $layers
+}
+
+proc same_obstructions {first second} {
+  set one [obstruction_table $first]
+  set other [obstruction_table $second]
+  if {[lsort [dict keys $one]] ne [lsort [dict keys $other]]} {
+    return 0
+  }
+  dict for {layer shape} $one {
+    if {[llength [odb::getRectangles [odb::subtractSet $shape [dict get $other $layer]]]] > 0
+        || [llength [odb::getRectangles [odb::subtractSet [dict get $other $layer] $shape]]] > 0} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # differences between two tables, a few of them named
@@ -58,6 +76,11 @@ proc compare_tables {what expected found} {
     if {$count > 0} {
       fail "$what: $count $kind, such as [lrange $names 0 4]"
     }
+  }
+  if {[llength $changed] > 0} {
+    set name [lindex $changed 0]
+    puts "layout_check: $name expected [string range [dict get $expected $name] 0 200]"
+    puts "layout_check: $name found [string range [dict get $found $name] 0 200]"
   }
   return [expr {[llength $missing] + [llength $extra] + [llength $changed] == 0}]
 }
@@ -102,7 +125,7 @@ if {$level eq "pia_top"} {
   }
   set same_pins [compare_tables "pia_tile.lef pins against the top's tile master" \
     [pin_table [$built getMTerms] {0 0}] [pin_table [$tile getMTerms] {0 0}]]
-  if {[obstruction_table $tile] ne [obstruction_table $built]} {
+  if {![same_obstructions $tile $built]} {
     fail "pia_tile.lef: obstructions differ from the tile master in build/$level/$stage.odb"
   } elseif {$same_pins} {
     puts "layout_check: pia_tile.lef has the size, pins and obstructions of the top's tile master"
