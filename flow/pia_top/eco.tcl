@@ -99,6 +99,7 @@ eco_hold
 # SS, over the library's limits. Delay cells that drive a macro pin move onto that pin, and
 # legalizing puts them at the nearest free site beside it.
 set at_pins 0
+set at_drivers 0
 foreach inst $::moved {
   if {[[$inst getMaster] getName] ni $delay_cells} {
     continue
@@ -108,16 +109,33 @@ foreach inst $::moved {
       continue
     }
     foreach load [[$iterm getNet] getITerms] {
-      if {[[[$load getInst] getMaster] isBlock]} {
-        set box [$load getBBox]
-        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr at_pins
-        break
+      set master [[$load getInst] getMaster]
+      if {![$master isBlock]} {
+        continue
       }
+      # a tile's pins stand over its own cells or in a channel without rows, so a delay
+      # cell in front of one goes to the cell that drives it
+      if {[$master getName] eq "pia_tile"} {
+        set box ""
+        foreach other [[[$inst findITerm A] getNet] getITerms] {
+          if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+            set box [[$other getInst] getBBox]
+          }
+        }
+        if {$box eq ""} {
+          error "[$inst getName] drives a tile pin from another macro, and has no place to go"
+        }
+        incr at_drivers
+      } else {
+        set box [$load getBBox]
+        incr at_pins
+      }
+      $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      break
     }
   }
 }
-puts "$at_pins delay cells moved onto the macro pins that they drive"
+puts "$at_pins delay cells moved onto the SRAM pins that they drive, $at_drivers to the drivers of tile pins"
 
 # setup misses that are left, faster flavour on the non-delay buffers
 set setup_ends [lmap end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target -group_path_count 1000] { $end pin }]
