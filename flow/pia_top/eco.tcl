@@ -113,13 +113,17 @@ foreach inst $::moved {
       if {![$master isBlock]} {
         continue
       }
-      # a tile's pins stand over its own cells or in a channel without rows, so a delay
-      # cell in front of one goes to the cell that drives it
+      # A tile's pins stand over its own cells or in a channel without rows, so a delay
+      # cell in front of one goes to the cell that drives it, and joins that cell's fence.
       if {[$master getName] eq "pia_tile"} {
         set box ""
         foreach other [[[$inst findITerm A] getNet] getITerms] {
           if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
             set box [[$other getInst] getBBox]
+            set group [[$other getInst] getGroup]
+            if {$group ne "NULL"} {
+              $group addInst $inst
+            }
           }
         }
         if {$box eq ""} {
