@@ -125,3 +125,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - 0 router violations; other checks not run
      - 87,322.2 (with macros and tiles)
+   * - ``012_top_rebuild``
+     - tile, top
+     - tile sign-off (repeated), top rebuilt from synthesis to the ECO
+     - top +3.5 (final stage)
+     - 0
+     - top −11.9 (final stage)
+     - 0
+     - main route 0 after 7 passes
+     - 87,510.9 (with macros and tiles)

@@ -16,88 +16,85 @@ the west and east edges, and `core_clk` at the middle of the south edge.*
 ## Targets and results
 
 Each figure names the run that made it. The tile's figures of `runs/006` (commit
-`0c13b9f`) came out the same when the tile was rebuilt at commit `3372053` (`runs/009`).
-The top's figures of `runs/010` come from the flow at commit `0d6d81a`. Commit `f22ea4f`
-moves the ECO's delay cells onto the macro pins they drive; its run (`runs/011`) has only
-the electrical, clocks and slack checks: every slew and load limit met, setup +12.4 ps and
-hold +0.18 ps.
-Timing is at SS for setup and FF for hold, with 5% derates and the specification's
-uncertainties, on extracted parasitics unless the row says otherwise.
+`0c13b9f`) came out the same when the tile was rebuilt at commit `3372053` (`runs/009`),
+and its sign-off was run again at commit `f5ea78b` with the new bench runs (SIGNOFF PASS,
+28 checks). The top was rebuilt from synthesis in `runs/012` (flow at commit `c72e53e`,
+its ECO at `35814e6`); rows marked `runs/010` are from the earlier top and have not yet been
+measured on the rebuilt one. Timing is at SS for setup and FF for hold, with 5% derates
+and the specification's uncertainties, on extracted parasitics unless the row says
+otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks; 27 with the record check in `runs/009`) | `runs/006`, `runs/009` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/006`, `runs/009`, `runs/012` |
 | tile setup and hold | 0 ps slack | +8.6 ps setup, +7.8 ps hold | `runs/006` |
 | tile static IR drop | 0.3% share of the 2% per rail | 0.227% (1.59 mV) | `runs/006` |
 | tile power | | 13.1 mW on the workload (clock 3.7 mW) | `runs/006` |
 | tile clock | | latency 225 ps, skew 37 ps at SS | `runs/006` |
 | tile DRC, LVS, routing | clean | 0 router and DRC violations, LVS passed | `runs/006` |
 | throughput | 4 pairs a cycle | 4,000 pairs per 1,000 cycles, density and force passes | bench `test=workload` |
-| tile size | 28,000 cells | 40,452 cells at `N_SEG` = 8 | `runs/006` |
-| top's own logic | 13,000 cells | 35,516 cells at synthesis (sign-off size check) | `runs/010` |
+| tile size | 28,000 cells (estimate) | 40,452 cells at `N_SEG` = 8 | `runs/006`, `doc/spec.rst` |
+| top's own logic | 13,000 cells (estimate) | 36,105 standard cells at synthesis, register names kept | `runs/012`, `doc/spec.rst` |
 | table segments | 16 planned, 8 to 24 | 8 | `runs/001` |
 | tile utilization | 58% | 59.1% placed, 64.1% after routing | `runs/006` |
-| top utilization | 52% | 51.9% placed | `runs/007`, `runs/009` |
+| top utilization | 52% | 51.4% at the floorplan, 52% placed | `runs/012` |
 | top outline | about 6:1 | 982.368 x 172.530 um, 5.69 | `doc/spec.rst`, Outlines |
 | channels between tiles | at most 10 um | 6.048 um | `runs/007` |
 | mesh latency | at most 10 cycles | 9 cycles, checked in every bench run | bench |
-| SLVT share | at most 28% of cells | 11.6% of the routed tile, 18.3% of the top after its ECO | `runs/006`, `runs/010` |
-| top setup and hold | 0 ps slack | +11.4 ps setup, +5.2 ps hold after the ECO, sign-off at every corner in both modes | `runs/010` |
+| SLVT share | at most 28% of cells | 11.6% of the routed tile, 17.4% of the top at its final stage | `runs/006`, `runs/012` |
+| top detailed route | clean | 0 violations after 7 passes in 1 h 05 min (64 passes and 3 h 05 min in `runs/009`) | `runs/012` |
+| top setup and hold | 0 ps slack | final stage +3.5 ps setup, −11.9 ps hold before the ECO; ECO figures in `runs/012` | `runs/012` |
+| top register matching (`rtl`) | proved | PASS on the final stage, 5 of 23,430 points by random simulation | `runs/012` |
+| top clock slew | at most 60 ps at TT | every pin within the limit on the final stage (8 pins at 79.3 ps in `runs/010`) | `runs/012` |
+| top port register skew | within 44.4 ps of the mean | 52.0 ps at TT and 59.1 ps at FF on the final stage, east end column late | `runs/012` |
+| skew across all tile and top registers | at most 100 ps | 82.4 ps at SS and 74.7 ps at FF at the final stage (flow's report) | `runs/012` |
+| top static IR drop | 1.7% share of the 2% per rail | trial on the placed design 1.26% (VDD), 1.27% (VSS); final stage with the old bump points 1.76% (VDD) at the east end column | `runs/012` |
 | top power | | 177.1 mW on the workload, each tile counted at its own run's 13.11 mW | `runs/010` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; electrical, clocks, macros, ir and record fail, rtl open | `runs/010` |
-| skew across all tile registers | at most 100 ps | 52.3 ps at SS, 39.4 ps at FF, flat with parasitics | `runs/010` |
-| flat timing across the array | met | PASS in func and shift at SS and FF: setup +11.4 ps at SS, hold +5.2 ps at FF; every hop between tiles passes both ways (worst hold +66.5 ps) | `runs/010` |
-| top IR drop, DRC, LVS | 1.7% share of the 2% per rail, clean | IR 5.16% (VDD) and 3.97% (VSS) at the F′ table SRAM, failing; DRC deck passed on 357 of 1,782 windows, LVS passed, router and checker 0 violations | `runs/010` |
+| top sign-off | SIGNOFF PASS | not yet run on the rebuilt top; `runs/010`: SIGNOFF FAIL | `runs/010`, `runs/012` |
+| flat timing across the array | met | `runs/010`: PASS in func and shift at SS and FF; not yet run on the rebuilt top | `runs/010` |
+| top DRC, LVS | clean | `runs/010`: DRC deck passed on 357 of 1,782 windows, LVS passed | `runs/010` |
 
 ## Status
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), a bit-exact reference
-model, the full-size RTL of both levels, the self-checking testbench, and the tile, which
-is routed, repaired by a scripted ECO and signed off with SIGNOFF PASS (`runs/006`).
-The RTL is frozen at commit `7ff908d` (see below). CI runs the sign-off command's `lock`,
-`design`, `bench`, `coverage` and `mutants` at both levels.
+model, the full-size RTL of both levels, the self-checking testbench with a tile-alone
+bench, and the tile, which is routed, repaired by a scripted ECO and signed off with
+SIGNOFF PASS (`runs/006`, run again at `runs/012`). The RTL is frozen at commit `7ff908d`.
+CI runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` at both
+levels.
 
-Open, and not signed off:
+The design is not signed off. Open:
 
-* The top is routed and repaired by its scripted ECO (`runs/010`, on the build of
-  `runs/009`). The main route had left 21 violations and two supply shorts where the hop
-  lanes meet the tiles' mesh bands, caused by the grid's M6 stubs and M7 straps in the
-  channels between tiles; the ECO stage now cuts that power back under the band
-  (`flow/pia_top/channel_power.tcl`), routes those nets again, and takes the clock roots'
-  non-default rule off before its route, which had otherwise drawn the roots anew with 96
-  violations. Its route ended with no violation, at setup +11.4 ps (SS) and hold +5.2 ps
-  (FF), extracted. Flat timing passes in func and shift at SS and FF, and the scan shift
-  through all six chains passes on the ECO's netlist.
-* The top's whole sign-off run on the ECO stage, both modes (`runs/010`): lock, size,
-  design, bench, structure, equiv, coverage, gatesim, placement, mutants, crossings, grid,
-  parasitics, slack (setup and hold at every corner), corners, drc (357 of 1,782 windows),
-  exceptions, constrained, sdc and power pass; lvs passes on its items. It fails
-  `electrical` (ten slew and load misses, all ECO delay cells placed tens of um from the
-  SRAM pins they drive), `clocks` (8 of 6,181 clock pins at 79 ps against 60 ps at TT, one
-  leaf buffer in the force SRAM cluster) and `macros` (the top's tile master is the placed
-  tile's abstract with the routed tile's obstructions added), `ir` (5.16% static drop at
-  the F′ table SRAM against 1.7%) and `record` (no recorded figures for the top yet), and
-  `rtl` stays open as a register-matching miss: SIGNOFF FAIL. The ECO now moves delay
-  cells onto the macro pins they drive, which cleared `electrical` (`runs/011`, a run of
-  electrical, clocks and slack only); the other misses stand in `signoff/pending`, and the clock leaf, the F′ SRAM's drop, the tile
-  abstract and a whole run of the new ECO stage are next.
-* The whole flow takes about seven hours from an empty build folder on this machine
-  (tile two hours, top detailed route three), longer than one working session.
-
-* The tile's 40,452 cells and the top's 35,516 own cells miss the specification's
-  estimates of 28,000 and 13,000 (`signoff/pending`). The tile's sign-off passes because
-  the locked limits give twice the specification's cell counts (56,000 and 26,000), which
-  is listed there too.
+* The top was rebuilt from synthesis in `runs/012` with the fixes for the misses of
+  `runs/010`: a synthesis that keeps register names (`rtl` now passes), the routed tile's
+  abstract and views at every stage (`macros`), a grid with filled M8 and M9 and a dense
+  grid over the F′ SRAM (`ir`), SRAM clock pins on leaves of their own (clock slew now
+  passes), and the channels' power cut in the grid stage (the main route converged in 7
+  passes instead of 64). Its ECO, its whole sign-off run, flat timing and the scan shift
+  check on the rebuilt top are still to come (`runs/012` says how far each got).
+* The east half of the top's H-tree was routed on M4 and the west half partly on M6, so the
+  tile pins spread over 45 ps and the east end column's port registers are 52 ps (TT) from
+  the mean, against 44.4 ps (`pia_top:clocks`). The next rebuild must route the H-tree
+  symmetrically.
+* The static drop at the east end column's top corner, the farthest point from a bump, is
+  near the 1.7% share (`pia_top:ir`).
+* The tile's timing model is optimistic against flat timing by up to 59 ps at SS and
+  46 ps at FF on the hop and port paths (hand-off read-back, `flow/handoff`), so flat
+  timing is the reference for those paths.
+* `make signoff` from an empty build folder is estimated at about 7.5 hours on this
+  machine (tile flow 2 h 10 min, top flow about 3 h, top sign-off 2 h 15 min); the top's
+  sign-off and the tile's flow ahead of the top's floorplan hold it.
 * Sign-off's equivalence check of the tile left 9 of 14,614 compare points to random
   simulation, and its DRC deck ran on 36 of the tile's 96 windows (`runs/006`).
-* One mutant survives the bench at the tile and three at the top, each listed with its
-  reason in `tb/README.rst`.
+* Three mutants survive the bench at the top, each listed with the reason no port can see
+  it in `tb/README.rst`; the tile's last survivor is caught by the tile-alone bench.
 
 ## RTL freeze
 
 The RTL of both levels is frozen at commit `7ff908d`. It passes every bench run at both
-levels, with 99.7% line and 98.8% branch coverage at the top and 99.2% and 99.1% at the
-tile. Later RTL changes need a reason from a report, a review case or a failing test, and
+levels, with 99.8% line and 99.8% branch coverage at the top, and 99.2% and 99.1% at the
+tile by the array bench alone, 100% of both with the tile-alone bench (the `limits` and
+`tile_saturate` runs, `tb/README.rst`). Later RTL changes need a reason from a report, a review case or a failing test, and
 are made as ECOs (`flow/pia_tile/eco.tcl` shows the form of the layout side).
 
 ## Tools
