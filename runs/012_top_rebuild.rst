@@ -272,10 +272,11 @@ rebuilt top. Their results are added here when they end.
 Stage wall times and ``make signoff``
 =====================================
 
-From ``build/stage_times.tsv``: the top's flow from synthesis to its ECO took about 2 h 50
-min (floorplan to scan swap 1 min, placement 11, scan 1, tree 13, repair 6, global route 13,
-detailed route 70, final 5, ECO 65, GDS 2), against about 5 h 30 min in ``runs/009``. With
+From ``build/stage_times.tsv``, the top's stages from synthesis to its GDS took 3 h 06 min
+(floorplan to scan swap 1 min, placement 11, scan 1, tree 13, repair 6, global route 13,
+detailed route 70, final 5, ECO 65, GDS 2), against about 5 h 30 min in ``runs/009``; the
+two ECO runs that stopped in legalizing and the pauses between stages are not counted. With
 the tile's flow (2 h 10 min in ``runs/009``) ahead of the top's floorplan and the top's
 sign-off (2 h 15 min in ``runs/010``) after it, ``make signoff`` from an empty build
-folder comes to about 7 h 15 min. The top's sign-off holds it: its DRC deck ran 80 minutes
+folder comes to about 7 h 30 min, over the 7 hours. The top's sign-off holds it: its DRC deck ran 80 minutes
 at 12 jobs in ``runs/010``.
