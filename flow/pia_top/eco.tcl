@@ -94,6 +94,37 @@ puts "setup: $shrunk delay cells made smaller"
 
 eco_hold
 
+# The tile's timing model reads hold at its input pins up to 19 ps (ports) and 27 ps (hops)
+# better than flat timing of the same database (hand-off read-back in runs/012), and flat
+# timing of runs/012 missed hold by 4 ps from the mesh_wb port into tile 7. Paths into a tile
+# from the top's own cells get delay cells up to a larger target.
+set tile_pin_hold_target 30.0
+set tile_ends {}
+foreach end [find_timing_paths -path_delay min -corner fast -slack_max $tile_pin_hold_target -group_path_count 1000] {
+  set pin [$end pin]
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] getName] ne "pia_tile"} {
+    continue
+  }
+  set from_tile 0
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[[[sta::sta_to_db_inst [$driver instance]] getMaster] getName] eq "pia_tile"} {
+      set from_tile 1
+    }
+  }
+  if {!$from_tile} {
+    lappend tile_ends $pin
+  }
+}
+set design_hold_target $hold_target
+set hold_target $tile_pin_hold_target
+foreach pin $tile_ends {
+  if {[endpoint_slack $pin min] < $hold_target} {
+    add_delay_cell $pin [regsub -all {[^A-Za-z0-9]+} [get_name [$pin instance]] _]
+  }
+}
+set hold_target $design_hold_target
+puts "[llength $tile_ends] tile input pins from the top's cells under the tile pin hold target"
+
 # A delay cell is first placed at its load's origin, which for an SRAM is the macro's corner,
 # tens of um from the pin: in runs/010 such cells drove up to 26 fF with 0.50 ns of slew at
 # SS, over the library's limits. Delay cells that drive a macro pin move onto that pin, and

@@ -37,7 +37,10 @@ set tap_distance 25
 # placement
 set place_density 0.60
 set signal_layers M2-M7
-set clock_layers M4-M7
+# Clock nets keep off M4: on M4-M7 the H-tree's east branches took M4 and the west ones
+# M6, and the tile pins spread over 45 ps (runs/012). M5 and M7 run north-south, so every
+# branch of the tree runs on M6.
+set clock_layers M5-M7
 set detail_max_displacement {100 100}
 
 # checks
