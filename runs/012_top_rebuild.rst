@@ -262,12 +262,63 @@ points):
 at 11.9 mV), each tile drawn over its outline, and ``doc/images/pia_top_routed.png`` the
 routed ECO stage.
 
+Flat timing
+===========
+
+``checks/flat_timing.tcl`` on the ECO stage's netlist and parasitics with the tile's final
+views (``make check-flat_timing``):
+
+.. code-block:: text
+
+   flat_timing: func SS setup WNS 9.9 ps TNS 0.0 ps
+   flat_timing: func SS hold WNS 13.3 ps TNS 0.0 ps
+   flat_timing: tile flops 39008, clock arrival 499.7 to 575.1 ps, skew 75.4 ps (limit 100)
+   flat_timing: PASS
+   flat_timing: func FF setup WNS 215.1 ps TNS 0.0 ps
+   flat_timing: func FF hold WNS -4.0 ps TNS -45.3 ps
+   flat_timing: worst min path mesh_wb_in_data[5] to g_tile[7].u_tile/mesh_wb/out_data[5]$_DFF_P_/D
+   flat_timing: rec      east  612.4 (1>2)                  36.3 (3>4)
+   flat_timing: FAIL: hold WNS -4.0 ps
+
+The func mode fails hold at FF by 4 ps on the westbound mesh input into tile 7, the path
+that the ECO had given delay cells to reach 10 ps in the tile's model. The hand-off
+read-back measured that model 19 ps optimistic on this port's hold at FF, so the ECO's
+target fell short. Every hop between tiles passes (worst hold +36.3 ps, record link from
+tile 3 to tile 4, at FF). The shift mode was run after the func mode stopped make.
+
+Fixes for the next rebuild
+==========================
+
+Two changes were committed after this build (``26dffe7``), so its database predates them:
+
+* Clock nets route on M5 to M7. A global-route trial on this run's repair stage gave:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock layers
+       - tile pins apart at SS
+       - skew over tile and top registers, SS / FF
+     * - M4 to M7 (this run)
+       - 43.6 ps
+       - 90.7 / 72.0 ps
+     * - M6 to M7
+       - 8.9 ps
+       - 113.2 / 61.3 ps (strip leaves late)
+     * - M5 to M7
+       - 11.1 ps
+       - 77.5 / 35.8 ps
+
+  With M5 and M7 running north-south, every branch of the H-tree runs on M6.
+* The ECO gives paths from the top's cells into a tile delay cells up to 30 ps of hold in
+  the tile's model, to cover that model's optimism.
+
 Still to come on this build
 ===========================
 
 The whole sign-off run of the ECO stage started at 08:38 (``-j 12``, about two and a
-quarter hours), with flat timing beside it; the scan shift check has not been run on the
-rebuilt top. Their results are added here when they end.
+quarter hours); flat timing in the shift mode and the scan shift check run beside it.
+Their results are added here when they end.
 
 Stage wall times and ``make signoff``
 =====================================
