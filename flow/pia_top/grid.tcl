@@ -16,10 +16,11 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offs
 # M8 and M9 carry no signals and are as resistive as M7, so they are filled
 # with straps of the deck's 2 um maximum width. M8 alternates the rails every
 # 3 um, so that both cross every SRAM and tile. Each bump stands over a group of
-# five M9 straps of its rail, 14 um wide, and the rails' groups alternate 25 um
-# apart, under the node's bumps at a 50 um pitch.
+# three M9 straps of its rail, 14 um wide, and the rails' groups alternate 25 um
+# apart, under the node's bumps at a 50 um pitch. Straps of one rail 1 um apart
+# are not drawn by pdngen, so the group's straps stand 4 um apart.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-foreach offset {5.8 8.8 11.8 14.8 17.8} {
+foreach offset {5.8 11.8 17.8} {
   add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset
 }
 add_pdn_connect -grid top -layers {M1 M2}
