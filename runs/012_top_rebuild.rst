@@ -280,11 +280,20 @@ views (``make check-flat_timing``):
    flat_timing: rec      east  612.4 (1>2)                  36.3 (3>4)
    flat_timing: FAIL: hold WNS -4.0 ps
 
+In the shift mode, SS passes (setup +4,658.5 ps, hold +24.9 ps) and FF misses hold by
+5.2 ps (TNS −48.1 ps), from ``u_halo_port/halo_out_data[88]`` to its output port. Port
+paths in flat timing count their budgets from a different reference than sign-off's: the
+SDC's ``at_mean_arrival`` takes the mean clock arrival of every register it sees, and in
+the flat netlist that includes the tiles' 39,008 flops, which arrive 32 ps after the top's
+registers at FF (345.6 against 313.6 ps in the flow's report). Output hold there is judged
+about that much harder than in sign-off, and input hold easier. The check's port results
+are listed as they stand; its hops between tiles are not affected.
+
 The func mode fails hold at FF by 4 ps on the westbound mesh input into tile 7, the path
 that the ECO had given delay cells to reach 10 ps in the tile's model. The hand-off
 read-back measured that model 19 ps optimistic on this port's hold at FF, so the ECO's
 target fell short. Every hop between tiles passes (worst hold +36.3 ps, record link from
-tile 3 to tile 4, at FF). The shift mode was run after the func mode stopped make.
+tile 3 to tile 4, at FF).
 
 Fixes for the next rebuild
 ==========================
