@@ -338,11 +338,39 @@ Two changes were committed after this build (``26dffe7``), so its database preda
 * The ECO gives paths from the top's cells into a tile delay cells up to 30 ps of hold in
   the tile's model, to cover that model's optimism.
 
-Still to come on this build
-===========================
+Sign-off of the ECO stage
+=========================
 
-The whole sign-off run of the ECO stage started at 08:38 (``-j 12``, about two and a
-quarter hours). Its results are added here when it ends.
+The whole run (``signoff run signoff/pia_top.toml -D top_stage=7_eco -j 12``, both modes)
+started at 08:38. Its results as they ended, in order:
+
+.. code-block:: text
+
+   PASS  lock, size, design, bench, structure, coverage, equiv, gatesim, mutants, rtl
+   PASS  placement    4 of 4 items passed, 1667 s
+   PASS  crossings    2 of 2 items passed, 3774 s
+   PASS  lvs          7 of 7 items passed, 4364 s
+   FAIL  electrical   9 of 13 items passed, 4705 s
+           fail slew/func/SS: 1 pins over; worst wire16406/Y 0.4307 ns (at most 0.32)
+           fail capacitance/func/FF: 1 pins over; worst wire16406/Y 23.12 fF (at most 23.04)
+   PASS  parasitics   3 of 3 items passed, 4708 s
+   PASS  slack        36 of 36 items passed, 4710 s
+   PASS  corners      11 of 11 items passed, 4710 s
+   PASS  drc          3 of 3 items passed, 5491 s
+   PASS  grid         7 of 7 items passed, 5776 s
+   PASS  exceptions   3 of 3 items passed, 6409 s
+   PASS  constrained  19 of 19 items passed, 6410 s
+   OPEN  clocks       8 of 10 items passed, 6410 s
+           fail port_skew/func/TT/core_clk: 0.052408 ns (at most 0.04444), scan_end_1/CLK at 0.442, mean 0.3896
+           fail port_skew/func/FF/core_clk: 0.059491 ns (at most 0.04444), scan_end_1/CLK at 0.3731, mean 0.3136
+   PASS  sdc          20 of 20 items passed, 6412 s
+
+Setup and hold pass at every corner in both modes, and DRC (on its windows) and LVS pass
+on the rebuilt top. The ``pia_top:electrical`` row was written after the run had read the
+pending list, so electrical shows as a failure here; its one pin is the repair buffer named
+above. The clock misses are those of the final stage. The checks still running when this
+record was written (routing, macros, power, ir and the project checks) are added below
+when they end.
 
 Stage wall times and ``make signoff``
 =====================================

@@ -43,16 +43,16 @@ otherwise.
 | mesh latency | at most 10 cycles | 9 cycles, checked in every bench run | bench |
 | SLVT share | at most 28% of cells | 11.6% of the routed tile, 17.4% of the top at its final stage | `runs/006`, `runs/012` |
 | top detailed route | clean | 0 violations after 7 passes in 1 h 05 min (64 passes and 3 h 05 min in `runs/009`) | `runs/012` |
-| top setup and hold | 0 ps slack | after the ECO +9.9 ps setup (SS), +4.8 ps hold (FF), flow's extracted report; sign-off run in progress | `runs/012` |
+| top setup and hold | 0 ps slack | sign-off slack passes at every corner in both modes (36 items); flow's report after the ECO +9.9 ps setup (SS), +4.8 ps hold (FF) | `runs/012` |
 | top register matching (`rtl`) | proved | PASS on the final stage, 5 of 23,430 points by random simulation | `runs/012` |
 | top clock slew | at most 60 ps at TT | every pin within the limit on the final stage (8 pins at 79.3 ps in `runs/010`) | `runs/012` |
 | top port register skew | within 44.4 ps of the mean | 52.0 ps at TT and 59.1 ps at FF on the final stage, east end column late | `runs/012` |
-| skew across all tile and top registers | at most 100 ps | 82.4 ps at SS and 74.7 ps at FF at the final stage (flow's report) | `runs/012` |
+| skew across all tile and top registers | at most 100 ps | 82.4 ps at SS and 74.7 ps at FF (flow's report); tile flops 75.4 ps at SS and 59.8 ps at FF in flat timing | `runs/012` |
 | top static IR drop | 1.7% share of the 2% per rail | trial on the placed design 1.26% (VDD), 1.27% (VSS); final stage with the old bump points 1.76% (VDD) at the east end column | `runs/012` |
 | top power | | 177.1 mW on the workload, each tile counted at its own run's 13.11 mW | `runs/010` |
-| top sign-off | SIGNOFF PASS | not yet run on the rebuilt top; `runs/010`: SIGNOFF FAIL | `runs/010`, `runs/012` |
+| top sign-off | SIGNOFF PASS | not signed off: on the rebuilt top, slack, drc, lvs, grid, rtl and 15 more pass; electrical fails on one repair buffer (431 ps, 23.12 fF), clocks open on port register skew; routing, macros, power and ir were still running at the last landing | `runs/012` |
 | flat timing across the array | met | func SS PASS (setup +9.9 ps, hold +13.3 ps, tile flop skew 75.4 ps); func FF FAIL, hold −4.0 ps from the `mesh_wb` port into tile 7 | `runs/012` |
-| top DRC, LVS | clean | `runs/010`: DRC deck passed on 357 of 1,782 windows, LVS passed | `runs/010` |
+| top DRC, LVS | clean | DRC deck and LVS pass on the rebuilt top's ECO stage | `runs/012` |
 
 ## Status
 
