@@ -50,7 +50,7 @@ otherwise.
 | skew across all tile and top registers | at most 100 ps | 82.4 ps at SS and 74.7 ps at FF (flow's report); tile flops 75.4 ps at SS and 59.8 ps at FF in flat timing | `runs/012` |
 | top static IR drop | 1.7% share of the 2% per rail | trial on the placed design 1.26% (VDD), 1.27% (VSS); final stage with the old bump points 1.76% (VDD) at the east end column | `runs/012` |
 | top power | | 177.1 mW on the workload, each tile counted at its own run's 13.11 mW | `runs/010` |
-| top sign-off | SIGNOFF PASS | not signed off: on the rebuilt top, slack, drc, lvs, grid, rtl and 15 more pass; electrical fails on one repair buffer (431 ps, 23.12 fF), clocks open on port register skew; routing, macros, power and ir were still running at the last landing | `runs/012` |
+| top sign-off | SIGNOFF PASS | not signed off: on the rebuilt top, slack, drc, lvs, grid, rtl and 15 more pass; macros passes; electrical fails on one repair buffer (431 ps, 23.12 fF), clocks open on port register skew; routing, power and ir had not ended at the last landing | `runs/012` |
 | flat timing across the array | met | func SS PASS (setup +9.9 ps, hold +13.3 ps, tile flop skew 75.4 ps); func FF FAIL, hold −4.0 ps from the `mesh_wb` port into tile 7 | `runs/012` |
 | top DRC, LVS | clean | DRC deck and LVS pass on the rebuilt top's ECO stage | `runs/012` |
 
