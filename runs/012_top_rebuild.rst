@@ -365,13 +365,14 @@ started at 08:38. Its results as they ended, in order:
            fail port_skew/func/FF/core_clk: 0.059491 ns (at most 0.04444), scan_end_1/CLK at 0.3731, mean 0.3136
    PASS  sdc          20 of 20 items passed, 6412 s
    PASS  macros       19 of 19 items passed, 7269 s
+   PASS  power        3 of 3 items passed, 7556 s
 
 Setup and hold pass at every corner in both modes, and DRC (on its windows) and LVS pass
 on the rebuilt top. The ``pia_top:electrical`` row was written after the run had read the
 pending list, so electrical shows as a failure here; its one pin is the repair buffer named
 above. The clock misses are those of the final stage. The checks still running when this
-record was written (routing, power, ir and the project checks, two hours into the run)
-had not ended when the session closed, so the top's static drop on the rebuilt ECO stage
+record was written (routing, ir and the project checks, two hours into the run) had not
+ended when the session closed, so the top's static drop on the rebuilt ECO stage
 is not measured here; the final stage's figures above, with the old bump points, stand.
 
 Stage wall times and ``make signoff``
