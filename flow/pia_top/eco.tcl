@@ -7,7 +7,6 @@ open_top_corners 6_final
 free_scan_enable
 set_propagated_clock [all_clocks]
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-unset_dont_use [get_lib_cells $delay_cells]
 
 # slack and slew are judged on the final stage's extraction of the same database
 read_spef -corner slow $build/6_final.spef
@@ -55,8 +54,16 @@ proc reroute_reported_nets {report} {
 reroute_reported_nets $build/5_2_route_drc.rpt
 global_route -start_incremental
 
-# long nets whose slew the routed wires pushed over the library's limit, the tile pins included
-repair_design
+# Long nets whose slew the routed wires pushed over the library's limit, the tile pins included.
+# The resizer reads no SPEF: without an estimate it judged the nets on wire-load models, and
+# in runs/012 left a 65 um net into tile 0 at 431 ps of slew after the route, driven by a
+# delay cell that it had taken as a repeater. It now judges placement estimates with a
+# margin, with the delay cells still barred, and the extraction is read again afterwards.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+unset_dont_use [get_lib_cells $delay_cells]
 
 # Delay cells that hold repair put on a path which misses setup are made as small as the hold
 # slack of every path through them allows, down to a plain buffer. Hold repair at the tree
