@@ -183,6 +183,49 @@ puts "$at_pins delay cells moved onto the SRAM pins that they drive, $at_drivers
 set setup_ends [lmap end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target -group_path_count 1000] { $end pin }]
 eco_setup_flavour $setup_ends
 
+# The logic cells of a path that still misses the setup target take the faster flavour too,
+# from the endpoint back, each kept only while hold through it stays at the target. The
+# flavours share their footprints, so nothing moves. Global route of the rebuilt top read
+# -30 ps on a path from the halo port into the collector, which the buffers alone may not
+# make up.
+proc path_logic_cells {pin} {
+  set end [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
+  set cells {}
+  foreach path_pin [[$end path] pins] {
+    if {[$path_pin is_top_level_port] || [sta::pin_direction $path_pin] ne "output"} {
+      continue
+    }
+    set cell [$path_pin instance]
+    set master [[$cell liberty_cell] name]
+    if {[[$cell liberty_cell] is_buffer] || ![string match *_ASAP7_75t_L $master]
+        || [regexp {^(DFF|SDF|DHL|DLL|ICG|HB)} $master]} {
+      continue
+    }
+    set cells [linsert $cells 0 $cell]
+  }
+  return $cells
+}
+proc eco_setup_logic {setup_ends} {
+  set swapped 0
+  foreach pin $setup_ends {
+    foreach cell [path_logic_cells $pin] {
+      if {[endpoint_slack $pin max] >= $::setup_target} {
+        break
+      }
+      if {[flavour_swap $cell L SL]} {
+        if {[through_slack $cell min] < $::hold_target} {
+          flavour_swap $cell SL L
+        } else {
+          incr swapped
+        }
+      }
+    }
+  }
+  puts "setup: $swapped logic cells to slvt"
+}
+set setup_ends [lmap end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target -group_path_count 1000] { $end pin }]
+eco_setup_logic $setup_ends
+
 eco_legalize
 global_route -end_incremental
 # The router rips up every wire of a net with a non-default rule when it reads a routed
