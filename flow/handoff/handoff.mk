@@ -61,11 +61,11 @@ $(HANDOFF_TOP_SESSION) &: $(HANDOFF_TOP_DB).odb build/pia_top/scan_chains.txt $(
 
 # tile timing models, one corner a session
 $(HANDOFF_TILE)/pia_tile_%.lib: $(HANDOFF_TILE)/pia_tile_%.spef $(HANDOFF_TILE_DB).odb \
-		flow/handoff/liberty.tcl flow/handoff/input_checks.tcl flow/handoff/constraint_tables.py flow/pia_tile/views.sdc
+		flow/handoff/liberty.tcl flow/handoff/input_checks.tcl flow/handoff/tile_model.py flow/pia_tile/views.sdc
 	rm -f $@ $(HANDOFF_TILE)/pia_tile_$*_model.lib $(HANDOFF_TILE)/pia_tile_$*_input_checks.tsv
 	CORNER=$* STAGE=$(HANDOFF_TILE_STAGE) OUT=$(HANDOFF_TILE) \
 		$(HANDOFF_OPENROAD) flow/handoff/liberty.tcl 2>&1 | tee $(HANDOFF_LOGS)/pia_tile_$*_lib.log
-	$(PYTHON_EXE) flow/handoff/constraint_tables.py $(HANDOFF_TILE)/pia_tile_$*_model.lib \
+	$(PYTHON_EXE) flow/handoff/tile_model.py $(HANDOFF_TILE)/pia_tile_$*_model.lib \
 		$(HANDOFF_TILE)/pia_tile_$*_input_checks.tsv $@
 
 # constraints as the integrator reads them, with the reference register of the port budgets

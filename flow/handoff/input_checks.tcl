@@ -4,10 +4,10 @@
 # with derates (rec_in_data[117] at FF: 21.4 ps against 30.5 ps), and its setup 13 ps under,
 # while its clock-to-output arcs matched flat timing to 0.3 ps. The constraints are measured
 # here at a few input slews and written to a table, from which
-# flow/handoff/constraint_tables.py writes them into the model as slew-indexed tables.
+# flow/handoff/tile_model.py writes them into the model as slew-indexed tables.
 # Sourced by flow/handoff/liberty.tcl after write_timing_model, with the views' SDC read.
 
-set input_slews {5 20 40 80}
+set input_slews {5 20 40 80 160}
 set period [get_property [get_clocks core_clk] period]
 set inputs [all_inputs -no_clocks]
 set_input_delay 0 -clock core_clk $inputs

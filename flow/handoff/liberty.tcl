@@ -16,6 +16,6 @@ set_propagated_clock [all_clocks]
 read_spef $out/pia_tile_$corner.spef
 set_clock_latency -source 0 [all_clocks]
 # the model as the tool writes it, and the input pins' setup and hold with the derates,
-# which flow/handoff/constraint_tables.py joins into pia_tile_$corner.lib
+# which flow/handoff/tile_model.py joins into pia_tile_$corner.lib
 write_timing_model -library_name pia_tile_$corner $out/pia_tile_${corner}_model.lib
 source flow/handoff/input_checks.tcl

@@ -2,13 +2,17 @@
 """Write the measured setup and hold of each input pin into the tile's timing model.
 
 write_timing_model leaves the timing derates out of the setup and hold constraints of input
-pins (see flow/handoff/input_checks.tcl, which measures them with the derates set). This
-replaces each scalar rise_constraint and fall_constraint of a pin's setup_rising and
-hold_rising arcs by a table over the data pin's transition, from the measured table. Every
-such arc of the model must have a measured row, and every measured row must find its arc,
-or the script stops without writing.
+pins (see flow/handoff/input_checks.tcl, which measures them with the derates set). Each
+scalar rise_constraint and fall_constraint of a pin's setup_rising and hold_rising arcs is
+replaced by a table over the data pin's transition, from the measured table. Every such arc
+must have a measured row, and every measured row must find its arc, or the script stops
+without writing.
 
-usage: constraint_tables.py MODEL.lib CHECKS.tsv OUT.lib
+The output pins keep the capacitance that write_timing_model gives them, the tile's own net
+behind each pin: the delay and transition tables are indexed by the whole net's load, so a
+timer must add it (setting it to zero made tile 1's mesh_eb hop 58 ps optimistic at SS).
+
+usage: tile_model.py MODEL.lib CHECKS.tsv OUT.lib
 """
 import re
 import sys
@@ -85,7 +89,7 @@ def main(model_path, checks_path, out_path):
     text = text[:first_template] + template + text[first_template:]
     with open(out_path, "w") as f:
         f.write(text)
-    print(f"constraint_tables: {len(used)} constraints of {len({k[0] for k in used})} pins written "
+    print(f"tile_model: {len(used)} constraints of {len({k[0] for k in used})} pins written "
           f"as tables over {len(slews)} slews into {out_path}")
 
 
