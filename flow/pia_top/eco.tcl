@@ -127,9 +127,10 @@ proc move_off_macros {} {
 }
 # a buffer moved off one macro may land on another, so the moves repeat until none is left
 for {set pass 1} {1} {incr pass} {
-  set moved [move_off_macros]
-  puts "pass $pass: $moved new repair buffers moved off the macros"
-  if {$moved == 0} {
+  # ::moved is the ECO's list of changed cells, so the count takes another name
+  set off_macros [move_off_macros]
+  puts "pass $pass: $off_macros new repair buffers moved off the macros"
+  if {$off_macros == 0} {
     break
   }
   if {$pass == 5} {
