@@ -406,6 +406,29 @@ top's drop is an estimate.
 
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
+Timing views of the tile
+========================
+
+``make handoff`` writes the tile's Liberty at SS, TT and FF, each corner in a session of its
+own from the routed tile and its parasitics (``flow/handoff/liberty.tcl``), from an SDC
+without a driving cell on any input, since OpenSTA's ``write_timing_model`` would count
+that cell's delay into every arc. The model that ``write_timing_model`` writes leaves the
+5% derates out of its input setup and hold constraints (``rec_in_data[117]``: 21.4 ps of
+hold at FF in the model, 30.5 ps with the derates), so the hand-off Liberty replaces
+those constraints by tables measured with the derates at input slews of 5, 20, 40, 80 and
+160 ps (``flow/handoff/input_checks.tcl``, ``flow/handoff/tile_model.py``).
+
+With these views, timing of the top on the tile's Liberty came within 23.5 ps of flat
+timing at FF and 50 ps at SS on the paths through a tile's pins, and within 9 to 17 ps on
+the port paths (read-back on the ECO stage of ``runs/012``, ``runs/013``). The differences
+left are on the hops between tiles: the net between two tiles carries about 18.6 fF and
+37 ps of wire delay, and the receiving tile's first cell sees 138 ps of slew in flat
+timing, where the model lumps the net. Setup on ``mesh_eb`` hops reads about 55 ps
+better in the model at SS, and hold on ``mesh_wb`` hops about 45 ps better. Flat timing of
+both netlists with their parasitics (``checks/flat_timing.tcl``) is therefore the
+reference for the hops and for the tile's ports; the tile's Liberty serves for timing the
+top's own paths and for estimates.
+
 Open items
 ==========
 

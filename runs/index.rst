@@ -134,3 +134,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - main route 0 after 7 passes
      - 87,510.9 (with macros and tiles)
+   * - ``013_top_clock_layers``
+     - top
+     - top rebuilt from its floorplan with clock nets on M5-M7, to the final stage; ECO cut off
+     - top −6.4 (final stage)
+     - 
+     - top −11.7 (final stage)
+     - 0
+     - main route 0 after 78 minutes
+     - not kept
