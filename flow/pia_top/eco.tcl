@@ -322,18 +322,50 @@ eco_detailed_route $build/7_eco_drc.rpt 20
 check_antennas
 
 # fillers of both flavours alone, as in the final stage
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement
-global_connect
+proc eco_fill {} {
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  check_placement
+  global_connect
+}
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/7_eco.spef
+  read_spef -corner slow $::build/7_eco.spef
+  read_spef -corner fast $::build/7_eco.spef
+}
+eco_fill
+define_process_corner -ext_model_index 0 X
+eco_extract
+
+# pins still over the slew limit on the extracted wires get their drivers mended, and the
+# changed nets are routed again (flow/pia_top/eco_slew.tcl)
+source flow/pia_top/eco_slew.tcl
+if {[llength [routed_slew_violators]] > 0} {
+  eco_record_masters
+  remove_fillers
+  global_route -start_incremental
+  mend_routed_slew
+  for {set pass 1} {1} {incr pass} {
+    set off_macros [move_off_macros]
+    puts "routed slew pass $pass: $off_macros new buffers moved off the macros"
+    if {$off_macros == 0} {
+      break
+    }
+    if {$pass == 5} {
+      error "new slew buffers still stand on macros after 5 passes"
+    }
+  }
+  eco_legalize
+  global_route -end_incremental
+  eco_detailed_route $build/7_eco_drc.rpt 20
+  check_antennas
+  eco_fill
+  eco_extract
+}
+
 save_stage 7_eco
 write_def $build/7_eco.def
 write_verilog $build/7_eco.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_eco.spef
-read_spef -corner slow $build/7_eco.spef
-read_spef -corner fast $build/7_eco.spef
 report_tree $build/7_clock.rpt
 report_stage 7_eco
 report_check_types -max_slew -max_capacitance -violators

@@ -122,7 +122,7 @@ $(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/pia_top/final.tcl flow/pia_top/clo
 	$(call stage_done,$(TOP_THREADS),$(addprefix $(TOP)/6_final.,def v spef))
 
 # slew, setup and hold repair on the routed top, on the final stage's parasitics
-$(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/5_2_route.odb flow/pia_top/eco.tcl flow/common/eco.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
+$(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/5_2_route.odb flow/pia_top/eco.tcl flow/pia_top/eco_slew.tcl flow/common/eco.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) flow/pia_top/eco.tcl 2>&1 | tee $(TOP)/7_eco.log
 	$(call stage_done,$(TOP_THREADS),$(addprefix $(TOP)/7_eco.,def v spef))
 

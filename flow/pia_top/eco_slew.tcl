@@ -1,0 +1,117 @@
+# Slew on the extracted wires of the ECO's route.
+#
+# The ECO's repair judges slew on placement estimates, and on the rebuilt top those were
+# up to 1.8 times optimistic against the extraction of the routed wires (runs/014: the
+# injector's inject_data[103] at 235 ps estimated and 335 ps extracted, the east feeder's
+# data_q[0][0] input at 187 and 331 ps, tile 7's rec_out_data[114] into its buffer at 216
+# and 348 ps). A margin wide enough to cover that would have buffered over 1,000 nets.
+# Instead, the pins still over the limit on the extraction are read from the timer, and
+# each net is mended at its driver: a buffer or inverter takes the next size of its kind
+# until the extracted wire's slew is under the limit less a margin, since the wires stay
+# as extracted; any other driver, and a tile or SRAM output, gets a buffer beside it that
+# drives the whole net. The changed nets are then routed again.
+
+set routed_slew_margin 0.9
+set slew_buffer BUFx6f_ASAP7_75t_L
+set upsizes {
+  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+}
+
+# pins over the slew limit, as the timer reports them; any line of the report that is not
+# a heading, a rule or a violator stops the stage
+proc routed_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> name limit slew slack]} {
+      error "routed_slew_violators: unparsed line of the slew report: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+      error "routed_slew_violators: pin $name of the slew report not found"
+    }
+    lappend pins [list $pin $slew $limit]
+  }
+  return $pins
+}
+
+proc mend_routed_slew {} {
+  set block [ord::get_db_block]
+  set violators [routed_slew_violators]
+  set nets {}
+  foreach entry $violators {
+    lassign $entry pin slew limit
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {![dict exists $nets $name]} {
+      dict set nets $name [list $net $limit]
+    }
+  }
+  puts "routed slew: [llength $violators] pins over the limit on [dict size $nets] nets"
+  set resized 0
+  set buffered 0
+  dict for {name entry} $nets {
+    lassign $entry net limit
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      # a net driven from an input port has no cell here to mend; sign-off judges it
+      puts "$name: driven by a port, left as it is"
+      continue
+    }
+    set cell [$driver instance]
+    set db_cell [sta::sta_to_db_inst $cell]
+    set master [[$db_cell getMaster] getName]
+    set family {}
+    if {![[$db_cell getMaster] isBlock] && [regexp {^([A-Za-z0-9]+)_(ASAP7_75t_\w+)$} $master -> size flavour]} {
+      foreach kind $::upsizes {
+        if {[lsearch -exact $kind $size] >= 0} {
+          set family [lmap next [lrange $kind [expr {[lsearch -exact $kind $size] + 1}] end] { string cat $next _ $flavour }]
+        }
+      }
+    }
+    set mended 0
+    foreach next $family {
+      replace_cell $cell $next
+      set over 0
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $load slew_max] > $limit * $::routed_slew_margin} {
+          set over 1
+        }
+      }
+      if {!$over} {
+        set mended 1
+        break
+      }
+    }
+    if {$mended} {
+      puts "$name: [get_full_name $cell] $master to [[$db_cell getMaster] getName]"
+      incr resized
+      continue
+    }
+    if {$family ne {}} {
+      replace_cell $cell $master
+    }
+    # a buffer beside the driving pin takes every load of the net
+    set box [[$db_cell findITerm [get_property $driver lib_pin_name]] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set base [regsub -all {[^A-Za-z0-9]+} $name _]
+    insert_buffer -buffer_cell $::slew_buffer -load_pins $loads -location [list $x $y] \
+      -buffer_name ${base}_slew -net_name ${base}_slew
+    puts "$name: $::slew_buffer beside [get_full_name $driver]"
+    incr buffered
+  }
+  puts "routed slew: $resized drivers resized, $buffered buffers beside drivers"
+  return [dict size $nets]
+}
