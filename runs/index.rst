@@ -143,3 +143,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - main route 0 after 78 minutes
      - not kept
+   * - ``014_signoff_from_empty``
+     - tile, top
+     - ``make signoff`` from an empty build folder: tile signed off, top to its ECO, own checks, top's sign-off
+     - tile +8.6 (sign-off); top +12.1 (ECO, flow's report)
+     - 0
+     - tile +7.8 (sign-off); top +9.2 (ECO, flow's report)
+     - 0
+     - tile 0, DRC and LVS passed; top route 0 after 11 passes, ECO route 0
+     - tile 5,690.9; top 87,523.0 (standard cells)

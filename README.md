@@ -8,26 +8,34 @@ four home atoms and one pair pipeline each) stand in a row under the top level
 atom stream, the F′ evaluator and nine SRAMs. The target is ASAP7 at 1.125 GHz
 (888.8 ps) at SS, 0.63 V, 100 C.
 
+![pia_top routed](doc/images/pia_top_routed.png)
+
+*The routed top after its ECO (`runs/014`): the eight tiles along the north edge, the
+SRAM cluster and the halo port in the middle of the south strip, the feeders and the
+collector beside it.*
+
 ![pia_tile routed](doc/images/pia_tile_routed.png)
 
-*The routed tile (run 006): the mesh band along the north edge, the link and scan pins on
-the west and east edges, and `core_clk` at the middle of the south edge.*
+*The routed tile (`runs/006`, built again unchanged in `runs/014`): the mesh band along
+the north edge, the link and scan pins on the west and east edges, and `core_clk` at the
+middle of the south edge.*
 
 ## Targets and results
 
-Each figure names the run that made it. The tile's figures of `runs/006` (commit
-`0c13b9f`) came out the same when the tile was rebuilt at commit `3372053` (`runs/009`),
-and its sign-off was run again at commit `f5ea78b` with the new bench runs (SIGNOFF PASS,
-28 checks). The top was rebuilt from synthesis in `runs/012` (flow at commit `c72e53e`,
-its ECO at `35814e6`); rows marked `runs/010` are from the earlier top and have not yet been
-measured on the rebuilt one. Timing is at SS for setup and FF for hold, with 5% derates
+Each figure names the run that made it. `runs/014` is one `make signoff` from an empty
+build folder at commit `2301c52` (the build's inputs; later commits to this table change
+only documents, the pending list and the top's sign-off command line until `9cfb764`,
+which changes the top's ECO for the next run). The tile's figures of `runs/006` (commit
+`0c13b9f`) came out the same, digit for digit, in `runs/009` (commit `3372053`) and
+`runs/014`. Rows marked `runs/010` or `runs/012` are from earlier builds of the top and
+have not yet been measured again. Timing is at SS for setup and FF for hold, with 5% derates
 and the specification's uncertainties, on extracted parasitics unless the row says
 otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/006`, `runs/009`, `runs/012` |
-| tile setup and hold | 0 ps slack | +8.6 ps setup, +7.8 ps hold | `runs/006` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record within its limits | `runs/006`, `runs/014` |
+| tile setup and hold | 0 ps slack | +8.6 ps setup, +7.8 ps hold | `runs/006`, `runs/014` |
 | tile static IR drop | 0.3% share of the 2% per rail | 0.227% (1.59 mV) | `runs/006` |
 | tile power | | 13.1 mW on the workload (clock 3.7 mW) | `runs/006` |
 | tile clock | | latency 225 ps, skew 37 ps at SS | `runs/006` |
@@ -37,21 +45,21 @@ otherwise.
 | top's own logic | 13,000 cells (estimate) | 36,105 standard cells at synthesis, register names kept | `runs/012`, `doc/spec.rst` |
 | table segments | 16 planned, 8 to 24 | 8 | `runs/001` |
 | tile utilization | 58% | 59.1% placed, 64.1% after routing | `runs/006` |
-| top utilization | 52% | 51.4% at the floorplan, 52% placed | `runs/012` |
+| top utilization | 52% | 51.4% at the floorplan, 52% after the ECO (87,523 um² of standard cells) | `runs/012`, `runs/014` |
 | top outline | about 6:1 | 982.368 x 172.530 um, 5.69 | `doc/spec.rst`, Outlines |
 | channels between tiles | at most 10 um | 6.048 um | `runs/007` |
 | mesh latency | at most 10 cycles | 9 cycles, checked in every bench run | bench |
-| SLVT share | at most 28% of cells | 11.6% of the routed tile, 17.4% of the top at its final stage | `runs/006`, `runs/012` |
-| top detailed route | clean | 0 violations after 7 passes in 1 h 05 min (64 passes and 3 h 05 min in `runs/009`) | `runs/012` |
-| top setup and hold | 0 ps slack | sign-off slack passes at every corner in both modes (36 items); flow's report after the ECO +9.9 ps setup (SS), +4.8 ps hold (FF) | `runs/012` |
+| SLVT share | at most 28% of cells | 11.6% of the routed tile, 16.4% of the top after its ECO | `runs/006`, `runs/014` |
+| top detailed route | clean | 0 violations after 11 passes in 58 min (64 passes and 3 h 05 min in `runs/009`); ECO route 0 after 4 passes | `runs/014` |
+| top setup and hold | 0 ps slack | flow's report after the ECO +12.1 ps setup (SS), +9.2 ps hold (FF); sign-off of this build not yet ended at this landing (`runs/012`: 36 of 36 slack items passed) | `runs/014` |
 | top register matching (`rtl`) | proved | PASS on the final stage, 5 of 23,430 points by random simulation | `runs/012` |
 | top clock slew | at most 60 ps at TT | every pin within the limit on the final stage (8 pins at 79.3 ps in `runs/010`) | `runs/012` |
-| top port register skew | within 44.4 ps of the mean | 52.0 ps at TT and 59.1 ps at FF on the final stage, east end column late | `runs/012` |
-| skew across all tile and top registers | at most 100 ps | 82.4 ps at SS and 74.7 ps at FF (flow's report); tile flops 75.4 ps at SS and 59.8 ps at FF in flat timing | `runs/012` |
+| top port register skew | within 44.4 ps of the mean | flow's report: end columns' registers within 29.5 ps of the top registers' mean (east column early at SS, west late at FF) (`runs/012`: 52.0 ps at TT, 59.1 ps at FF by sign-off); sign-off not yet ended | `runs/014` |
+| skew across all tile and top registers | at most 100 ps | 63.4 ps at SS and 56.3 ps at FF (flow's report); tile flops 56.6 ps at SS and 42.9 ps at FF in flat timing | `runs/014` |
 | top static IR drop | 1.7% share of the 2% per rail | trial on the placed design 1.26% (VDD), 1.27% (VSS); final stage with the old bump points 1.76% (VDD) at the east end column | `runs/012` |
 | top power | | 177.1 mW on the workload, each tile counted at its own run's 13.11 mW | `runs/010` |
-| top sign-off | SIGNOFF PASS | not signed off: on the rebuilt top, slack, drc, lvs, grid, rtl and 15 more pass; macros passes; electrical fails on one repair buffer (431 ps, 23.12 fF), clocks open on port register skew; routing, power and ir had not ended at the last landing | `runs/012` |
-| flat timing across the array | met | func SS PASS (setup +9.9 ps, hold +13.3 ps, tile flop skew 75.4 ps); func FF FAIL, hold −4.0 ps from the `mesh_wb` port into tile 7 | `runs/012` |
+| top sign-off | SIGNOFF PASS | not signed off: the whole run on this build's ECO stage was still running at this landing (lock, size, design, bench, structure, equiv, coverage, gatesim, rtl, mutants, grid, placement, crossings and power had passed); the flow's own report lists 8 pins over the 320 ps slew limit at SS, so `electrical` is expected to fail | `runs/014` |
+| flat timing across the array | met | PASS in func and shift at SS and FF: setup +12.1 ps (func SS), hold +6.2 ps (func FF), +7.0 ps (shift FF) | `runs/014` |
 | top DRC, LVS | clean | DRC deck and LVS pass on the rebuilt top's ECO stage | `runs/012` |
 
 ## Status
@@ -59,31 +67,34 @@ otherwise.
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), a bit-exact reference
 model, the full-size RTL of both levels, the self-checking testbench with a tile-alone
 bench, and the tile, which is routed, repaired by a scripted ECO and signed off with
-SIGNOFF PASS (`runs/006`, run again at `runs/012`). The RTL is frozen at commit `7ff908d`.
+SIGNOFF PASS (`runs/006`, run again at `runs/012` and, from an empty build folder, at `runs/014`). The RTL is frozen at commit `7ff908d`.
 CI runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` at both
 levels.
 
 The design is not signed off. Open:
 
-* The top was rebuilt from synthesis in `runs/012` with the fixes for the misses of
-  `runs/010`: a synthesis that keeps register names (`rtl` now passes), the routed tile's
-  abstract and views at every stage (`macros`), a grid with filled M8 and M9 and a dense
-  grid over the F′ SRAM (`ir`), SRAM clock pins on leaves of their own (clock slew now
-  passes), and the channels' power cut in the grid stage (the main route converged in 7
-  passes instead of 64). Its ECO, its whole sign-off run, flat timing and the scan shift
-  check on the rebuilt top are still to come (`runs/012` says how far each got).
-* The east half of the top's H-tree was routed on M4 and the west half partly on M6, so the
-  tile pins spread over 45 ps and the east end column's port registers are 52 ps (TT) from
-  the mean, against 44.4 ps (`pia_top:clocks`). The next rebuild must route the H-tree
-  symmetrically.
-* The static drop at the east end column's top corner, the farthest point from a bump, is
-  near the 1.7% share (`pia_top:ir`).
-* The tile's timing model is optimistic against flat timing by up to 59 ps at SS and
-  46 ps at FF on the hop and port paths (hand-off read-back, `flow/handoff`), so flat
-  timing is the reference for those paths.
-* `make signoff` from an empty build folder is estimated at about 7.5 hours on this
-  machine (tile flow 2 h 10 min, top flow about 3 h, top sign-off 2 h 15 min); the top's
-  sign-off and the tile's flow ahead of the top's floorplan hold it.
+* `runs/014` built both levels from an empty build folder with one `make signoff`
+  (commit `2301c52`): the tile signed off again (SIGNOFF PASS, its figures equal to
+  `runs/006`), the top's flow took 2 h 31 min after the tile's 1 h 45 min, and flat
+  timing passes in both modes at SS and FF. The top's whole sign-off run on that build
+  was still running at this landing; its results so far are in `runs/014`.
+* The top's ECO of `runs/014` left 8 pins over the 320 ps slew limit at SS on its
+  extracted wires (the worst 362.9 ps), on nets that it judged on placement estimates,
+  which read up to 1.8 times optimistic. The ECO now mends such pins on the extracted
+  wires and routes the changed nets again (`flow/pia_top/eco_slew.tcl`, commit
+  `9cfb764`); a trial mended the 6 nets and legalized, but its route has not yet run to
+  the end, and the next build is the first with it (`pia_top:electrical`).
+* The top's static drop, its port register skew and clock slew, and its record in
+  `runs/signoff.csv` are measured by the whole sign-off run, which had not ended at this
+  landing (`runs/012` read 1.76% of drop with the old bump points and 52.0 ps of port
+  skew before the H-tree was moved to M5-M7).
+* The tile's hand-off timing model reads the hops between tiles up to 55 ps optimistic at
+  SS and 45 ps at FF against flat timing (`doc/integration.rst`, Timing views of the
+  tile), so flat timing is the reference for those paths.
+* `make signoff` from an empty build folder: tile flow 1 h 45 min, then the top's flow
+  2 h 31 min (beside the tile's sign-off, 24 min), then the top's sign-off (about 2 h 15
+  min in `runs/012`) beside the own checks; about 6 h 30 min in all, the top's sign-off
+  the longest part (`runs/014`).
 * Sign-off's equivalence check of the tile left 9 of 14,614 compare points to random
   simulation, and its DRC deck ran on 36 of the tile's 96 windows (`runs/006`).
 * Three mutants survive the bench at the top, each listed with the reason no port can see
@@ -109,8 +120,8 @@ ASAP7 kit of OpenROAD-flow-scripts.
 The test command is `bash .ci/run`, which runs `make ci`: sign-off's `lock`, `design`,
 `bench`, `coverage` and `mutants` checks at both levels, the tile's flow through
 placement with its floorplan check, the top's synthesis, and sign-off's early constraint
-runs on both levels, the top's on views of the placed tile. It took 14 minutes on 15
-cores at commit `0c13b9f`.
+runs on both levels, the top's on views of the placed tile. It took 10 min 48 s on 15
+cores with an empty `HOME` at commit `2301c52` (`runs/014`).
 
 | command | result |
 |---|---|
