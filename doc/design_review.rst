@@ -114,9 +114,9 @@ the test or run that covers the finding, and its state in this checkout.
      - medium
      - Every capturing edge keeps hold margin in the tile's port budgets.
      - ``checks/flat_timing.tcl`` at FF over every hop, on the routed top's ECO stage
-       with parasitics: worst hop hold +66.5 ps at FF (``rec``, tile 3 to 4), worst hop
-       setup +105.2 ps at SS (``scan``, tile 1 to 2), flat timing PASS in func and shift
-       at SS and FF (``runs/010``; +66.6 and +103.2 ps on the final stage, ``runs/009``)
+       with parasitics: worst hop hold +82.3 ps at FF (``rec``, tile 3 to 4), worst hop
+       setup +104.3 ps at SS (``scan``, tile 3 to 4), flat timing PASS in func and shift
+       at SS and FF (``runs/014``; +66.5 and +105.2 ps in ``runs/010``)
    * - DR-15
      - At 0.16 um² a cell a tile is about 7,700 um², and the top is then 865 x 160 um
        at 52% (5.4:1), not 6:1.
