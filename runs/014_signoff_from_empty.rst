@@ -323,3 +323,17 @@ both modes), as far as it had come when this record was written:
    PASS  placement    4 of 4 items passed, 2411 s
    PASS  crossings    2 of 2 items passed, 2620 s
    PASS  power        3 of 3 items passed, 3166 s
+   FAIL  electrical   11 of 13 items passed, 4223 s
+           fail slew/func/SS: 8 pins over; worst place12939/A 0.3629 ns (at most 0.32), place12938/A 0.3581 ns (at most 0.32)
+           fail slew/shift/SS: 8 pins over; worst place12939/A 0.3629 ns (at most 0.32), place12938/A 0.3581 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 4226 s
+   PASS  corners      11 of 11 items passed, 4228 s
+   PASS  slack        36 of 36 items passed, 4229 s
+
+Setup and hold pass at every corner in both modes. ``electrical`` fails on the eight pins
+of the flow's own report above, at the same slews, so the routed-slew round of commit
+``9cfb764`` targets exactly what sign-off measures. The power check's note counts each
+tile at the 13.11 mW of its own run. The second trial of that round ran its route
+eleven minutes, to 6 violations at 20% of the first pass, and was stopped by hand when
+the machine's free memory fell to 2 GB beside the sign-off's routing check, so that the
+sign-off would not be killed.
