@@ -329,6 +329,7 @@ both modes), as far as it had come when this record was written:
    PASS  parasitics   3 of 3 items passed, 4226 s
    PASS  corners      11 of 11 items passed, 4228 s
    PASS  slack        36 of 36 items passed, 4229 s
+   PASS  lvs          7 of 7 items passed, 5387 s
 
 Setup and hold pass at every corner in both modes. ``electrical`` fails on the eight pins
 of the flow's own report above, at the same slews, so the routed-slew round of commit
