@@ -330,8 +330,14 @@ both modes), as far as it had come when this record was written:
    PASS  corners      11 of 11 items passed, 4228 s
    PASS  slack        36 of 36 items passed, 4229 s
    PASS  lvs          7 of 7 items passed, 5387 s
+   PASS  drc          3 of 3 items passed, 5989 s
+   PASS  exceptions   3 of 3 items passed, 6483 s
+   PASS  clocks       10 of 10 items passed, 6483 s
+   PASS  constrained  19 of 19 items passed, 6484 s
+   PASS  sdc          20 of 20 items passed, 6485 s
 
-Setup and hold pass at every corner in both modes. ``electrical`` fails on the eight pins
+``clocks`` passes every item, port register skew included, which failed in ``runs/012``
+(52.0 ps at TT, 59.1 ps at FF) before the H-tree moved to M5-M7. Setup and hold pass at every corner in both modes. ``electrical`` fails on the eight pins
 of the flow's own report above, at the same slews, so the routed-slew round of commit
 ``9cfb764`` targets exactly what sign-off measures. The power check's note counts each
 tile at the 13.11 mW of its own run. The second trial of that round ran its route

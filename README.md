@@ -53,14 +53,14 @@ otherwise.
 | top detailed route | clean | 0 violations after 11 passes in 58 min (64 passes and 3 h 05 min in `runs/009`); ECO route 0 after 4 passes | `runs/014` |
 | top setup and hold | 0 ps slack | sign-off's slack passes at every corner in both modes (36 items); flow's report after the ECO +12.1 ps setup (SS), +9.2 ps hold (FF) | `runs/014` |
 | top register matching (`rtl`) | proved | PASS on the final stage, 5 of 23,430 points by random simulation | `runs/012` |
-| top clock slew | at most 60 ps at TT | every pin within the limit on the final stage (8 pins at 79.3 ps in `runs/010`) | `runs/012` |
-| top port register skew | within 44.4 ps of the mean | flow's report: end columns' registers within 29.5 ps of the top registers' mean (east column early at SS, west late at FF) (`runs/012`: 52.0 ps at TT, 59.1 ps at FF by sign-off); sign-off not yet ended | `runs/014` |
+| top clock slew | at most 60 ps at TT | every pin within the limit (sign-off `clocks` on the ECO stage) | `runs/014` |
+| top port register skew | within 44.4 ps of the mean | sign-off's `clocks` passes every item (flow's report: end columns' registers within 29.5 ps of the top registers' mean); 52.0 ps at TT in `runs/012` | `runs/014` |
 | skew across all tile and top registers | at most 100 ps | 63.4 ps at SS and 56.3 ps at FF (flow's report); tile flops 56.6 ps at SS and 42.9 ps at FF in flat timing | `runs/014` |
 | top static IR drop | 1.7% share of the 2% per rail | trial on the placed design 1.26% (VDD), 1.27% (VSS); final stage with the old bump points 1.76% (VDD) at the east end column | `runs/012` |
 | top power | | 177.1 mW on the workload, each tile counted at its own run's 13.11 mW | `runs/010` |
-| top sign-off | SIGNOFF PASS | not signed off: `electrical` fails on 8 pins over the 320 ps slew limit at SS (worst 362.9 ps); lock, size, design, bench, structure, equiv, coverage, gatesim, rtl, mutants, grid, placement, crossings, power, parasitics, corners and slack pass; the rest of the whole run had not ended at this landing | `runs/014` |
+| top sign-off | SIGNOFF PASS | not signed off: `electrical` fails on 8 pins over the 320 ps slew limit at SS (worst 362.9 ps); lock, size, design, bench, structure, equiv, coverage, gatesim, rtl, mutants, grid, placement, crossings, power, parasitics, corners, slack, lvs, drc, exceptions, clocks, constrained and sdc pass; macros, routing, ir and record had not ended at this landing | `runs/014` |
 | flat timing across the array | met | PASS in func and shift at SS and FF: setup +12.1 ps (func SS), hold +6.2 ps (func FF), +7.0 ps (shift FF) | `runs/014` |
-| top DRC, LVS | clean | DRC deck and LVS pass on the rebuilt top's ECO stage | `runs/012` |
+| top DRC, LVS | clean | DRC deck and LVS pass on the ECO stage | `runs/014` |
 
 ## Status
 
