@@ -336,6 +336,10 @@ both modes), as far as it had come when this record was written:
    PASS  constrained  19 of 19 items passed, 6484 s
    PASS  sdc          20 of 20 items passed, 6485 s
 
+   PASS  ir           2 of 2 items passed, 6958 s
+           note: static, with ideal supplies: VDD at the 1566 points of power.sources; VSS at the 1620 points of power.sources
+   PASS  macros       19 of 19 items passed, 6958 s
+
 ``clocks`` passes every item, port register skew included, which failed in ``runs/012``
 (52.0 ps at TT, 59.1 ps at FF) before the H-tree moved to M5-M7. Setup and hold pass at every corner in both modes. ``electrical`` fails on the eight pins
 of the flow's own report above, at the same slews, so the routed-slew round of commit
@@ -344,3 +348,47 @@ tile at the 13.11 mW of its own run. The second trial of that round ran its rout
 eleven minutes, to 6 violations at 20% of the first pass, and was stopped by hand when
 the machine's free memory fell to 2 GB beside the sign-off's routing check, so that the
 sign-off would not be killed.
+
+Static drop
+-----------
+
+The top's drop, with each tile counted at the 13.11 mW of its own run and the SRAMs at
+their Liberty power plus the locked figures, is 11.02 mV (1.575%) on VDD and 10.90 mV
+(1.558%) on VSS, under the 1.7% share, at the east end column's top corner, the farthest
+point from a bump (``runs/012``: 1.76% on VDD with the old bump points). By region
+(``flow/pia_top/ir_map.py`` on sign-off's voltage reports of this run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - VDD (mV)
+     - VSS (mV)
+     - worst instance
+   * - east end column
+     - 11.02
+     - 10.90
+     - ``u_mesh_port_east/out_data`` flops at (973.8, 164.4)
+   * - memory cluster
+     - 8.48
+     - 9.20
+     - cells beside the F′ SRAM at x = 519.8
+   * - west end column
+     - 8.17
+     - 6.21
+     - ``u_mesh_port_west/out_data`` flops at (8.6, 167.1)
+   * - tile row
+     - 6.82
+     - 6.46
+     - tile 7 (VDD) and tile 3 (VSS), each one node
+   * - strip west of the SRAMs
+     - 2.98
+     - 3.15
+     - 
+   * - strip east of the SRAMs
+     - 2.92
+     - 2.75
+     - 
+
+``doc/images/pia_top_ir.png`` shows the worst drop in each 2 um bin, VDD above VSS, red at
+11.9 mV.

@@ -56,9 +56,9 @@ otherwise.
 | top clock slew | at most 60 ps at TT | every pin within the limit (sign-off `clocks` on the ECO stage) | `runs/014` |
 | top port register skew | within 44.4 ps of the mean | sign-off's `clocks` passes every item (flow's report: end columns' registers within 29.5 ps of the top registers' mean); 52.0 ps at TT in `runs/012` | `runs/014` |
 | skew across all tile and top registers | at most 100 ps | 63.4 ps at SS and 56.3 ps at FF (flow's report); tile flops 56.6 ps at SS and 42.9 ps at FF in flat timing | `runs/014` |
-| top static IR drop | 1.7% share of the 2% per rail | trial on the placed design 1.26% (VDD), 1.27% (VSS); final stage with the old bump points 1.76% (VDD) at the east end column | `runs/012` |
+| top static IR drop | 1.7% share of the 2% per rail | 1.575% (11.02 mV) on VDD, 1.558% (10.90 mV) on VSS, at the east end column's top corner; each tile at its own run's 13.11 mW | `runs/014` |
 | top power | | 177.1 mW on the workload, each tile counted at its own run's 13.11 mW | `runs/010` |
-| top sign-off | SIGNOFF PASS | not signed off: `electrical` fails on 8 pins over the 320 ps slew limit at SS (worst 362.9 ps); lock, size, design, bench, structure, equiv, coverage, gatesim, rtl, mutants, grid, placement, crossings, power, parasitics, corners, slack, lvs, drc, exceptions, clocks, constrained and sdc pass; macros, routing, ir and record had not ended at this landing | `runs/014` |
+| top sign-off | SIGNOFF PASS | not signed off: `electrical` fails on 8 pins over the 320 ps slew limit at SS (worst 362.9 ps); lock, size, design, bench, structure, equiv, coverage, gatesim, rtl, mutants, grid, placement, crossings, power, parasitics, corners, slack, lvs, drc, exceptions, clocks, constrained, sdc, ir and macros pass; routing and record had not ended at this landing | `runs/014` |
 | flat timing across the array | met | PASS in func and shift at SS and FF: setup +12.1 ps (func SS), hold +6.2 ps (func FF), +7.0 ps (shift FF) | `runs/014` |
 | top DRC, LVS | clean | DRC deck and LVS pass on the ECO stage | `runs/014` |
 
@@ -84,10 +84,9 @@ The design is not signed off. Open:
   wires and routes the changed nets again (`flow/pia_top/eco_slew.tcl`, commit
   `9cfb764`); a trial mended the 6 nets and legalized, but its route has not yet run to
   the end, and the next build is the first with it (`pia_top:electrical`).
-* The top's static drop, its port register skew and clock slew, and its record in
-  `runs/signoff.csv` are measured by the whole sign-off run, which had not ended at this
-  landing (`runs/012` read 1.76% of drop with the old bump points and 52.0 ps of port
-  skew before the H-tree was moved to M5-M7).
+* On the build of `runs/014`, the top's static drop (1.575% VDD, 1.558% VSS), clock
+  slew and port register skew pass sign-off; the top's row in `runs/signoff.csv` is
+  written only by a whole run that passes, so it is not yet committed.
 * The tile's hand-off timing model reads the hops between tiles up to 55 ps optimistic at
   SS and 45 ps at FF against flat timing (`doc/integration.rst`, Timing views of the
   tile), so flat timing is the reference for those paths.
