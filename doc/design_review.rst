@@ -143,8 +143,9 @@ the test or run that covers the finding, and its state in this checkout.
      - Bumps are fed as 16 um pads, the cluster is spread over about 300 um, and the
        drop is split 0.3% for the tile and 1.7% for the top.
      - sign-off ``ir``: the tile reads 0.227% against its 0.3% share with the denser grid
-       of ``runs/006`` (0.63% in ``runs/004``); the top's run with the bumps as 16 um pads
-       (``signoff/pia_top.bumps.toml``) is not yet done
+       of ``runs/006`` (0.63% in ``runs/004``); the top, with the bumps as points on the
+       M9 straps under each 16 um pad (``signoff/pia_top.bumps.toml``), reads 1.575% on
+       VDD and 1.558% on VSS against its 1.7% share (``runs/014``)
    * - DR-18
      - Node A has 500 local atoms and streams node B's border atoms, which B also evaluates
        among its own. A pair of A's local atom and B's atom is counted on both nodes when
@@ -162,4 +163,5 @@ the test or run that covers the finding, and its state in this checkout.
      - high
      - The top's IR analysis counts each hardened tile with the power of the tile's own
        sign-off run.
-     - sign-off ``ir`` at the top, not yet run
+     - sign-off ``ir`` at the top counts each tile at the 13.11 mW of its own run
+       (its note says so) and passes (``runs/014``)
