@@ -297,14 +297,35 @@ From ``build/stage_times.tsv`` and the log's clock (start 14:18:24):
      - 2 h 31 min
    * - top's sign-off (12 jobs), the own checks beside it (3 threads)
      - 18:34:22
-     - 
-     - not ended at this record
+     - 20:43
+     - 2 h 09 min
+   * - ``make signoff`` in all (``/usr/bin/time``; peak 26.9 GB in one process)
+     - 14:18:24
+     - 20:43
+     - 6 h 24 min 36 s
+
+The whole ``make signoff`` from an empty build folder took 6 h 24 min 36 s, within the 7
+hours and over the aim of 6; the top's sign-off is its longest part (2 h 09 min), then the
+top's flow (2 h 31 min, of which the ECO 54 min and the main route 58 min). It ended with
+exit status 2 because the top's sign-off failed.
 
 Sign-off of the top
 ===================
 
 The whole run (``signoff run signoff/pia_top.toml -D top_stage=7_eco -j 12 --record``,
-both modes), as far as it had come when this record was written:
+both modes) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pia_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +12.1 ps at SS, hold +5.9 ps at FF (func and shift), port register
+skew 29.5 ps against 44.4 ps, clock skew 51.9 ps, worst clock pin slew 31.8 ps at TT,
+mean clock arrival 518.2 ps (SS), 387.5 ps (TT), 311.2 ps (FF), 177.6 mW on the workload
+(SRAMs and tiles 154.3 mW, clock 9.3 mW), 52.2% utilization, 0 router and DRC
+violations. The run wrote the top's figures into ``runs/signoff.csv`` (``--record``);
+since it failed, that file was restored and nothing of it is committed. Its checks in
+order:
 
 .. code-block:: text
 
@@ -339,6 +360,9 @@ both modes), as far as it had come when this record was written:
    PASS  ir           2 of 2 items passed, 6958 s
            note: static, with ideal supplies: VDD at the 1566 points of power.sources; VSS at the 1620 points of power.sources
    PASS  macros       19 of 19 items passed, 6958 s
+   PASS  routing      6 of 6 items passed, 7703 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
 
 ``clocks`` passes every item, port register skew included, which failed in ``runs/012``
 (52.0 ps at TT, 59.1 ps at FF) before the H-tree moved to M5-M7. Setup and hold pass at every corner in both modes. ``electrical`` fails on the eight pins

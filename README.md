@@ -51,14 +51,14 @@ otherwise.
 | mesh latency | at most 10 cycles | 9 cycles, checked in every bench run | bench |
 | SLVT share | at most 28% of cells | 11.6% of the routed tile, 16.4% of the top after its ECO | `runs/006`, `runs/014` |
 | top detailed route | clean | 0 violations after 11 passes in 58 min (64 passes and 3 h 05 min in `runs/009`); ECO route 0 after 4 passes | `runs/014` |
-| top setup and hold | 0 ps slack | sign-off's slack passes at every corner in both modes (36 items); flow's report after the ECO +12.1 ps setup (SS), +9.2 ps hold (FF) | `runs/014` |
+| top setup and hold | 0 ps slack | sign-off: +12.1 ps setup at SS, +5.9 ps hold at FF, every corner in both modes (36 items) | `runs/014` |
 | top register matching (`rtl`) | proved | PASS on the final stage, 5 of 23,430 points by random simulation | `runs/012` |
-| top clock slew | at most 60 ps at TT | every pin within the limit (sign-off `clocks` on the ECO stage) | `runs/014` |
-| top port register skew | within 44.4 ps of the mean | sign-off's `clocks` passes every item (flow's report: end columns' registers within 29.5 ps of the top registers' mean); 52.0 ps at TT in `runs/012` | `runs/014` |
+| top clock slew | at most 60 ps at TT | 31.8 ps at the worst clock pin | `runs/014` |
+| top port register skew | within 44.4 ps of the mean | 29.5 ps (52.0 ps at TT in `runs/012`) | `runs/014` |
 | skew across all tile and top registers | at most 100 ps | 63.4 ps at SS and 56.3 ps at FF (flow's report); tile flops 56.6 ps at SS and 42.9 ps at FF in flat timing | `runs/014` |
 | top static IR drop | 1.7% share of the 2% per rail | 1.575% (11.02 mV) on VDD, 1.558% (10.90 mV) on VSS, at the east end column's top corner; each tile at its own run's 13.11 mW | `runs/014` |
-| top power | | 177.1 mW on the workload, each tile counted at its own run's 13.11 mW | `runs/010` |
-| top sign-off | SIGNOFF PASS | not signed off: `electrical` fails on 8 pins over the 320 ps slew limit at SS (worst 362.9 ps); lock, size, design, bench, structure, equiv, coverage, gatesim, rtl, mutants, grid, placement, crossings, power, parasitics, corners, slack, lvs, drc, exceptions, clocks, constrained, sdc, ir and macros pass; routing and record had not ended at this landing | `runs/014` |
+| top power | | 177.6 mW on the workload, each tile counted at its own run's 13.11 mW (SRAMs and tiles 154.3 mW, clock 9.3 mW) | `runs/014` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `electrical` fails on 8 pins over the 320 ps slew limit at SS (worst 362.9 ps) | `runs/014` |
 | flat timing across the array | met | PASS in func and shift at SS and FF: setup +12.1 ps (func SS), hold +6.2 ps (func FF), +7.0 ps (shift FF) | `runs/014` |
 | top DRC, LVS | clean | DRC deck and LVS pass on the ECO stage | `runs/014` |
 
@@ -74,10 +74,9 @@ levels.
 The design is not signed off. Open:
 
 * `runs/014` built both levels from an empty build folder with one `make signoff`
-  (commit `2301c52`): the tile signed off again (SIGNOFF PASS, its figures equal to
-  `runs/006`), the top's flow took 2 h 31 min after the tile's 1 h 45 min, and flat
-  timing passes in both modes at SS and FF. The top's whole sign-off run on that build
-  was still running at this landing; its results so far are in `runs/014`.
+  (commit `2301c52`) in 6 h 24 min: the tile signed off again (SIGNOFF PASS, its figures
+  equal to `runs/006`), flat timing and every own check pass, and the top's sign-off
+  ended SIGNOFF FAIL with 28 checks passed and `electrical` failed.
 * The top's ECO of `runs/014` left 8 pins over the 320 ps slew limit at SS on its
   extracted wires (the worst 362.9 ps), on nets that it judged on placement estimates,
   which read up to 1.8 times optimistic. The ECO now mends such pins on the extracted
@@ -90,10 +89,10 @@ The design is not signed off. Open:
 * The tile's hand-off timing model reads the hops between tiles up to 55 ps optimistic at
   SS and 45 ps at FF against flat timing (`doc/integration.rst`, Timing views of the
   tile), so flat timing is the reference for those paths.
-* `make signoff` from an empty build folder: tile flow 1 h 45 min, then the top's flow
-  2 h 31 min (beside the tile's sign-off, 24 min), then the top's sign-off (about 2 h 15
-  min in `runs/012`) beside the own checks; about 6 h 30 min in all, the top's sign-off
-  the longest part (`runs/014`).
+* `make signoff` from an empty build folder took 6 h 24 min 36 s (`runs/014`): tile flow
+  1 h 45 min, then the top's flow 2 h 31 min (beside the tile's sign-off, 24 min), then the
+  top's sign-off 2 h 09 min beside the own checks. That is within the 7 hours but over the
+  aim of 6; the top's flow (route 58 min, ECO 54 min) and its sign-off hold it.
 * Sign-off's equivalence check of the tile left 9 of 14,614 compare points to random
   simulation, and its DRC deck ran on 36 of the tile's 96 windows (`runs/006`).
 * Three mutants survive the bench at the top, each listed with the reason no port can see
