@@ -5,10 +5,10 @@ Integration notes
 ``pia_top`` is a hardened block with one clock, one reset, the halo port to the node, both
 directions of the node's east-west mesh channel and six scan chains. Each node chip
 carries four copies. The block is not signed off. Its last whole sign-off run, on the ECO
-stage of ``runs/010``, ended SIGNOFF FAIL. The top is now being rebuilt from a new
-synthesis, so every figure of the top given here comes from the earlier database of
-``runs/010`` or ``runs/011``, and the figures still to be measured on the final database
-are listed under Open items.
+stage of ``runs/014`` (built from an empty build folder at commit ``2301c52``), ended
+SIGNOFF FAIL on ``electrical`` alone: eight pins over the 320 ps slew limit at SS, which the
+next build's ECO mends. Figures marked ``runs/014`` come from that build; the others come
+from the earlier databases of ``runs/010`` or ``runs/011`` and are listed under Open items.
 
 Outline and orientation
 =======================
@@ -154,7 +154,7 @@ It enters on M5 at the middle of the south edge, where the pin drives exactly on
 the H-tree to the eight tile clock pins and the tree of the south strip, and the block
 balances both, so the chip delivers the clock to this one pin.
 
-.. list-table:: Clock latency and skew (``runs/010``)
+.. list-table:: Clock latency and skew (``runs/014``)
    :header-rows: 1
 
    * - corner
@@ -162,21 +162,22 @@ balances both, so the chip delivers the clock to this one pin.
      - skew across tile and top registers (ps)
      - skew across all tile registers, flat (ps)
    * - SS
-     - 536.5
-     - 85.6
-     - 52.3
+     - 518.2
+     - 63.4
+     - 56.6
    * - TT
-     - 401.6
+     - 387.5
      -
      -
    * - FF
-     - 322.6
-     - 53.9
-     - 39.4
+     - 311.2
+     - 56.3
+     - 42.9
 
 The latency comes from sign-off's clock check, the skew across tile and top registers from
 the ECO stage's own report, and the flat skew from ``checks/flat_timing.tcl`` with
-parasitics. The specification allows 100 ps of skew across all tiles.
+parasitics. Sign-off measured the port registers within 29.5 ps of the mean arrival
+(limit 44.4 ps) and the worst clock pin slew at 31.8 ps at TT. The specification allows 100 ps of skew across all tiles.
 
 The array expects the chip's registers at its ports to be clocked at its mean arrival, so
 the chip's tree must reach the block's clock pin earlier than those registers by the
@@ -432,18 +433,18 @@ top's own paths and for estimates.
 Open items
 ==========
 
-These figures are not yet measured on the final database of the rebuilt top:
-
-* the static IR drop with the current grid (the older grid failed at 5.16%),
-* the clock latency, skew and clock-pin slew with the current clock tree, which gives
-  each SRAM a leaf buffer of its own (``runs/010`` had 8 of 6,181 clock pins at 79 ps
-  against 60 ps at TT),
-* the port results and the workload power,
-* the lengths of chains 4 and 5, since the new synthesis has 6,244 flops in the top's own
-  logic where the chains above hold 6,177,
-* the order of the halo pins, which the hand-off pin list gives,
-* the top's whole sign-off run. ``runs/010`` also failed on the tile's abstract
-  (``macros``) and on the missing record, with ``rtl`` open.
+* The block's sign-off fails on eight pins over the slew limit at SS (``runs/014``); the
+  ECO that mends them (``flow/pia_top/eco_slew.tcl``) has not yet run through a whole
+  build, so the layout of the next build differs from ``runs/014`` by a few cells.
+* The port results above come from ``runs/010``; the sign-off of ``runs/014`` passed every
+  slack item in both modes (setup +12.1 ps at SS, hold +5.9 ps at FF), but its per-port
+  worst paths are not yet copied here.
+* The hand-off views of the top (``make handoff``) and their read-back are to be built
+  from the signed-off database; the tile's were rebuilt from ``runs/014`` and read back
+  (layout, LVS netlist and GDS pass).
+* The static drop of ``runs/014`` is 1.575% on VDD and 1.558% on VSS at the east end
+  column's top corner, with each tile counted at its own run's power; the SRAMs' share
+  rests on their typical-only models and the specification's powers.
 
 Software limits
 ===============
