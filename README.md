@@ -93,6 +93,9 @@ The design is not signed off. Open:
   1 h 45 min, then the top's flow 2 h 31 min (beside the tile's sign-off, 24 min), then the
   top's sign-off 2 h 09 min beside the own checks. That is within the 7 hours but over the
   aim of 6; the top's flow (route 58 min, ECO 54 min) and its sign-off hold it.
+* Release 1.0 is not declared, since the top is not signed off. The hand-off views of the
+  tile were rebuilt from `runs/014` and read back (layout, LVS netlist and GDS pass); the
+  top's are to be built from the database that signs off.
 * Sign-off's equivalence check of the tile left 9 of 14,614 compare points to random
   simulation, and its DRC deck ran on 36 of the tile's 96 windows (`runs/006`).
 * Three mutants survive the bench at the top, each listed with the reason no port can see
