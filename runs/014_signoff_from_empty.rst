@@ -213,9 +213,28 @@ A trial of the round on this run's routed ECO stage (an own script that opens
    6 cells new, resized or moved
    Total Placement Failures:          0
 
-The trial's detailed route was killed by the kernel for want of memory ten minutes in
-(23.6 GB, beside the top's sign-off at 12 GB and the scan check's Verilator build at
-14 GB), so its routed slews and timing are not measured.
+The first two trials' routes were stopped for want of memory beside the top's sign-off
+(the kernel killed the first at 23.6 GB; the second was stopped by hand at 2 GB free).
+The third, after the sign-off had ended (12 threads), routed the changed nets from 98
+violations to 0 in two passes (about 38 minutes) and wrote its extraction; the trial
+script then stopped on a wrong flag of its own (``report_worst_slack -corner``) before it
+saved the database. The same edits were made again on ``7_eco.odb`` (the same six cells,
+names and legalized places) and timed on that extraction:
+
+.. code-block:: text
+
+   routed slew: 8 pins over the limit on 6 nets
+   routed slew: 3 drivers resized, 3 buffers beside drivers
+   u_collector/r1_word[14]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1369.32 1357.20   12.12 (MET)
+   u_halo_port/in_data_q[125]$_DFF_P_/D (SDFHx2_ASAP7_75t_SL)  340.67  339.77   -0.89 (VIOLATED)
+   violators left: 0
+
+No pin is left over the slew limit, and setup is unchanged. The hold figure of −0.89 ps
+on a halo input port is the same in this script on the unchanged ``7_eco.odb`` with its
+own extraction, so the round did not move it; it differs from the ECO stage's +9.2 ps and
+sign-off's +5.9 ps because this script reads the SDC, whose port budgets count from the
+mean clock arrival, before the extraction. The round is measured through a whole build
+only by the next ``make signoff``.
 
 Own checks
 ==========

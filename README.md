@@ -81,8 +81,9 @@ The design is not signed off. Open:
   extracted wires (the worst 362.9 ps), on nets that it judged on placement estimates,
   which read up to 1.8 times optimistic. The ECO now mends such pins on the extracted
   wires and routes the changed nets again (`flow/pia_top/eco_slew.tcl`, commit
-  `9cfb764`); a trial mended the 6 nets and legalized, but its route has not yet run to
-  the end, and the next build is the first with it (`pia_top:electrical`).
+  `9cfb764`); a trial on the ECO stage of `runs/014` mended the 6 nets, routed them clean
+  and left no pin over the limit on its extraction, with setup unchanged. The next build
+  is the first that runs it whole (`pia_top:electrical`).
 * On the build of `runs/014`, the top's static drop (1.575% VDD, 1.558% VSS), clock
   slew and port register skew pass sign-off; the top's row in `runs/signoff.csv` is
   written only by a whole run that passes, so it is not yet committed.
