@@ -148,8 +148,13 @@ $(TILE)/views/pia_tile_%.lib: $(TILE)/7_eco.odb flow/pia_tile/timing_view.tcl fl
 	VIEW_CORNER=$* VIEW_STAGE=7_eco $(call TILE_STAGE,flow/pia_tile/timing_view.tcl,views_$*)
 	$(call stage_done,$(THREADS))
 
+# Sign-off applies the release bars: an open item fails, and the tile's extra bench does not
+# count. SIGNOFF_BARS= gives the working bars, under which failures on the pending list
+# leave the verdict open.
+SIGNOFF_BARS ?= --release
+
 tile-signoff:
-	signoff run signoff/pia_tile.toml --out $(TILE)/signoff -j $(THREADS)
+	signoff run signoff/pia_tile.toml --out $(TILE)/signoff -j $(THREADS) $(SIGNOFF_BARS)
 
 include flow/pia_top/pia_top.mk
 include checks/checks.mk

@@ -155,4 +155,4 @@ TOP_STAGE_SIGNOFF ?= 7_eco
 TOP_RECORD := $(if $(shell grep -q '^pia_top,' runs/signoff.csv && echo recorded),,--record)
 top-signoff: signoff/pia_top.bumps.toml
 	signoff run signoff/pia_top.toml -D top_stage=$(TOP_STAGE_SIGNOFF) --out $(TOP)/signoff/$(TOP_STAGE_SIGNOFF) \
-		-j $(TOP_THREADS) $(TOP_RECORD)
+		-j $(TOP_THREADS) $(TOP_RECORD) $(SIGNOFF_BARS)
