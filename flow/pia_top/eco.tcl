@@ -333,16 +333,16 @@ proc eco_extract {} {
   read_spef -corner slow $::build/7_eco.spef
   read_spef -corner fast $::build/7_eco.spef
 }
-eco_fill
 define_process_corner -ext_model_index 0 X
 eco_extract
 
 # pins still over the slew limit on the extracted wires get their drivers mended, and the
 # changed nets are routed again (flow/pia_top/eco_slew.tcl)
+# Fill comes after this round: once the router has run in a session, each filler removed
+# costs a copy of the router's whole pin list, which took over 40 minutes at the top.
 source flow/pia_top/eco_slew.tcl
 if {[llength [routed_slew_violators]] > 0} {
   eco_record_masters
-  remove_fillers
   global_route -start_incremental
   mend_routed_slew
   for {set pass 1} {1} {incr pass} {
@@ -359,9 +359,9 @@ if {[llength [routed_slew_violators]] > 0} {
   global_route -end_incremental
   eco_detailed_route $build/7_eco_drc.rpt 20
   check_antennas
-  eco_fill
   eco_extract
 }
+eco_fill
 
 save_stage 7_eco
 write_def $build/7_eco.def
