@@ -151,8 +151,9 @@ signoff/pia_top.bumps.toml: $(TOP)/2_3_pdn.odb flow/pia_top/bumps.tcl
 TOP_STAGE_SIGNOFF ?= 7_eco
 # While runs/signoff.csv has no row of the top, a whole run writes the top's figures there
 # (--record), and runs/signoff.csv is committed only from a run that passes; once the row is
-# committed, each run compares its figures with it.
+# committed, each run compares its figures with it. A release compares them too, so the run
+# that records applies the working bars.
 TOP_RECORD := $(if $(shell grep -q '^pia_top,' runs/signoff.csv && echo recorded),,--record)
 top-signoff: signoff/pia_top.bumps.toml
 	signoff run signoff/pia_top.toml -D top_stage=$(TOP_STAGE_SIGNOFF) --out $(TOP)/signoff/$(TOP_STAGE_SIGNOFF) \
-		-j $(TOP_THREADS) $(TOP_RECORD) $(SIGNOFF_BARS)
+		-j $(TOP_THREADS) $(if $(TOP_RECORD),$(TOP_RECORD),$(SIGNOFF_BARS))
