@@ -21,7 +21,7 @@ handoff_views = $(addprefix $(1)/$(2),.gds .lef .v _lvs.v _pins.tsv _scan_chains
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) _func.sdc _shift.sdc)
 
 HANDOFF_TILE_VIEWS := $(call handoff_views,$(HANDOFF_TILE),pia_tile) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/pia_tile_$(corner).lib)
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/pia_tile_$(corner).lib $(HANDOFF_TILE)/pia_tile_$(corner)_min.lib)
 HANDOFF_TOP_VIEWS := $(call handoff_views,$(HANDOFF_TOP),pia_top)
 
 .PHONY: handoff handoff-check handoff-check-tile handoff-check-top handoff-check-timing
@@ -59,14 +59,22 @@ $(HANDOFF_TOP_SESSION) &: $(HANDOFF_TOP_DB).odb build/pia_top/scan_chains.txt $(
 		TILE_SCAN=$(HANDOFF_TILE)/pia_tile_scan_order.tsv \
 		$(HANDOFF_OPENROAD) flow/handoff/views.tcl 2>&1 | tee $(HANDOFF_LOGS)/pia_top_views.log
 
-# tile timing models, one corner a session
+# Tile timing models, one corner a session. Each corner has a late library and an early one
+# (_min.lib), read with read_liberty -max and -min, because a Liberty cell keeps one arc per
+# pin pair.
 $(HANDOFF_TILE)/pia_tile_%.lib: $(HANDOFF_TILE)/pia_tile_%.spef $(HANDOFF_TILE_DB).odb \
-		flow/handoff/liberty.tcl flow/handoff/input_checks.tcl flow/handoff/tile_model.py flow/pia_tile/views.sdc
-	rm -f $@ $(HANDOFF_TILE)/pia_tile_$*_model.lib $(HANDOFF_TILE)/pia_tile_$*_input_checks.tsv
+		flow/handoff/liberty.tcl flow/handoff/input_checks.tcl flow/handoff/output_arcs.tcl \
+		flow/handoff/tile_model.py flow/pia_tile/views.sdc
+	rm -f $@ $(HANDOFF_TILE)/pia_tile_$*_min.lib $(HANDOFF_TILE)/pia_tile_$*_model.lib \
+		$(HANDOFF_TILE)/pia_tile_$*_input_checks.tsv $(HANDOFF_TILE)/pia_tile_$*_output_arcs.tsv \
+		$(HANDOFF_TILE)/pia_tile_$*_clock_shift.tsv
 	CORNER=$* STAGE=$(HANDOFF_TILE_STAGE) OUT=$(HANDOFF_TILE) \
 		$(HANDOFF_OPENROAD) flow/handoff/liberty.tcl 2>&1 | tee $(HANDOFF_LOGS)/pia_tile_$*_lib.log
 	$(PYTHON_EXE) flow/handoff/tile_model.py $(HANDOFF_TILE)/pia_tile_$*_model.lib \
 		$(HANDOFF_TILE)/pia_tile_$*_input_checks.tsv $@
+
+$(HANDOFF_TILE)/pia_tile_%_min.lib: $(HANDOFF_TILE)/pia_tile_%.lib
+	test -s $@
 
 # constraints as the integrator reads them, with the reference register of the port budgets
 $(HANDOFF_TILE)/pia_tile_%.sdc: constraints/pia_tile.%.sdc constraints/pia_tile.sdc flow/handoff/sdc.tcl \

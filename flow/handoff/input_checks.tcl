@@ -1,10 +1,8 @@
 # Setup and hold of every input pin of the tile, measured with the views' derates set.
-# write_timing_model leaves the derates out of the constraints that it writes for input pins:
-# in the read-back of runs/012 its hold at a tile input was 9 ps under the tile's own timing
-# with derates (rec_in_data[117] at FF: 21.4 ps against 30.5 ps), and its setup 13 ps under,
-# while its clock-to-output arcs matched flat timing to 0.3 ps. The constraints are measured
-# here at a few input slews and written to a table, from which
-# flow/handoff/tile_model.py writes them into the model as slew-indexed tables.
+# write_timing_model leaves the derates out of the constraints that it writes for input pins
+# (rec_in_data[117] at FF: 21.4 ps of hold in its model against 30.5 ps with the derates), so
+# they are measured here at a few input slews, with core_clk at zero slew, and
+# flow/handoff/tile_model.py writes them into the model as tables over both slews.
 # Sourced by flow/handoff/liberty.tcl after write_timing_model, with the views' SDC read.
 
 set input_slews {5 20 40 80 160}

@@ -15,7 +15,9 @@ read_sdc flow/pia_tile/views.sdc
 set_propagated_clock [all_clocks]
 read_spef $out/pia_tile_$corner.spef
 set_clock_latency -source 0 [all_clocks]
-# the model as the tool writes it, and the input pins' setup and hold with the derates,
-# which flow/handoff/tile_model.py joins into pia_tile_$corner.lib
+# The model as the tool writes it, the input pins' setup and hold with the derates, and the
+# clock-to-output arcs measured at the pins, which flow/handoff/tile_model.py joins into
+# pia_tile_$corner.lib. The output arcs come last because they take the derates off.
 write_timing_model -library_name pia_tile_$corner $out/pia_tile_${corner}_model.lib
 source flow/handoff/input_checks.tcl
+source flow/handoff/output_arcs.tcl

@@ -18,7 +18,8 @@ foreach ram {fakeram_256x64 fakeram_256x128 fakeram_32x46} {
   read_liberty $platform/lib/NLDM/$ram.lib
 }
 if {$model eq "liberty"} {
-  read_liberty $handoff/pia_tile/pia_tile_$tile_corner.lib
+  read_liberty -max $handoff/pia_tile/pia_tile_$tile_corner.lib
+  read_liberty -min $handoff/pia_tile/pia_tile_${tile_corner}_min.lib
 } else {
   read_verilog $handoff/pia_tile/pia_tile.v
 }
