@@ -41,10 +41,18 @@ FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 
 check-flat_timing: $(addprefix $(CHECKS)/flat_timing/,$(addsuffix .log,$(FLAT_RUNS)))
 
-$(CHECKS)/flat_timing/%.log: FORCE
+# read_spef -path drops the coupling capacitors at a tile's port nodes, so the tiles are
+# read from a copy in which those are grounded
+CHECK_TILE_GROUNDED_SPEF := $(CHECKS)/flat_timing/pia_tile_grounded.spef
+
+$(CHECK_TILE_GROUNDED_SPEF): $(CHECK_TILE_SPEF) checks/ground_port_coupling.py
+	@mkdir -p $(@D)
+	python3 checks/ground_port_coupling.py $< $@
+
+$(CHECKS)/flat_timing/%.log: $(CHECK_TILE_GROUNDED_SPEF) FORCE
 	@mkdir -p $(@D)
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
-	TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF) \
+	TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_GROUNDED_SPEF) \
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) \
 	$(CHECK_STA) checks/flat_timing.tcl 2>&1 | grep -v '^Warning' | tee $@
 	$(call stage_done,$(CHECK_THREADS))

@@ -139,8 +139,16 @@ handoff-check-timing: $(HANDOFF_TIMING_TABLES)
 	tclsh flow/handoff/compare_timing.tcl $(HANDOFF_TOLERANCE) $(HANDOFF_TIMING_TABLES) \
 		2>&1 | tee $(HANDOFF_CHECK)/timing_compare.log
 
-$(HANDOFF_CHECK)/timing/%.tsv: $(HANDOFF_TILE_VIEWS) $(HANDOFF_TOP_VIEWS) flow/handoff/timing.tcl
+# the kit's one extraction serves every corner, and the flat side reads the tiles from a copy
+# with the coupling at their ports grounded (checks/ground_port_coupling.py)
+HANDOFF_GROUNDED_SPEF := $(HANDOFF_CHECK)/timing/pia_tile_grounded.spef
+
+$(HANDOFF_GROUNDED_SPEF): $(HANDOFF_TILE)/pia_tile_slow.spef checks/ground_port_coupling.py
+	mkdir -p $(@D)
+	python3 checks/ground_port_coupling.py $< $@
+
+$(HANDOFF_CHECK)/timing/%.tsv: $(HANDOFF_TILE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_GROUNDED_SPEF) flow/handoff/timing.tcl
 	mkdir -p $(@D)
 	MODEL=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) CORNER=$(word 3,$(subst -, ,$*)) \
-		TABLE=$@ HANDOFF=$(HANDOFF) $(HANDOFF_STA) flow/handoff/timing.tcl 2>&1 \
+		TILE_SPEF=$(HANDOFF_GROUNDED_SPEF) TABLE=$@ HANDOFF=$(HANDOFF) $(HANDOFF_STA) flow/handoff/timing.tcl 2>&1 \
 		| grep -v 'timing group from output port' | tee $(HANDOFF_CHECK)/timing/$*.log

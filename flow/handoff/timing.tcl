@@ -42,7 +42,7 @@ if {[regexp {[^\n]*(not found|no valid objects)[^\n]*} $messages line]} {
 read_spef $handoff/pia_top/pia_top_$tile_corner.spef
 if {$model eq "netlist"} {
   for {set k 0} {$k < 8} {incr k} {
-    read_spef -path "g_tile\[$k\].u_tile" $handoff/pia_tile/pia_tile_$tile_corner.spef
+    read_spef -path "g_tile\[$k\].u_tile" $::env(TILE_SPEF)
   }
 }
 puts "$model $mode $corner: setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [format %.1f [worst_slack -min]] ps"
