@@ -129,11 +129,13 @@ $(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/5_2_route.odb flow/pia_top/eco.tcl f
 # The lyt's lef paths count from the def's folder, or the vias are lost with a
 # warning only. The def is streamed from a folder of its own, because klayout also
 # reads every lef beside the def, and the placed tile's abstract lies in build/pia_top.
-# The kit has no layout of the SRAMs, so they stay empty.
+# The kit has no layout of the SRAMs, so they stay empty. Stub wire ends that KLayout
+# would draw shorter than the database are left out of the streamed def
+# (flow/common/def_wire_ends.py).
 TOP_GDS_DIR := $(TOP)/gds
-$(TOP)/%.gds: $(TOP)/%.odb $(TOP_TILE_BUILD)/7_eco.gds
+$(TOP)/%.gds: $(TOP)/%.odb $(TOP_TILE_BUILD)/7_eco.gds flow/common/def_wire_ends.py
 	mkdir -p $(TOP_GDS_DIR)
-	cp $(TOP)/$*.def $(TOP_GDS_DIR)/$*.def
+	python3 flow/common/def_wire_ends.py $(TOP)/$*.def $(TOP_GDS_DIR)/$*.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
 		--output $(TOP_GDS_DIR)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $$(realpath $(TOP_GDS_DIR))
 	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=pia_top -rd in_def=$$(realpath $(TOP_GDS_DIR))/$*.def \
