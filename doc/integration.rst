@@ -413,22 +413,41 @@ Timing views of the tile
 ``make handoff`` writes the tile's Liberty at SS, TT and FF, each corner in a session of its
 own from the routed tile and its parasitics (``flow/handoff/liberty.tcl``), from an SDC
 without a driving cell on any input, since OpenSTA's ``write_timing_model`` would count
-that cell's delay into every arc. The model that ``write_timing_model`` writes leaves the
-5% derates out of its input setup and hold constraints (``rec_in_data[117]``: 21.4 ps of
-hold at FF in the model, 30.5 ps with the derates), so the hand-off Liberty replaces
-those constraints by tables measured with the derates at input slews of 5, 20, 40, 80 and
-160 ps (``flow/handoff/input_checks.tcl``, ``flow/handoff/tile_model.py``).
+that cell's delay into every arc. Each corner has two libraries, which the top must read
+together:
 
-With these views, timing of the top on the tile's Liberty came within 23.5 ps of flat
-timing at FF and 50 ps at SS on the paths through a tile's pins, and within 9 to 17 ps on
-the port paths (read-back on the ECO stage of ``runs/012``, ``runs/013``). The differences
-left are on the hops between tiles: the net between two tiles carries about 18.6 fF and
-37 ps of wire delay, and the receiving tile's first cell sees 138 ps of slew in flat
-timing, where the model lumps the net. Setup on ``mesh_eb`` hops reads about 55 ps
-better in the model at SS, and hold on ``mesh_wb`` hops about 45 ps better. Flat timing of
-both netlists with their parasitics (``checks/flat_timing.tcl``) is therefore the
-reference for the hops and for the tile's ports; the tile's Liberty serves for timing the
-top's own paths and for estimates.
+.. code-block:: tcl
+
+   read_liberty -max pia_tile_slow.lib
+   read_liberty -min pia_tile_slow_min.lib
+
+``pia_tile_CORNER.lib`` holds the late clock-to-output arcs and ``pia_tile_CORNER_min.lib``
+the early ones. A Liberty cell keeps one arc per pin pair, and the late and early paths
+of the tile differ by 9 to 15 ps at SS, so one library cannot serve both analyses.
+
+The arcs of ``write_timing_model`` are replaced by tables measured on the routed tile
+(``flow/handoff/input_checks.tcl``, ``flow/handoff/output_arcs.tcl``,
+``flow/handoff/tile_model.py``):
+
+* Clock-to-output delay and transition of every output pin, measured at the pin over
+  loads of 0.5 to 64 fF and a slew of 5 to 160 ps at ``core_clk``. The tool's own arcs end
+  at the output buffer's input and add the buffer's table at a lumped load, so they leave
+  out the wire from the buffer to the pin. They also carry the 5% late derate, which the
+  top applies again. The measured arcs carry no derate, and the output pins' capacitance
+  is zero, since the load on the pin is part of the table.
+* Setup and hold of every input pin, with the derates, over the clock slew and input slews
+  of 5 to 160 ps. The tool writes them without the derates (``rec_in_data[117]``: 21.4 ps
+  of hold at FF in its model, 30.5 ps with the derates).
+* The clock slew at ``core_clk`` moves every register's clock arrival alike (6.3, 12.2 and
+  20.7 ps at 20, 40 and 80 ps of slew at SS). The model was first written at zero slew,
+  which read the port paths up to 22 ps off.
+
+Flat timing of both netlists with their parasitics reads the tile's SPEF once for each
+tile (``read_spef -path``), which drops every coupling capacitor at a port node of the
+tile: ``mesh_wb_out_data[16]`` carries 16.35 fF in the tile alone and 5.37 fF in flat
+timing, the top's net included. The flat check and the read-back therefore read the tiles
+from a copy with those capacitors grounded (``checks/ground_port_coupling.py``). An
+integrator who reads the tile's SPEF hierarchically into OpenSTA must do the same.
 
 Open items
 ==========

@@ -152,3 +152,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - tile 0, DRC and LVS passed; top route 0 after 11 passes, ECO route 0
      - tile 5,690.9; top 87,523.0 (standard cells)
+   * - ``015_routed_slew``
+     - tile, top
+     - top's ECO with the routed-slew round, tile sign-off at the release bars, top's GDS streamed without stub wire ends, top sign-off, flat timing with the tiles' port coupling grounded, hand-off views
+     - tile +8.6 (sign-off); top +12.1 (ECO, flow's report)
+     - 0
+     - tile +7.8 (sign-off); top +9.2 (ECO, flow's report)
+     - 0
+     - tile 0, DRC and LVS passed; top ECO route 0, slew round's route 0 after 2 passes
+     - top 87,523.5 (standard cells)

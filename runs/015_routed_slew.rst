@@ -1,0 +1,188 @@
+=======================================================
+Run 015: the top's ECO with the routed-slew round
+=======================================================
+
+This run is one ``make signoff`` at commit ``51c6edd`` on the build folder of
+``runs/014``. The stage stamps matched every stage up to the top's final stage, so the
+run rebuilt the top's ECO stage (whose script had changed), its GDS and picture, and
+then ran both sign-offs and the own checks. Every stage that it reused was built from an
+empty build folder in ``runs/014`` at commit ``2301c52``, whose inputs of those stages are
+the same. From commit ``c9dd522`` on, ``make signoff`` runs both sign-offs with
+``--release``, so an open item fails and the tile's extra bench does not count.
+
+A ``make signoff`` from an empty build folder at this commit has not been run. Its stages
+up to the top's final stage would repeat ``runs/014``, since each ran at a pinned thread
+count and came out the same digit for digit in ``runs/006``, ``runs/009`` and
+``runs/014``.
+
+The tile
+========
+
+The tile's flow was not run again. Its sign-off ran twice on the database of
+``runs/014``, both times at the release bars:
+
+.. code-block:: text
+
+   signoff run signoff/pia_tile.toml --out build/pia_tile/signoff-release -j 3 --release
+   SIGNOFF PASS pia_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff run signoff/pia_tile.toml --out build/pia_tile/signoff -j 5 --release   (in make signoff)
+   SIGNOFF PASS pia_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Without the tile-alone bench (``[[extra_bench]]``, which a release does not count), the
+array bench alone reaches 99.2% of the tile's lines and 99.1% of its branches, and
+catches 29 of the 30 mutants drawn (96.7%) and every one of the 20 in control logic. The
+figures equal ``runs/006``: setup +8.6 ps at SS, hold +7.8 ps at FF, 0.227% drop,
+13.11 mW, record 15 of 15.
+
+The top's ECO
+=============
+
+First attempt
+-------------
+
+The first ``make signoff`` at commit ``c9dd522`` ran the ECO as far as the routed-slew
+round, where it stood for 45 minutes in one thread. A backtrace of the process showed
+``remove_fillers`` inside ``dbITerm::disconnect``, where the detailed router's callback
+copies a list of about 17 MB for each filler pin. The top holds 2,565,482 fillers, and the
+router had run earlier in the same session. The run was stopped. Commit ``51c6edd``
+places the fillers once, after the round, so that no filler is removed once the router
+has run; fillers hold no signal wire, so the extraction that the round reads is the
+same.
+
+The stage
+---------
+
+The ECO's first part gave the figures of ``runs/014`` line for line (36 slew
+violations repaired with 65 buffers, 85 hold delay cells, 184 cells new, resized or
+moved, route 917, 27, 22, 0). The routed-slew round then found the eight pins of
+``runs/014`` and mended them as the trial had:
+
+.. code-block:: text
+
+   routed slew: 8 pins over the limit on 6 nets
+   inject_data[103]: u_injector/_2678_ INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_L
+   inject_data[102]: u_injector/_2679_ INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_L
+   rec_data[1522]: BUFx6f_ASAP7_75t_L beside g_tile[7].u_tile/rec_out_data[114]
+   rec_data[1525]: BUFx6f_ASAP7_75t_L beside g_tile[7].u_tile/rec_out_data[117]
+   net14264: place14264 BUFx2_ASAP7_75t_L to BUFx4_ASAP7_75t_L
+   rec_data[1490]: BUFx6f_ASAP7_75t_L beside g_tile[7].u_tile/rec_out_data[82]
+   routed slew: 3 drivers resized, 3 buffers beside drivers
+   routed slew pass 1: 3 new buffers moved off the macros
+   routed slew pass 2: 0 new buffers moved off the macros
+   6 cells new, resized or moved
+   [INFO DRT-0199]   Number of violations = 121.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DPL-0001] Placed 2565482 filler instances.
+   setup wns 12.1 ps, tns 0.0 ps at slow
+   hold wns 9.2 ps, tns 0.0 ps at fast
+   44646 cells, 16.4% slvt, 87523.5 um2
+
+The stage's closing report of slew and capacitance on the extracted wires lists no
+violator (``runs/014``: eight pins up to 362.9 ps). The round's route took about 21
+minutes a pass. The stage ran 1 h 49 min at 10 threads (``runs/014``: 54 min without the
+round), the GDS 76 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's report of the ECO stage)
+     - ``runs/014``
+     - ``runs/015``
+   * - pins over the slew limit at SS
+     - 8 (worst 362.9 ps)
+     - 0
+   * - setup WNS at SS
+     - +12.1 ps
+     - +12.1 ps
+   * - hold WNS at FF
+     - +9.2 ps
+     - +9.2 ps
+   * - cells, standard cell area
+     - 44,643, 87,523.0 um²
+     - 44,646, 87,523.5 um²
+   * - skew across tile and top registers, SS and FF
+     - 63.4 ps, 56.3 ps
+     - 63.4 ps, 56.3 ps
+
+Sign-off of the top
+===================
+
+The top's sign-off of ``make signoff`` stopped at once with ``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your own``: a release
+compares its figures with the record, and the top has none yet. Commit ``a05d01a`` gives
+the run that writes the top's first record the working bars, and ``make top-signoff
+TOP_THREADS=12`` ran it (``--record``).
+
+That run failed ``lvs`` after 38 minutes, on one item:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 2302 s
+           fail gds/wires: 3 wires, vias or pins of the database are missing from the GDS: on M2 at 525.534 11.295 um, on M2 at 621.294 23.103 um, on M2 at 409.836 84.285 um
+
+Each place is the end of a wire whose last point is a stub 3 nm past an interior point,
+with an extension of its own (``net14629``: ``... VIA23 ( 409830 * ) ( 409833 * 0 )``).
+OpenDB draws each segment with its own ends, so the wire reaches 9 nm past the interior
+point (x = 409.839 um). KLayout draws the DEF path with the stub's end extension, so the
+GDS ended at 409.833 um. The routed-slew round's route left these stubs; the lvs of ``runs/014``
+found none. The run was stopped, and commit ``d69349a``
+streams the top's GDS from a copy of the DEF without such stubs
+(``flow/common/def_wire_ends.py``): a stub in line with the segment before it, whose end
+lies within 9 nm (the smallest half width) of the interior point, is covered by that
+point's extension in the database too, so leaving it out draws the same metal. The copy
+of this run's DEF drops 15 stubs, the three above among them, and differs from the DEF in
+nothing else (43,147,887 tokens against 43,147,812, five a point). The tile's GDS is
+streamed as before; its lvs passes.
+
+The whole run then started again on the new GDS.
+
+Own checks
+==========
+
+``make signoff`` ran the own checks beside the top's sign-off attempt at 3 threads on the
+new ECO stage, and every one passed with the figures of ``runs/014`` (scan shift on all
+six chains, four-state, mesh latency 9 cycles, SLVT 16.41% of the top and 11.55% of the
+tile, both floorplans, flat timing PASS in func and shift at SS and FF).
+
+Flat timing with the tiles' port coupling
+-----------------------------------------
+
+A study of the tile's timing model against flat timing found that ``read_spef -path``
+drops every coupling capacitor at a port node of the tile when OpenSTA reads the tile's
+SPEF into the top (``report_net`` on ``mesh_wb_out_data[16]``: 16.35 fF in the tile
+alone, 5.37 fF in flat timing with the top's net). 84 of the tile's output nets lose over
+1 fF, up to 14.4 fF. Flat timing now reads the tiles from a copy with those 2,972
+capacitors grounded on the net's own node (``checks/ground_port_coupling.py``, commit
+``bb336f2``), as the tile's own timing counts them. The script stops on a capacitor that
+lies on neither end's net, which a copy of the tile's SPEF with one such line inserted
+showed (exit 1, ``coupling capacitor not on net``).
+
+``make -k check-flat_timing CHECK_THREADS=3`` on this run's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ports' coupling dropped
+     - grounded
+   * - func SS setup, hold WNS
+     - +12.1, +19.6 ps
+     - +12.1, +19.6 ps
+   * - func FF hold WNS
+     - +6.2 ps
+     - +6.2 ps
+   * - shift SS setup, shift FF hold WNS
+     - +4,659.9, +7.0 ps
+     - +4,659.8, +7.0 ps
+   * - worst hop setup at SS (``scan``, tile 3 to 4)
+     - +104.3 ps
+     - +104.2 ps
+   * - ``mesh_eb`` hop setup at SS, hold at FF
+     - +321.5, +125.2 ps
+     - +321.2, +138.4 ps
+   * - ``mesh_wb`` hop setup at SS, hold at FF
+     - +334.8, +110.4 ps
+     - +333.5, +129.3 ps
+   * - worst hop hold at FF (``rec``, tile 3 to 4)
+     - +82.3 ps
+     - +82.4 ps

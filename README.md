@@ -23,18 +23,18 @@ middle of the south edge.*
 ## Targets and results
 
 Each figure names the run that made it. `runs/014` is one `make signoff` from an empty
-build folder at commit `2301c52` (the build's inputs; later commits to this table change
-only documents, the pending list and the top's sign-off command line until `9cfb764`,
-which changes the top's ECO for the next run). The tile's figures of `runs/006` (commit
-`0c13b9f`) came out the same, digit for digit, in `runs/009` (commit `3372053`) and
-`runs/014`. Rows marked `runs/010` or `runs/012` are from earlier builds of the top and
+build folder at commit `2301c52`. `runs/015` reran the top's ECO stage with the
+routed-slew round on that build (commit `51c6edd`), then both sign-offs and the own checks;
+every stage it reused came from `runs/014` with the same inputs. The tile's figures of
+`runs/006` (commit `0c13b9f`) came out the same, digit for digit, in `runs/009`, `runs/014`
+and `runs/015`. Rows marked `runs/010` or `runs/012` are from earlier builds of the top and
 have not yet been measured again. Timing is at SS for setup and FF for hold, with 5% derates
 and the specification's uncertainties, on extracted parasitics unless the row says
 otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record within its limits | `runs/006`, `runs/014` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars (`--release`), 28 checks, record within its limits | `runs/006`, `runs/015` |
 | tile setup and hold | 0 ps slack | +8.6 ps setup, +7.8 ps hold | `runs/006`, `runs/014` |
 | tile static IR drop | 0.3% share of the 2% per rail | 0.227% (1.59 mV) | `runs/006` |
 | tile power | | 13.1 mW on the workload (clock 3.7 mW) | `runs/006` |
@@ -50,16 +50,17 @@ otherwise.
 | channels between tiles | at most 10 um | 6.048 um | `runs/007` |
 | mesh latency | at most 10 cycles | 9 cycles, checked in every bench run | bench |
 | SLVT share | at most 28% of cells | 11.6% of the routed tile, 16.4% of the top after its ECO | `runs/006`, `runs/014` |
-| top detailed route | clean | 0 violations after 11 passes in 58 min (64 passes and 3 h 05 min in `runs/009`); ECO route 0 after 4 passes | `runs/014` |
+| top detailed route | clean | 0 violations after 11 passes in 58 min (64 passes and 3 h 05 min in `runs/009`); ECO route 0 after 4 passes, the routed-slew round's route 0 after 2 | `runs/014`, `runs/015` |
 | top setup and hold | 0 ps slack | sign-off: +12.1 ps setup at SS, +5.9 ps hold at FF, every corner in both modes (36 items) | `runs/014` |
+| top slew on extracted wires | at most 320 ps at SS | no pin over the limit in the ECO stage's report (8 pins up to 362.9 ps in `runs/014`) | `runs/015` |
 | top register matching (`rtl`) | proved | PASS on the final stage, 5 of 23,430 points by random simulation | `runs/012` |
 | top clock slew | at most 60 ps at TT | 31.8 ps at the worst clock pin | `runs/014` |
 | top port register skew | within 44.4 ps of the mean | 29.5 ps (52.0 ps at TT in `runs/012`) | `runs/014` |
 | skew across all tile and top registers | at most 100 ps | 63.4 ps at SS and 56.3 ps at FF (flow's report); tile flops 56.6 ps at SS and 42.9 ps at FF in flat timing | `runs/014` |
 | top static IR drop | 1.7% share of the 2% per rail | 1.575% (11.02 mV) on VDD, 1.558% (10.90 mV) on VSS, at the east end column's top corner; each tile at its own run's 13.11 mW | `runs/014` |
 | top power | | 177.6 mW on the workload, each tile counted at its own run's 13.11 mW (SRAMs and tiles 154.3 mW, clock 9.3 mW) | `runs/014` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `electrical` fails on 8 pins over the 320 ps slew limit at SS (worst 362.9 ps) | `runs/014` |
-| flat timing across the array | met | PASS in func and shift at SS and FF: setup +12.1 ps (func SS), hold +6.2 ps (func FF), +7.0 ps (shift FF) | `runs/014` |
+| top sign-off | SIGNOFF PASS | not yet measured on `runs/015`'s database (its run is recorded in `runs/015`); `runs/014`: SIGNOFF FAIL, 28 checks pass, `electrical` fails on 8 pins over the 320 ps slew limit at SS (worst 362.9 ps) | `runs/014`, `runs/015` |
+| flat timing across the array | met | PASS in func and shift at SS and FF: setup +12.1 ps (func SS), hold +6.2 ps (func FF), +7.0 ps (shift FF), the tiles' port coupling grounded | `runs/015` |
 | top DRC, LVS | clean | DRC deck and LVS pass on the ECO stage | `runs/014` |
 
 ## Status
@@ -67,40 +68,35 @@ otherwise.
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), a bit-exact reference
 model, the full-size RTL of both levels, the self-checking testbench with a tile-alone
 bench, and the tile, which is routed, repaired by a scripted ECO and signed off with
-SIGNOFF PASS (`runs/006`, run again at `runs/012` and, from an empty build folder, at `runs/014`). The RTL is frozen at commit `7ff908d`.
+SIGNOFF PASS (`runs/006`, run again at `runs/012`, from an empty build folder at `runs/014`, and at the release bars at `runs/015`). The RTL is frozen at commit `7ff908d`.
 CI runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` at both
 levels.
 
 The design is not signed off. Open:
 
-* `runs/014` built both levels from an empty build folder with one `make signoff`
-  (commit `2301c52`) in 6 h 24 min: the tile signed off again (SIGNOFF PASS, its figures
-  equal to `runs/006`), flat timing and every own check pass, and the top's sign-off
-  ended SIGNOFF FAIL with 28 checks passed and `electrical` failed.
-* The top's ECO of `runs/014` left 8 pins over the 320 ps slew limit at SS on its
-  extracted wires (the worst 362.9 ps), on nets that it judged on placement estimates,
-  which read up to 1.8 times optimistic. The ECO now mends such pins on the extracted
-  wires and routes the changed nets again (`flow/pia_top/eco_slew.tcl`, commit
-  `9cfb764`); a trial on the ECO stage of `runs/014` mended the 6 nets, routed them clean
-  and left no pin over the limit on its extraction, with setup unchanged. The next build
-  is the first that runs it whole (`pia_top:electrical`).
-* On the build of `runs/014`, the top's static drop (1.575% VDD, 1.558% VSS), clock
-  slew and port register skew pass sign-off; the top's row in `runs/signoff.csv` is
-  written only by a whole run that passes, so it is not yet committed.
-* The tile's hand-off timing model reads the hops between tiles up to 55 ps optimistic at
-  SS and 45 ps at FF against flat timing (`doc/integration.rst`, Timing views of the
-  tile), so flat timing is the reference for those paths.
+* The top's ECO now mends the pins over the slew limit on its extracted wires and routes
+  them again (`runs/015`): the 8 pins of `runs/014` were mended (3 drivers resized, 3
+  buffers beside tile 7's outputs), the route ended at 0 violations, and the stage's
+  report lists no pin over the limit, with setup +12.1 ps and hold +9.2 ps unchanged.
+* The top's first whole sign-off on that database failed `lvs` on 3 stub wire ends that
+  KLayout drew 6 nm short of the database. The GDS is now streamed from a copy of the DEF
+  without such stubs (`flow/common/def_wire_ends.py`), and the whole run is being repeated
+  on it; until it ends, the top is not signed off and `runs/signoff.csv` has no row of it.
+* `make signoff` applies the release bars (`--release`) at both levels; the tile passes
+  them. The run that writes the top's first record must apply the working bars, so the
+  top's release run follows its first passing run.
+* Release 1.0 is not declared. The hand-off views of both levels were built from the
+  database of `runs/015`; their read-back is recorded there.
 * `make signoff` from an empty build folder took 6 h 24 min 36 s (`runs/014`): tile flow
   1 h 45 min, then the top's flow 2 h 31 min (beside the tile's sign-off, 24 min), then the
-  top's sign-off 2 h 09 min beside the own checks. That is within the 7 hours but over the
-  aim of 6; the top's flow (route 58 min, ECO 54 min) and its sign-off hold it.
-* Release 1.0 is not declared, since the top is not signed off. The hand-off views of the
-  tile were rebuilt from `runs/014` and read back (layout, LVS netlist and GDS pass); the
-  top's are to be built from the database that signs off.
+  top's sign-off 2 h 09 min beside the own checks. The routed-slew round adds about 55
+  minutes to the top's ECO stage (1 h 49 min in `runs/015`), which takes a whole build
+  to about 7 h 20 min, over the 7 hours.
 * Sign-off's equivalence check of the tile left 9 of 14,614 compare points to random
   simulation, and its DRC deck ran on 36 of the tile's 96 windows (`runs/006`).
 * Three mutants survive the bench at the top, each listed with the reason no port can see
-  it in `tb/README.rst`; the tile's last survivor is caught by the tile-alone bench.
+  it in `tb/README.rst`; the tile's last survivor is caught by the tile-alone bench, which
+  a release does not count (29 of 30 caught by the array bench alone, `runs/015`).
 
 ## RTL freeze
 
@@ -127,7 +123,7 @@ cores with an empty `HOME` at commit `2301c52` (`runs/014`).
 
 | command | result |
 |---|---|
-| `make signoff` | both levels from the RTL to GDS, the tile's ECO, both sign-off runs and the project's own checks, with independent parts side by side |
+| `make signoff` | both levels from the RTL to GDS, the tile's ECO, both sign-off runs at the release bars (`SIGNOFF_BARS=` for the working bars) and the project's own checks, with independent parts side by side |
 | `make tile-final`, `make tile-signoff` | the routed and repaired tile with its GDS and views, and its sign-off run |
 | `make top-final`, `make top-signoff` | the routed top with its GDS, and its sign-off run |
 | `make -k own-checks` | the project's own checks (`checks/README.rst`) |
