@@ -114,9 +114,10 @@ the test or run that covers the finding, and its state in this checkout.
      - medium
      - Every capturing edge keeps hold margin in the tile's port budgets.
      - ``checks/flat_timing.tcl`` at FF over every hop, on the routed top's ECO stage
-       with parasitics: worst hop hold +82.3 ps at FF (``rec``, tile 3 to 4), worst hop
-       setup +104.3 ps at SS (``scan``, tile 3 to 4), flat timing PASS in func and shift
-       at SS and FF (``runs/014``; +66.5 and +105.2 ps in ``runs/010``)
+       with parasitics and the tiles' port coupling grounded: worst hop hold +82.4 ps at
+       FF (``rec``, tile 3 to 4), worst hop setup +104.2 ps at SS (``scan``, tile 3 to
+       4), flat timing PASS in func and shift at SS and FF (``runs/015``; +82.3 and
+       +104.3 ps in ``runs/014``, +66.5 and +105.2 ps in ``runs/010``)
    * - DR-15
      - At 0.16 um² a cell a tile is about 7,700 um², and the top is then 865 x 160 um
        at 52% (5.4:1), not 6:1.

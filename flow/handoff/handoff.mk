@@ -18,7 +18,7 @@ HANDOFF_TOP_DB := build/pia_top/$(HANDOFF_TOP_STAGE)
 # the extraction rules of the kit hold one corner, so each corner's SPEF is the same extraction
 HANDOFF_CORNERS := slow typical fast
 handoff_views = $(addprefix $(1)/$(2),.gds .lef .v _lvs.v _pins.tsv _scan_chains.tsv _scan_order.tsv \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) _func.sdc _shift.sdc)
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _func_$(corner).sdc _shift_$(corner).sdc))
 
 HANDOFF_TILE_VIEWS := $(call handoff_views,$(HANDOFF_TILE),pia_tile) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/pia_tile_$(corner).lib $(HANDOFF_TILE)/pia_tile_$(corner)_min.lib)
@@ -76,17 +76,21 @@ $(HANDOFF_TILE)/pia_tile_%.lib: $(HANDOFF_TILE)/pia_tile_%.spef $(HANDOFF_TILE_D
 $(HANDOFF_TILE)/pia_tile_%_min.lib: $(HANDOFF_TILE)/pia_tile_%.lib
 	test -s $@
 
-# constraints as the integrator reads them, with the reference register of the port budgets
-$(HANDOFF_TILE)/pia_tile_%.sdc: constraints/pia_tile.%.sdc constraints/pia_tile.sdc flow/handoff/sdc.tcl \
-		$(HANDOFF_TILE)/pia_tile.v $(HANDOFF_TILE)/pia_tile_slow.spef $(HANDOFF_TILE)/pia_tile_fast.spef
-	LEVEL=pia_tile MODE=$* OUT=$(HANDOFF_TILE) TILE_OUT=$(HANDOFF_TILE) \
-		$(HANDOFF_STA) flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/pia_tile_$*_sdc.log
+# Constraints as the integrator reads them, one file a mode and corner, each with the
+# reference register of the port budgets that sign-off picks at that corner
+define handoff_sdc
+$(HANDOFF_TILE)/pia_tile_$(1)_$(2).sdc: constraints/pia_tile.$(1).sdc constraints/pia_tile.sdc flow/handoff/sdc.tcl \
+		$(HANDOFF_TILE)/pia_tile.v $(HANDOFF_TILE)/pia_tile_$(2).spef
+	LEVEL=pia_tile MODE=$(1) CORNER=$(2) OUT=$(HANDOFF_TILE) TILE_OUT=$(HANDOFF_TILE) \
+		$(HANDOFF_STA) flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/pia_tile_$(1)_$(2)_sdc.log
 
-$(HANDOFF_TOP)/pia_top_%.sdc: constraints/pia_top.%.sdc constraints/pia_top.sdc flow/handoff/sdc.tcl \
-		$(HANDOFF_TOP)/pia_top.v $(HANDOFF_TOP)/pia_top_slow.spef $(HANDOFF_TOP)/pia_top_fast.spef \
-		$(HANDOFF_TILE)/pia_tile_slow.lib $(HANDOFF_TILE)/pia_tile_fast.lib
-	LEVEL=pia_top MODE=$* OUT=$(HANDOFF_TOP) TILE_OUT=$(HANDOFF_TILE) \
-		$(HANDOFF_STA) flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/pia_top_$*_sdc.log
+$(HANDOFF_TOP)/pia_top_$(1)_$(2).sdc: constraints/pia_top.$(1).sdc constraints/pia_top.sdc flow/handoff/sdc.tcl \
+		$(HANDOFF_TOP)/pia_top.v $(HANDOFF_TOP)/pia_top_$(2).spef \
+		$(HANDOFF_TILE)/pia_tile_$(2).lib $(HANDOFF_TILE)/pia_tile_$(2)_min.lib
+	LEVEL=pia_top MODE=$(1) CORNER=$(2) OUT=$(HANDOFF_TOP) TILE_OUT=$(HANDOFF_TILE) \
+		$(HANDOFF_STA) flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/pia_top_$(1)_$(2)_sdc.log
+endef
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # read-back: the views as the integrator reads them, against the databases
 HANDOFF_CHECK := $(HANDOFF)/check

@@ -27,7 +27,7 @@ read_verilog $handoff/pia_top/pia_top.v
 link_design pia_top
 
 # a name in the handed-off SDC that matches nothing stops the run
-set sdc $handoff/pia_top/pia_top_$mode.sdc
+set sdc $handoff/pia_top/pia_top_${mode}_$tile_corner.sdc
 sta::redirect_string_begin
 set failed [catch {read_sdc $sdc} result]
 set messages [sta::redirect_string_end]
