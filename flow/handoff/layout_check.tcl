@@ -89,6 +89,10 @@ proc compare_tables {what expected found} {
 set signed_db [odb::dbDatabase_create]
 odb::read_db $signed_db build/$level/$stage.odb
 set signed [[$signed_db getChip] getBlock]
+# the tile's abstract declares its clock pin USE CLOCK (flow/handoff/views.tcl)
+if {$level eq "pia_tile"} {
+  [$signed findBTerm core_clk] setSigType CLOCK
+}
 set die [$signed getDieArea]
 set micron [$signed getDbUnitsPerMicron]
 set origin [list [$die xMin] [$die yMin]]

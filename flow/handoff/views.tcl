@@ -17,6 +17,11 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # abstract
+# The tile's clock pin is a plain signal in its own database, while the top holds it as a
+# clock from the tile's Liberty, so the abstract declares it USE CLOCK.
+if {$level eq "pia_tile"} {
+  [$block findBTerm core_clk] setSigType CLOCK
+}
 write_abstract_lef -bloat_occupied_layers $out/$level.lef
 
 # netlists
