@@ -190,6 +190,13 @@ inside, which leaves 888.8 − 27 − 2 · 416.8 = 28.2 ps for the wire between 
 offset between their mean arrivals, and for hold the launching array's mean arrival must
 not be earlier than the capturing array's.
 
+The handed-off constraints (``build/handoff/pia_top/pia_top_MODE_CORNER.sdc``, one file
+for each mode and for SS, TT and FF) give the port budgets against the clock pin of one
+register, the top's register nearest the mean arrival at that corner, as sign-off picks
+it. A timer reads the file of the corner it analyses. One register for every corner sat
+about 15 ps early at FF once derated, and the top then read 3.2 ps short of hold at
+``mesh_eb_in_data[25]``, which sign-off does not see (``runs/015``).
+
 Halo port
 =========
 

@@ -186,3 +186,109 @@ showed (exit 1, ``coupling capacitor not on net``).
    * - worst hop hold at FF (``rec``, tile 3 to 4)
      - +82.3 ps
      - +82.4 ps
+
+Hand-off views
+==============
+
+``make handoff`` built the views of both levels from the ECO stages of this run (the
+top's GDS before the stub fix was copied again after it). The read-back found three
+faults in the views, each fixed in the scripts that write them.
+
+The tile's timing model
+-----------------------
+
+On the hops between tiles the earlier model read up to 48 ps optimistic against flat
+timing. A comparison of the model with flat timing on a bench of two tiles joined by a
+2.5 fF, 100 ohm net, with 30 ps of clock slew at the tile pins, split the difference of
+the worst hop paths into these parts (ps, model minus flat, positive where the model is
+optimistic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - model − flat
+     - port coupling dropped in flat
+     - derates in the model's arcs
+     - wire and load at the output
+     - receiver's slew
+   * - SS setup ``mesh_eb_in_data[18]``
+     - +21.0
+     - −0.3
+     - −21.1
+     - +24.4
+     - +17.5
+   * - SS setup ``mesh_wb_in_data[51]``
+     - −49.4
+     - −55.5
+     - −20.4
+     - +20.9
+     - +5.2
+   * - FF hold ``rec_in_data[137]``
+     - +5.9
+     - 0
+     - +8.4
+     - −2.8
+     - −0.3
+   * - FF hold ``mesh_wb_in_data[16]``
+     - +31.2
+     - +29.6
+     - +10.6
+     - −8.6
+     - −1.0
+
+The clock slew at the tile pins moved the launch and the capture alike on the hops
+(+9.2 and −8.4 ps at SS). ``write_timing_model`` ends its clock-to-output arcs at the
+output buffer's input and adds the buffer's table at a lumped load, which leaves out the
+wire from the buffer to the pin (up to 1.5 kohm), and its arcs carry the 5% late derate
+that the top applies again. Hold used the late arc, 9 to 15 ps slower than the early path
+at SS. Commit ``235428e`` replaces the arcs with delays and transitions measured at each
+output pin without derates, over loads of 0.5 to 64 fF and clock slews of 5 to 160 ps,
+written late into ``pia_tile_CORNER.lib`` and early into ``pia_tile_CORNER_min.lib``,
+because OpenSTA keeps one arc per pin pair. The input checks now go over clock and data
+slew. ``tile_model.py`` stops on a truncated row, a missing pin, a wrong edge and a
+stale, missing or incomplete clock-shift table, each of which was tried on a damaged
+copy of the tables.
+
+Read back on the top with the handed-off SDC of the previous form (one reference
+register for both corners), the model against flat timing of the same SDC
+(``compare_timing.tcl 5``):
+
+.. code-block:: text
+
+   func SS:  0 of 90 paths differ by more than 5.0 ps, the model up to 2.9 ps optimistic and 0.3 ps pessimistic
+   func FF:  0 of 90 paths differ by more than 5.0 ps, the model up to 1.7 ps optimistic and 0.2 ps pessimistic
+   shift SS: 7 of 90 paths differ by more than 5.0 ps, the model up to 2.9 ps optimistic and 12.6 ps pessimistic
+   shift FF: 1 of 90 paths differ by more than 5.0 ps, the model up to 1.7 ps optimistic and 10.6 ps pessimistic
+
+Before the fix, the earlier model against flat timing as it read the tiles then (port
+coupling dropped) differed by more than 5 ps on 53 of 90 paths at SS and 48 at FF (func).
+The shift-mode misses are hold on the scan hops at SS (12.1 to 12.6 ps pessimistic, with
+over 5,100 ps of slack) and at ``scan_in`` at FF (6.6 ps in the model, 17.2 ps flat):
+the model is made in the functional mode, so its scan input checks do not follow the
+shift mode's path through the scan mux. They are pessimistic and stay as a listed miss of
+the read-back.
+
+The handed-off SDC
+------------------
+
+The same read-back showed hold at −3.2 ps at FF on ``mesh_eb_in_data[25]`` into tile 0,
+in the model and in flat timing alike. The handed-off SDC named one reference register
+for the port budgets, the one nearest the mean arrival at both corners together
+(``u_config/item_data[37]``), which arrives 291.3 ps after the derate at FF. Sign-off and
+the flat check pick the register one corner at a time (306.7 ps), where the same path
+has +12.1 ps. Commit ``db10f38`` writes one SDC for each mode and corner, each with the
+register that sign-off picks at that corner (``u_fprime/read_index[2][1]`` at SS,
+``u_injector/link_data[72]`` at TT, ``u_collector/queue[2][56]`` at FF).
+
+The tile's abstract
+-------------------
+
+The top's layout read-back compared the handed-off tile LEF with the tile master in the
+top's database and found ``core_clk`` as ``USE SIGNAL`` in the LEF and ``CLOCK`` in the
+database, which takes it from the tile's Liberty. Commit ``dbc9b25`` writes the tile's
+abstract with ``USE CLOCK``, and the tile's own read-back expects it. The top's other
+read-back steps passed: its LVS netlist links with the 2,621,488 instances of the
+database (fillers included) and matches it, and its GDS has the die's outline, the 909
+pin shapes and 793 labels of the LEF, the 17 macros in place, and the tile cell equal to
+the handed-off tile GDS.
