@@ -459,15 +459,15 @@ integrator who reads the tile's SPEF hierarchically into OpenSTA must do the sam
 Open items
 ==========
 
-* The block's sign-off fails on eight pins over the slew limit at SS (``runs/014``); the
-  ECO that mends them (``flow/pia_top/eco_slew.tcl``) has not yet run through a whole
-  build, so the layout of the next build differs from ``runs/014`` by a few cells.
-* The port results above come from ``runs/010``; the sign-off of ``runs/014`` passed every
-  slack item in both modes (setup +12.1 ps at SS, hold +5.9 ps at FF), but its per-port
-  worst paths are not yet copied here.
-* The hand-off views of the top (``make handoff``) and their read-back are to be built
-  from the signed-off database; the tile's were rebuilt from ``runs/014`` and read back
-  (layout, LVS netlist and GDS pass).
+* The block's sign-off on the database of ``runs/015`` (the ECO with the routed-slew
+  round, the GDS streamed without stub wire ends) is recorded in ``runs/015``; until it
+  passes, the block is not signed off.
+* The port results above come from ``runs/010``; the sign-offs of ``runs/014`` and
+  ``runs/015`` passed every slack item in both modes, but their per-port worst paths are
+  not yet copied here.
+* In the shift mode the tile's timing model reads hold on the scan hops 12 ps and at
+  ``scan_in`` 10.6 ps pessimistic against flat timing, because the model is made in the
+  functional mode (``runs/015``).
 * The static drop of ``runs/014`` is 1.575% on VDD and 1.558% on VSS at the east end
   column's top corner, with each tile counted at its own run's power; the SRAMs' share
   rests on their typical-only models and the specification's powers.
