@@ -8,8 +8,9 @@ line with it and with an extension of its own ("( 409830 * ) ( 409833 * 0 )"). O
 draws each segment with its own ends, so the interior point keeps its half-width
 extension past the stub. KLayout draws the path with the stub's end extension only, so
 the GDS lacked up to 9 nm of M2 that the database holds, and sign-off's lvs found the
-wire missing. A stub whose end lies within the smallest half-width (9 nm) of the interior
-point is covered by that point's extension, so it is left out of the copy.
+wire missing. A stub whose end lies within the smallest half-width (9 nm) of an interior
+point of default extension is covered by that point's extension, so it is left out of
+the copy. An interior point with an extension of its own keeps its stub.
 """
 import re
 import sys
@@ -41,7 +42,7 @@ def covered(items):
     if len(items) < 3 or items[-1][0] != "point" or items[-2][0] != "point":
         return False
     end, inner = items[-1], items[-2]
-    if end[3] is None:
+    if end[3] is None or inner[3] is not None:
         return False
     if items[-3][0] == "point":
         start = items[-3]
