@@ -192,10 +192,12 @@ not be earlier than the capturing array's.
 
 The handed-off constraints (``build/handoff/pia_top/pia_top_MODE_CORNER.sdc``, one file
 for each mode and for SS, TT and FF) give the port budgets against the clock pin of one
-register, the top's register nearest the mean arrival at that corner, as sign-off picks
-it. A timer reads the file of the corner it analyses. One register for every corner sat
-about 15 ps early at FF once derated, and the top then read 3.2 ps short of hold at
-``mesh_eb_in_data[25]``, which sign-off does not see (``runs/015``).
+register, the top's register nearest the mean arrival of the top's own registers at that
+corner, as sign-off picks it with the tiles timed by their Liberty. A timer reads the file
+of the corner it analyses. With these budgets and the tile's hand-off Liberty, the input
+``mesh_eb_in_data[25]`` into tile 0 misses hold by 2.6 ps at FF (the netlist of the tile
+reads the same), so the chip must hold that input at least 2.6 ps past the budget's
+minimum delay of zero until the block is repaired (``runs/015``).
 
 Halo port
 =========
@@ -465,6 +467,10 @@ Open items
 * The port results above come from ``runs/010``; the sign-offs of ``runs/014`` and
   ``runs/015`` passed every slack item in both modes, but their per-port worst paths are
   not yet copied here.
+* Hold at ``mesh_eb_in_data[25]`` misses by 2.6 ps at FF against the handed-off budget
+  (above). The block's sign-off does not see it, because it times the tiles with the
+  flow's Liberty views, whose input hold checks leave out the derates; the flow does not
+  yet use the hand-off model.
 * In the shift mode the tile's timing model reads hold on the scan hops 12 ps and at
   ``scan_in`` 10.6 ps pessimistic against flat timing, because the model is made in the
   functional mode (``runs/015``).

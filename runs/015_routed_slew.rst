@@ -250,16 +250,19 @@ slew. ``tile_model.py`` stops on a truncated row, a missing pin, a wrong edge an
 stale, missing or incomplete clock-shift table, each of which was tried on a damaged
 copy of the tables.
 
-Read back on the top with the handed-off SDC of the previous form (one reference
-register for both corners), the model against flat timing of the same SDC
+Read back on the top with the handed-off SDC of each corner (``make -k -j 2
+handoff-check-timing``), the model against flat timing of the same SDC
 (``compare_timing.tcl 5``):
 
 .. code-block:: text
 
-   func SS:  0 of 90 paths differ by more than 5.0 ps, the model up to 2.9 ps optimistic and 0.3 ps pessimistic
+   func SS:  0 of 90 paths differ by more than 5.0 ps, the model up to 2.9 ps optimistic and 0.2 ps pessimistic
    func FF:  0 of 90 paths differ by more than 5.0 ps, the model up to 1.7 ps optimistic and 0.2 ps pessimistic
    shift SS: 7 of 90 paths differ by more than 5.0 ps, the model up to 2.9 ps optimistic and 12.6 ps pessimistic
-   shift FF: 1 of 90 paths differ by more than 5.0 ps, the model up to 1.7 ps optimistic and 10.6 ps pessimistic
+   shift FF: 1 of 90 paths differ by more than 5.0 ps, the model up to 1.7 ps optimistic and 10.5 ps pessimistic
+   compare_timing: FAIL, 8 paths differ beyond 5 ps or are missing
+
+With the SDC of the earlier form the figures were the same to 0.1 ps.
 
 Before the fix, the earlier model against flat timing as it read the tiles then (port
 coupling dropped) differed by more than 5 ps on 53 of 90 paths at SS and 48 at FF (func).
@@ -269,17 +272,33 @@ the model is made in the functional mode, so its scan input checks do not follow
 shift mode's path through the scan mux. They are pessimistic and stay as a listed miss of
 the read-back.
 
-The handed-off SDC
-------------------
+The handed-off SDC and hold at a mesh input
+-------------------------------------------
 
 The same read-back showed hold at −3.2 ps at FF on ``mesh_eb_in_data[25]`` into tile 0,
 in the model and in flat timing alike. The handed-off SDC named one reference register
 for the port budgets, the one nearest the mean arrival at both corners together
-(``u_config/item_data[37]``), which arrives 291.3 ps after the derate at FF. Sign-off and
-the flat check pick the register one corner at a time (306.7 ps), where the same path
-has +12.1 ps. Commit ``db10f38`` writes one SDC for each mode and corner, each with the
-register that sign-off picks at that corner (``u_fprime/read_index[2][1]`` at SS,
-``u_injector/link_data[72]`` at TT, ``u_collector/queue[2][56]`` at FF).
+(``u_config/item_data[37]``, 291.3 ps after the derate at FF). Commit ``db10f38`` writes
+one SDC for each mode and corner, each with the register that sign-off picks at that
+corner with the tiles timed by their Liberty (``u_fprime/read_index[2][1]`` at SS,
+``u_injector/link_data[72]`` at TT, ``u_collector/queue[2][56]`` at FF). The commit
+message puts the first register 15 ps early at FF; that compared it with the flat
+check's register, which the mean over the tiles' flops as well places later
+(``u_feeder_west/out_data[113]``, 306.7 ps, where the path has +12.1 ps). Against the
+register that sign-off picks (291.9 ps), the path keeps its miss:
+
+.. code-block:: text
+
+   liberty func FF: setup WNS 218.5 ps, hold WNS -1.7 ps
+   netlist func FF: setup WNS 218.5 ps, hold WNS -2.6 ps
+   port mesh_eb_in_data  min  -2.63  mesh_eb_in_data[25]  g_tile[0].u_tile/mesh_eb/out_data[25]$_DFF_P_/D
+
+The top's sign-off passes its hold items because it times the tiles with the flow's
+Liberty views (``flow/pia_tile/timing_view.tcl``), which are ``write_timing_model``'s
+output as written, whose input hold checks leave out the derates (``rec_in_data[117]``:
+21.4 ps against 30.5 ps). The miss stands open: the flow's views and the top's ECO must
+take the hand-off model's input checks, and the ECO then repairs this port. It is listed
+in ``signoff/pending`` as the project's own row ``top_port_hold``.
 
 The tile's abstract
 -------------------
@@ -287,8 +306,21 @@ The tile's abstract
 The top's layout read-back compared the handed-off tile LEF with the tile master in the
 top's database and found ``core_clk`` as ``USE SIGNAL`` in the LEF and ``CLOCK`` in the
 database, which takes it from the tile's Liberty. Commit ``dbc9b25`` writes the tile's
-abstract with ``USE CLOCK``, and the tile's own read-back expects it. The top's other
-read-back steps passed: its LVS netlist links with the 2,621,488 instances of the
-database (fillers included) and matches it, and its GDS has the die's outline, the 909
-pin shapes and 793 labels of the LEF, the 17 macros in place, and the tile cell equal to
-the handed-off tile GDS.
+abstract with ``USE CLOCK``, and the tile's own read-back expects it. With the views built
+again, ``make -k handoff-check-tile handoff-check-top`` passed every step:
+
+.. code-block:: text
+
+   layout_check: pia_tile.lef 114.912 x 79.380 um, 887 pins with their shapes as in the database
+   netlist_check: pia_tile_lvs.v has the 161225 instances of the database, with their masters and connections
+   gds_check: pia_tile PASS
+   layout_check: pia_top.lef 982.368 x 172.530 um, 793 pins with their shapes as in the database
+   layout_check: pia_tile.lef has the size, pins and obstructions of the top's tile master
+   netlist_check: pia_top_lvs.v has the 2621488 instances of the database, with their masters and connections
+   gds_check: pia_top: 17 macro instances placed as in the database
+   gds_check: pia_top: cell pia_tile has the geometry of the handed-off tile GDS, 122 cells and their placements
+   gds_check: pia_top PASS
+
+The top's handed-off GDS of this read-back is the one streamed with the first form of the
+stub filter (below), which sign-off's lvs failed on two wire ends; the GDS read-back
+checks outline, pins, labels, macros and the tile cell, not every wire, so it passed.
