@@ -461,9 +461,9 @@ integrator who reads the tile's SPEF hierarchically into OpenSTA must do the sam
 Open items
 ==========
 
-* The block's sign-off on the database of ``runs/015`` (the ECO with the routed-slew
-  round, the GDS streamed without stub wire ends) is recorded in ``runs/015``; until it
-  passes, the block is not signed off.
+* The block's sign-off on the database of ``runs/015`` failed ``lvs`` on two wire ends
+  missing from the GDS (the filter that streams it is fixed) and ``drc`` on four rules
+  whose cause is not yet found, so the block is not signed off and its GDS is not final.
 * The port results above come from ``runs/010``; the sign-offs of ``runs/014`` and
   ``runs/015`` passed every slack item in both modes, but their per-port worst paths are
   not yet copied here.

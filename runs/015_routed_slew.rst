@@ -134,7 +134,48 @@ of this run's DEF drops 15 stubs, the three above among them, and differs from t
 nothing else (43,147,887 tokens against 43,147,812, five a point). The tile's GDS is
 streamed as before; its lvs passes.
 
-The whole run then started again on the new GDS.
+The whole run then started again on the new GDS (``make top-signoff TOP_THREADS=12``,
+``--record``, started 02:44 UTC). Its checks:
+
+.. code-block:: text
+
+   PASS  lock, size, design, bench, structure, equiv, coverage, gatesim, rtl, mutants, crossings
+   PASS  parasitics   3 of 3 items passed, 2658 s
+   PASS  electrical   13 of 13 items passed, 2659 s
+   PASS  slack        36 of 36 items passed, 2661 s
+   PASS  placement, corners, exceptions, constrained, clocks, sdc
+   FAIL  lvs          6 of 7 items passed, 4522 s
+           fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS: on M2 at 412.106 28.575 um, on M2 at 535.798 30.825 um
+   PASS  grid         7 of 7 items passed, 4819 s
+   PASS  power        3 of 3 items passed, 5700 s
+   PASS  macros       19 of 19 items passed, 6856 s
+   FAIL  drc          2 of 7 items passed, 7268 s
+           fail gds/wires: (the same two)
+           fail rule/M2.S.6: 212 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (1.47, 168.69) ...
+           fail rule/M3.S.6: 2130 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (0.60, 167.61) ...
+           fail rule/V1.M2.EN.2: 35396 of 'enclosure of V1 by M2 on one side : 5nm' at (7.96, 170.29) ...
+           fail rule/V1.S.3: 26 of 'Min. corner-to-corner spacing between two V1 instances...' at (452.51, 30.34) ...
+   PASS  ir           2 of 2 items passed, 7530 s
+
+``electrical`` passes: the routed-slew round closed the miss of ``runs/014``. The two
+wire ends that ``lvs`` names are stubs after an interior point that has an extension of
+its own (``( 412110 * 0 ) ( 412101 * 0 )``); the first form of the filter dropped them,
+and the GDS then lacked the stub itself. Commit ``e8eea3f`` keeps such stubs (13 of the
+15 are still left out). A GDS streamed with it from the same DEF
+(``build/pia_top/7_eco_fix.gds``) passed lvs in a run of that check alone:
+
+.. code-block:: text
+
+   signoff run signoff/pia_top.toml -D top_stage=7_eco_fix -D top_odb=build/pia_top/7_eco.odb --only lvs -j 3
+   SIGNOFF PARTIAL pia_top (not signed off): 1 passed; not run: ...
+
+``drc`` found four rules broken in its windows, where ``runs/014`` found none; the cause
+is not known. A GDS streamed from the unfiltered DEF of this run has the same M2 as the
+filtered one (KLayout XOR on layer 20/0: 0 shapes), so the filter does not add the M2
+markers; the other layers were not compared by the end of the session. The markers lie
+at the west end column's top corner (x < 10 um, y = 167 to 172 um) and in the memory
+cluster, away from the six cells that the routed-slew round changed.
+
 
 Own checks
 ==========
@@ -322,5 +363,5 @@ again, ``make -k handoff-check-tile handoff-check-top`` passed every step:
    gds_check: pia_top PASS
 
 The top's handed-off GDS of this read-back is the one streamed with the first form of the
-stub filter (below), which sign-off's lvs failed on two wire ends; the GDS read-back
+stub filter (above), which sign-off's lvs failed on two wire ends; the GDS read-back
 checks outline, pins, labels, macros and the tile cell, not every wire, so it passed.

@@ -159,5 +159,5 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - tile +7.8 (sign-off); top +9.2 (ECO, flow's report)
      - 0
-     - tile 0, DRC and LVS passed; top ECO route 0, slew round's route 0 after 2 passes
+     - tile 0, DRC and LVS passed; top ECO route 0, slew round's route 0 after 2 passes; top sign-off FAIL on lvs (2 stub ends) and drc (4 rules), electrical passes
      - top 87,523.5 (standard cells)

@@ -52,14 +52,14 @@ otherwise.
 | SLVT share | at most 28% of cells | 11.6% of the routed tile, 16.4% of the top after its ECO | `runs/006`, `runs/014` |
 | top detailed route | clean | 0 violations after 11 passes in 58 min (64 passes and 3 h 05 min in `runs/009`); ECO route 0 after 4 passes, the routed-slew round's route 0 after 2 | `runs/014`, `runs/015` |
 | top setup and hold | 0 ps slack | sign-off: +12.1 ps setup at SS, +5.9 ps hold at FF, every corner in both modes (36 items) | `runs/014` |
-| top slew on extracted wires | at most 320 ps at SS | no pin over the limit in the ECO stage's report (8 pins up to 362.9 ps in `runs/014`) | `runs/015` |
+| top slew on extracted wires | at most 320 ps at SS | sign-off `electrical` passes, 13 of 13 items (8 pins up to 362.9 ps in `runs/014`) | `runs/015` |
 | top register matching (`rtl`) | proved | PASS on the final stage, 5 of 23,430 points by random simulation | `runs/012` |
 | top clock slew | at most 60 ps at TT | 31.8 ps at the worst clock pin | `runs/014` |
 | top port register skew | within 44.4 ps of the mean | 29.5 ps (52.0 ps at TT in `runs/012`) | `runs/014` |
 | skew across all tile and top registers | at most 100 ps | 63.4 ps at SS and 56.3 ps at FF (flow's report); tile flops 56.6 ps at SS and 42.9 ps at FF in flat timing | `runs/014` |
 | top static IR drop | 1.7% share of the 2% per rail | 1.575% (11.02 mV) on VDD, 1.558% (10.90 mV) on VSS, at the east end column's top corner; each tile at its own run's 13.11 mW | `runs/014` |
 | top power | | 177.6 mW on the workload, each tile counted at its own run's 13.11 mW (SRAMs and tiles 154.3 mW, clock 9.3 mW) | `runs/014` |
-| top sign-off | SIGNOFF PASS | not yet measured on `runs/015`'s database (its run is recorded in `runs/015`); `runs/014`: SIGNOFF FAIL, 28 checks pass, `electrical` fails on 8 pins over the 320 ps slew limit at SS (worst 362.9 ps) | `runs/014`, `runs/015` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the database of `runs/015`: `electrical` passes (the miss of `runs/014`), `lvs` fails on 2 stub wire ends missing from the GDS (fixed by commit `e8eea3f`, lvs alone then passes), `drc` fails on 4 rules in its windows (cause not found); every other check passes | `runs/015` |
 | flat timing across the array | met | PASS in func and shift at SS and FF: setup +12.1 ps (func SS), hold +6.2 ps (func FF), +7.0 ps (shift FF), the tiles' port coupling grounded | `runs/015` |
 | top DRC, LVS | clean | DRC deck and LVS pass on the ECO stage | `runs/014` |
 
@@ -72,26 +72,35 @@ SIGNOFF PASS (`runs/006`, run again at `runs/012`, from an empty build folder at
 CI runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` at both
 levels.
 
-The design is not signed off. Open:
+The design is not signed off, and release 1.0 is not declared. Each figure names its run;
+the latest, `runs/015`, rebuilt the top's ECO stage at commit `51c6edd` and signed off on
+the GDS of commit `d69349a`. Open:
 
-* The top's ECO now mends the pins over the slew limit on its extracted wires and routes
-  them again (`runs/015`): the 8 pins of `runs/014` were mended (3 drivers resized, 3
-  buffers beside tile 7's outputs), the route ended at 0 violations, and the stage's
-  report lists no pin over the limit, with setup +12.1 ps and hold +9.2 ps unchanged.
-* The top's first whole sign-off on that database failed `lvs` on 3 stub wire ends that
-  KLayout drew 6 nm short of the database. The GDS is now streamed from a copy of the DEF
-  without such stubs (`flow/common/def_wire_ends.py`), and the whole run is being repeated
-  on it; until it ends, the top is not signed off and `runs/signoff.csv` has no row of it.
+* The top's sign-off on the database of `runs/015` (commit `51c6edd`, GDS of `d69349a`)
+  ended SIGNOFF FAIL on `lvs` and `drc`; `electrical`, which failed in `runs/014`, passes,
+  with setup, hold, clocks, power, IR, macros and grid passing as before.
+  * `lvs`: 2 stub wire ends that the first form of the GDS filter dropped were missing
+    from the GDS. Commit `e8eea3f` keeps them, and a GDS streamed with it passed `lvs` in
+    a run of that check alone; a whole run on it is still to come (`pia_top:lvs`).
+  * `drc`: 35,396 V1 enclosure, 2,130 M3 and 212 M2 corner spacing and 26 V1 spacing
+    markers, most at the west end column's top corner, where `runs/014` had none. The
+    cause is not yet found; the filtered and unfiltered GDS have the same M2
+    (`pia_top:drc`).
+* Hold at the input `mesh_eb_in_data[25]` into tile 0 misses by 2.6 ps at FF with the
+  tile's hand-off Liberty and the handed-off budget. Sign-off does not see it, because the
+  flow's tile views leave the derates out of their input hold checks; the flow and the
+  top's ECO must take the hand-off model (`top_port_hold`).
+* The tile's hand-off Liberty now agrees with flat timing within 2.9 ps on every hop and
+  port path in the functional mode (was up to 48 ps); in the shift mode it is up to
+  12.6 ps pessimistic on scan holds (`runs/015`).
 * `make signoff` applies the release bars (`--release`) at both levels; the tile passes
-  them. The run that writes the top's first record must apply the working bars, so the
+  them. The run that writes the top's first record applies the working bars, so the
   top's release run follows its first passing run.
-* Release 1.0 is not declared. The hand-off views of both levels were built from the
-  database of `runs/015`; their read-back is recorded there.
-* `make signoff` from an empty build folder took 6 h 24 min 36 s (`runs/014`): tile flow
-  1 h 45 min, then the top's flow 2 h 31 min (beside the tile's sign-off, 24 min), then the
-  top's sign-off 2 h 09 min beside the own checks. The routed-slew round adds about 55
-  minutes to the top's ECO stage (1 h 49 min in `runs/015`), which takes a whole build
-  to about 7 h 20 min, over the 7 hours.
+* `make signoff` from an empty build folder took 6 h 24 min 36 s (`runs/014`). The
+  routed-slew round adds about 55 minutes to the top's ECO stage (1 h 49 min in
+  `runs/015`), which takes a whole build to about 7 h 20 min, over the 7 hours; the
+  round's route (two passes over the whole top, about 21 minutes each) and the top's
+  sign-off (2 h 10 min) hold it.
 * Sign-off's equivalence check of the tile left 9 of 14,614 compare points to random
   simulation, and its DRC deck ran on 36 of the tile's 96 windows (`runs/006`).
 * Three mutants survive the bench at the top, each listed with the reason no port can see
