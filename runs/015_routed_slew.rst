@@ -365,3 +365,44 @@ again, ``make -k handoff-check-tile handoff-check-top`` passed every step:
 The top's handed-off GDS of this read-back is the one streamed with the first form of the
 stub filter (above), which sign-off's lvs failed on two wire ends; the GDS read-back
 checks outline, pins, labels, macros and the tile cell, not every wire, so it passed.
+
+Wall time
+=========
+
+From ``build/stage_times.tsv`` and the logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - from
+     - to
+     - wall time
+   * - top's ECO stage with the routed-slew round (10 threads), the tile's sign-off beside it
+       (5 jobs, release bars)
+     - 23:36:30
+     - 01:25:38
+     - 1 h 49 min
+   * - top's GDS, picture
+     - 01:25:43
+     - 01:27:23
+     - 1.7 min
+   * - own checks (3 threads)
+     - 01:27
+     - 01:50
+     - 23 min
+   * - ``make signoff`` in all, to the top's sign-off error (``/usr/bin/time``; peak 26.6 GB)
+     - 23:36
+     - 02:18
+     - 2 h 41 min
+   * - flat timing again with the tiles' port coupling grounded (3 threads, four runs)
+     - 01:54:44
+     - 02:20:42
+     - 26 min
+   * - top's sign-off, whole run on the second GDS (12 jobs)
+     - 02:44
+     - after 05:00
+     - over 2 h 16 min
+
+The first ECO attempt (stopped after 45 minutes in ``remove_fillers``) and the first top
+sign-off on the first GDS (stopped after 38 minutes at its lvs failure) are not counted.
