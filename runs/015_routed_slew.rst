@@ -170,9 +170,10 @@ and the GDS then lacked the stub itself. Commit ``e8eea3f`` keeps such stubs (13
    SIGNOFF PARTIAL pia_top (not signed off): 1 passed; not run: ...
 
 ``drc`` found four rules broken in its windows, where ``runs/014`` found none; the cause
-is not known. A GDS streamed from the unfiltered DEF of this run has the same M2 as the
-filtered one (KLayout XOR on layer 20/0: 0 shapes), so the filter does not add the M2
-markers; the other layers were not compared by the end of the session. The markers lie
+is not known. A GDS streamed from the unfiltered DEF of this run has the same shapes as
+the filtered one on layers 19/0, 20/0, 21/0, 40/0, 50/0, 19/251 and 20/251 (KLayout XOR:
+0 shapes each; the other layers were not compared by the end of the session), so the
+filter does not cause the markers. The markers lie
 at the west end column's top corner (x < 10 um, y = 167 to 172 um) and in the memory
 cluster, away from the six cells that the routed-slew round changed.
 
@@ -406,3 +407,9 @@ From ``build/stage_times.tsv`` and the logs:
 
 The first ECO attempt (stopped after 45 minutes in ``remove_fillers``) and the first top
 sign-off on the first GDS (stopped after 38 minutes at its lvs failure) are not counted.
+
+CI
+==
+
+``bash .ci/run`` with an empty ``HOME`` in a second checkout at commit ``6d58dd3``, with
+its own empty build folder, beside the top's sign-off: ``ci: 5 passed, 0 failed`` in 784 s.
