@@ -84,8 +84,8 @@ the GDS of commit `d69349a`. Open:
     a run of that check alone; a whole run on it is still to come (`pia_top:lvs`).
   * `drc`: 35,396 V1 enclosure, 2,130 M3 and 212 M2 corner spacing and 26 V1 spacing
     markers, most at the west end column's top corner, where `runs/014` had none. The
-    cause is not yet found; the filtered and unfiltered GDS have the same M2
-    (`pia_top:drc`).
+    cause is not yet found; the filtered and unfiltered GDS have the same shapes on
+    every layer compared, so the GDS filter does not cause them (`pia_top:drc`).
 * Hold at the input `mesh_eb_in_data[25]` into tile 0 misses by 2.6 ps at FF with the
   tile's hand-off Liberty and the handed-off budget. Sign-off does not see it, because the
   flow's tile views leave the derates out of their input hold checks; the flow and the
