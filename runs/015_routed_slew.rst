@@ -156,6 +156,23 @@ The whole run then started again on the new GDS (``make top-signoff TOP_THREADS=
            fail rule/V1.M2.EN.2: 35396 of 'enclosure of V1 by M2 on one side : 5nm' at (7.96, 170.29) ...
            fail rule/V1.S.3: 26 of 'Min. corner-to-corner spacing between two V1 instances...' at (452.51, 30.34) ...
    PASS  ir           2 of 2 items passed, 7530 s
+   FAIL  routing      5 of 18 items passed, 9467 s
+           fail rules/Corner_Spacing/M2: 219 ... at 497.835 24.237 um ...
+           fail rules/Corner_Spacing/M3: 2430 ... _024_ and _025_ at 524.043 83.331 um ...
+           fail rules/Corner_Spacing/M4: 454 ...
+           fail rules/Corner_Spacing/M5: 105 ...
+   SIGNOFF FAIL pia_top (not signed off): 26 passed; failed: routing, drc, lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 2 h 38 min. It wrote the top's figures into ``runs/signoff.csv``; since it
+failed, that file was restored and nothing of it is committed.
+
+``routing`` runs the router's checker afresh on the database and finds corner spacing
+violations on M2 to M5 (3,208 in all, in the memory cluster and elsewhere), which
+``runs/014`` did not have, while the ECO's second route reported 0 violations. The drc
+markers (M2 and M3 corner spacing, V1 enclosure) are most likely the same fault seen in
+the GDS. The second ``detailed_route`` of the ECO session, after the routed-slew round,
+is the one change since ``runs/014``; why it leaves violations that its own count does
+not show is not yet known.
 
 ``electrical`` passes: the routed-slew round closed the miss of ``runs/014``. The two
 wire ends that ``lvs`` names are stubs after an interior point that has an extension of
@@ -402,8 +419,8 @@ From ``build/stage_times.tsv`` and the logs:
      - 26 min
    * - top's sign-off, whole run on the second GDS (12 jobs)
      - 02:44
-     - after 05:00
-     - over 2 h 16 min
+     - 05:22
+     - 2 h 38 min
 
 The first ECO attempt (stopped after 45 minutes in ``remove_fillers``) and the first top
 sign-off on the first GDS (stopped after 38 minutes at its lvs failure) are not counted.

@@ -59,7 +59,7 @@ otherwise.
 | skew across all tile and top registers | at most 100 ps | 63.4 ps at SS and 56.3 ps at FF (flow's report); tile flops 56.6 ps at SS and 42.9 ps at FF in flat timing | `runs/014` |
 | top static IR drop | 1.7% share of the 2% per rail | 1.575% (11.02 mV) on VDD, 1.558% (10.90 mV) on VSS, at the east end column's top corner; each tile at its own run's 13.11 mW | `runs/014` |
 | top power | | 177.6 mW on the workload, each tile counted at its own run's 13.11 mW (SRAMs and tiles 154.3 mW, clock 9.3 mW) | `runs/014` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the database of `runs/015`: `electrical` passes (the miss of `runs/014`), `lvs` fails on 2 stub wire ends missing from the GDS (fixed by commit `e8eea3f`, lvs alone then passes), `drc` fails on 4 rules in its windows (cause not found); every other check passes | `runs/015` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the database of `runs/015`, 26 checks pass: `electrical` passes (the miss of `runs/014`); `routing` fails on 3,208 corner spacing violations left by the ECO's second route, `drc` on 4 rules (likely the same), `lvs` on 2 stub wire ends missing from the GDS (fixed by commit `e8eea3f`, lvs alone then passes) | `runs/015` |
 | flat timing across the array | met | PASS in func and shift at SS and FF: setup +12.1 ps (func SS), hold +6.2 ps (func FF), +7.0 ps (shift FF), the tiles' port coupling grounded | `runs/015` |
 | top DRC, LVS | clean | DRC deck and LVS pass on the ECO stage | `runs/014` |
 
@@ -77,7 +77,7 @@ the latest, `runs/015`, rebuilt the top's ECO stage at commit `51c6edd` and sign
 the GDS of commit `d69349a`. Open:
 
 * The top's sign-off on the database of `runs/015` (commit `51c6edd`, GDS of `d69349a`)
-  ended SIGNOFF FAIL on `lvs` and `drc`; `electrical`, which failed in `runs/014`, passes,
+  ended SIGNOFF FAIL on `routing`, `lvs` and `drc` (26 checks pass); `electrical`, which failed in `runs/014`, passes,
   with setup, hold, clocks, power, IR, macros and grid passing as before.
   * `lvs`: 2 stub wire ends that the first form of the GDS filter dropped were missing
     from the GDS. Commit `e8eea3f` keeps them, and a GDS streamed with it passed `lvs` in
@@ -86,6 +86,9 @@ the GDS of commit `d69349a`. Open:
     markers, most at the west end column's top corner, where `runs/014` had none. The
     cause is not yet found; the filtered and unfiltered GDS have the same shapes on
     every layer compared, so the GDS filter does not cause them (`pia_top:drc`).
+  * `routing`: the router's checker finds 3,208 corner spacing violations on M2 to M5 in
+    the database, which `runs/014` did not have; the ECO's second route, after the
+    routed-slew round, reported none (`pia_top:routing`).
 * Hold at the input `mesh_eb_in_data[25]` into tile 0 misses by 2.6 ps at FF with the
   tile's hand-off Liberty and the handed-off budget. Sign-off does not see it, because the
   flow's tile views leave the derates out of their input hold checks; the flow and the
