@@ -462,8 +462,9 @@ Open items
 ==========
 
 * The block's sign-off on the database of ``runs/015`` failed ``lvs`` on two wire ends
-  missing from the GDS (the filter that streams it is fixed) and ``drc`` on four rules
-  whose cause is not yet found, so the block is not signed off and its GDS is not final.
+  missing from the GDS (the filter that streams it is fixed), ``routing`` on 3,208 corner
+  spacing violations left by the ECO's second route, and ``drc`` on four rules, likely the
+  same, so the block is not signed off and its GDS is not final.
 * The port results above come from ``runs/010``; the sign-offs of ``runs/014`` and
   ``runs/015`` passed every slack item in both modes, but their per-port worst paths are
   not yet copied here.
