@@ -97,8 +97,8 @@ tile-clean:
 	rm -rf $(TILE)
 
 # pia_tile from placement to GDS and the views for the top
-.PHONY: tile-final tile-route tile-views tile-signoff
-tile-final: $(TILE)/7_eco.gds tile-views $(TILE)/final.png
+.PHONY: tile-final tile-route tile-views tile-timing tile-signoff
+tile-final: $(TILE)/7_eco.gds tile-views tile-timing $(TILE)/final.png
 tile-route: $(TILE)/5_2_route.odb
 
 $(TILE)/3_3_scan_chain.odb: $(TILE)/placed.odb flow/common/scan_stitch.tcl flow/common/stage.tcl
@@ -147,6 +147,39 @@ tile-views: $(TILE)/views/pia_tile_slow.lib $(TILE)/views/pia_tile_typical.lib $
 $(TILE)/views/pia_tile_%.lib: $(TILE)/7_eco.odb flow/pia_tile/timing_view.tcl flow/pia_tile/views.sdc
 	VIEW_CORNER=$* VIEW_STAGE=7_eco $(call TILE_STAGE,flow/pia_tile/timing_view.tcl,views_$*)
 	$(call stage_done,$(THREADS))
+
+# The tile's timing model for the top's ECO and sign-off, the hand-off model of
+# flow/handoff/liberty.tcl and tile_model.py made from the flow's extraction: the input pins'
+# setup and hold carry the derates, which write_timing_model leaves out of the views above
+# (mesh_eb_in_data[25] at FF: 2.6 ps of hold short with the derates, passing without them).
+# Each corner has late and early arcs (model/). Sign-off reads one Liberty a corner, so the
+# corner's binding side stands for it: the late arcs at SS and TT (setup), the early arcs at FF
+# (hold). The top's ECO reads both sides at both of its corners.
+TILE_TIMING := $(TILE)/timing
+TILE_MODEL_SCRIPTS := flow/handoff/liberty.tcl flow/handoff/input_checks.tcl flow/handoff/output_arcs.tcl \
+	flow/handoff/tile_model.py flow/pia_tile/views.sdc flow/common/asap7.tcl
+tile-timing: $(TILE_TIMING)/pia_tile_slow.lib $(TILE_TIMING)/pia_tile_typical.lib $(TILE_TIMING)/pia_tile_fast.lib
+
+$(TILE_TIMING)/model/pia_tile_%.lib: $(TILE)/7_eco.odb $(TILE)/views/pia_tile.spef $(TILE_MODEL_SCRIPTS)
+	mkdir -p $(@D)
+	rm -f $@ $(@D)/pia_tile_$*_min.lib $(@D)/pia_tile_$*_model.lib $(@D)/pia_tile_$*_input_checks.tsv \
+		$(@D)/pia_tile_$*_output_arcs.tsv $(@D)/pia_tile_$*_clock_shift.tsv
+	CORNER=$* STAGE=7_eco OUT=$(@D) SPEF=$(TILE)/views/pia_tile.spef \
+		$(OPENROAD) flow/handoff/liberty.tcl 2>&1 | tee $(TILE)/timing_$*.log
+	$(PYTHON_EXE) flow/handoff/tile_model.py $(@D)/pia_tile_$*_model.lib $(@D)/pia_tile_$*_input_checks.tsv $@
+	$(call stage_done,$(THREADS),$(@D)/pia_tile_$*_min.lib)
+
+$(TILE_TIMING)/pia_tile_slow.lib: $(TILE_TIMING)/model/pia_tile_slow.lib
+	cp $< $@
+	$(call stage_done,1)
+
+$(TILE_TIMING)/pia_tile_typical.lib: $(TILE_TIMING)/model/pia_tile_typical.lib
+	cp $< $@
+	$(call stage_done,1)
+
+$(TILE_TIMING)/pia_tile_fast.lib: $(TILE_TIMING)/model/pia_tile_fast.lib
+	cp $(TILE_TIMING)/model/pia_tile_fast_min.lib $@
+	$(call stage_done,1)
 
 # Sign-off applies the release bars: an open item fails, and the tile's extra bench does not
 # count. SIGNOFF_BARS= gives the working bars, under which failures on the pending list
@@ -228,5 +261,5 @@ ci-early:
 	    > $(CI)/tile_views_$$corner.log 2>&1 || exit 1; \
 	done
 	signoff run signoff/pia_top.toml --early $(TOP)/1_synth.v --out $(CI)/pia_top.early \
-	  -D tile_views=$(CI_TILE_VIEWS) -D tile_build=$(CI)/no_tile_layout
+	  -D tile_views=$(CI_TILE_VIEWS) -D tile_timing=$(CI_TILE_VIEWS) -D tile_build=$(CI)/no_tile_layout
 -include flow/handoff/handoff.mk

@@ -10,6 +10,8 @@ top_stage = "7_eco"
 top_odb = "build/pia_top/$top_stage.odb"
 tile_build = "build/pia_tile"
 tile_views = "build/pia_tile/views"
+# the tile's timing model with derated input checks, one Liberty a corner (see the Makefile)
+tile_timing = "build/pia_tile/timing"
 
 [files]
 synth = "build/pia_top/1_synth.v"
@@ -47,5 +49,5 @@ reason = "the chains and the flop that ends each array chain in the east end col
 name = "pia_tile"
 lef = "$tile_views/pia_tile.lef"
 gds = "$tile_build/7_eco.gds"
-lib = { slow = "$tile_views/pia_tile_slow.lib", typical = "$tile_views/pia_tile_typical.lib", fast = "$tile_views/pia_tile_fast.lib" }
+lib = { slow = "$tile_timing/pia_tile_slow.lib", typical = "$tile_timing/pia_tile_typical.lib", fast = "$tile_timing/pia_tile_fast.lib" }
 report = "$tile_build/signoff/report.json"

@@ -13,7 +13,9 @@ read_db build/pia_tile/$::env(STAGE).odb
 # the views' SDC sets no driving cell, because write_timing_model would count it into every arc
 read_sdc flow/pia_tile/views.sdc
 set_propagated_clock [all_clocks]
-read_spef $out/pia_tile_$corner.spef
+# the tile's extraction: the hand-off's own SPEF, or the flow's (SPEF) for the top's sign-off model
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$out/pia_tile_$corner.spef"}]
+read_spef $spef
 set_clock_latency -source 0 [all_clocks]
 # The model as the tool writes it, the input pins' setup and hold with the derates, and the
 # clock-to-output arcs measured at the pins, which flow/handoff/tile_model.py joins into

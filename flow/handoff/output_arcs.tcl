@@ -90,7 +90,7 @@ foreach load $output_loads {
   set_load $load $outputs
   # the reduced parasitics keep the load that they were built with, so the extraction is
   # read again at every load
-  read_spef $out/pia_tile_$corner.spef
+  read_spef $spef
   worst_slack -max
   foreach port $outputs {
     set name [get_full_name $port]

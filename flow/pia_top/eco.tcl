@@ -1,5 +1,12 @@
 source flow/pia_top/corners.tcl
 source flow/pia_top/clock_report.tcl
+source flow/pia_top/eco_move.tcl
+
+# The ECO times the tiles with the model that sign-off reads (build/pia_tile/timing, see the
+# Makefile), whose input checks carry the derates; the flow's stages before it read the views
+# of write_timing_model, which leave them out (mesh_eb_in_data[25] into tile 0 passed there
+# and missed hold by 2.6 ps at FF with the derates, runs/015).
+set tile_views build/pia_tile/timing
 
 # the port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
@@ -62,69 +69,7 @@ global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 
-# The resizer puts a long wire's buffers along the wire, and the top's wires run over the
-# tiles and SRAMs: on the rebuilt top 34 of 65 new buffers stood on a macro, 19 of them over
-# tile 0 on the nets from the west feeder to its link inputs, and two deep in tile 7 could
-# not be legalized (DPL-0036). Each such buffer moves just outside the macro: below a tile,
-# into the strip, since the tiles' other sides face the die edge or row-less channels; to the
-# nearest side of an SRAM. A buffer that lands in a fence joins the fence's group.
-proc group_at {x y} {
-  foreach group [[ord::get_db_block] getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} {
-      continue
-    }
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        return $group
-      }
-    }
-  }
-  return NULL
-}
-proc move_off_macros {} {
-  set block [ord::get_db_block]
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macros $inst
-    }
-  }
-  set gap [ord::microns_to_dbu 0.5]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $::masters [$inst getName]] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set height [[$inst getMaster] getHeight]
-    set width [[$inst getMaster] getWidth]
-    foreach macro $macros {
-      set box [$macro getBBox]
-      if {$x + $width <= [$box xMin] || $x >= [$box xMax] || $y + $height <= [$box yMin] || $y >= [$box yMax]} {
-        continue
-      }
-      if {[[$macro getMaster] getName] eq "pia_tile"} {
-        set y [expr {[$box yMin] - $height - $gap}]
-      } else {
-        set sides [list \
-          [list [expr {$x + $width - [$box xMin]}] [expr {[$box xMin] - $width - $gap}] $y] \
-          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
-          [list [expr {$y + $height - [$box yMin]}] $x [expr {[$box yMin] - $height - $gap}]] \
-          [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
-        lassign [lindex [lsort -integer -index 0 $sides] 0] - x y
-      }
-      $inst setLocation $x $y
-      set group [group_at $x $y]
-      if {$group ne "NULL" && [$inst getGroup] eq "NULL"} {
-        $group addInst $inst
-      }
-      incr moved
-      break
-    }
-  }
-  return $moved
-}
+# Each new buffer that stands on a macro moves just off it (flow/pia_top/eco_move.tcl).
 # a buffer moved off one macro may land on another, so the moves repeat until none is left
 for {set pass 1} {1} {incr pass} {
   # ::moved is the ECO's list of changed cells, so the count takes another name
@@ -321,51 +266,16 @@ puts "$ndr_nets nets lose their non-default rule before the route"
 eco_detailed_route $build/7_eco_drc.rpt 20
 check_antennas
 
-# fillers of both flavours alone, as in the final stage
-proc eco_fill {} {
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  check_placement
-  global_connect
-}
-proc eco_extract {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/7_eco.spef
-  read_spef -corner slow $::build/7_eco.spef
-  read_spef -corner fast $::build/7_eco.spef
-}
+# The routed-slew round runs in a session of its own (flow/pia_top/eco_slew_round.tcl),
+# which reads this stage and its extraction. A second detailed_route in this session wrote a
+# database with some 27,000 router markers over the whole top (Min_Area, Corner_Spacing on
+# M2 to M6 in sign-off's routing check, runs/015) while reporting 0 violations; the routes
+# that start from a saved database, this stage's first one and the tile's, left theirs clean
+# (runs/014). Fill comes in that session too.
 define_process_corner -ext_model_index 0 X
-eco_extract
-
-# pins still over the slew limit on the extracted wires get their drivers mended, and the
-# changed nets are routed again (flow/pia_top/eco_slew.tcl)
-# Fill comes after this round: once the router has run in a session, each filler removed
-# costs a copy of the router's whole pin list, which took over 40 minutes at the top.
-source flow/pia_top/eco_slew.tcl
-if {[llength [routed_slew_violators]] > 0} {
-  eco_record_masters
-  global_route -start_incremental
-  mend_routed_slew
-  for {set pass 1} {1} {incr pass} {
-    set off_macros [move_off_macros]
-    puts "routed slew pass $pass: $off_macros new buffers moved off the macros"
-    if {$off_macros == 0} {
-      break
-    }
-    if {$pass == 5} {
-      error "new slew buffers still stand on macros after 5 passes"
-    }
-  }
-  eco_legalize
-  global_route -end_incremental
-  eco_detailed_route $build/7_eco_drc.rpt 20
-  check_antennas
-  eco_extract
-}
-eco_fill
-
-save_stage 7_eco
-write_def $build/7_eco.def
-write_verilog $build/7_eco.v
-report_tree $build/7_clock.rpt
-report_stage 7_eco
-report_check_types -max_slew -max_capacitance -violators
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_eco_route.spef
+read_spef -corner slow $build/7_eco_route.spef
+read_spef -corner fast $build/7_eco_route.spef
+save_stage 7_eco_route
+report_stage 7_eco_route

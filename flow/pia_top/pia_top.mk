@@ -121,9 +121,18 @@ $(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/pia_top/final.tcl flow/pia_top/clo
 	$(TOP_OPENROAD) flow/pia_top/final.tcl 2>&1 | tee $(TOP)/6_final.log
 	$(call stage_done,$(TOP_THREADS),$(addprefix $(TOP)/6_final.,def v spef))
 
-# slew, setup and hold repair on the routed top, on the final stage's parasitics
-$(TOP)/7_eco.odb: $(TOP)/6_final.odb $(TOP)/5_2_route.odb flow/pia_top/eco.tcl flow/pia_top/eco_slew.tcl flow/common/eco.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE)
-	$(TOP_OPENROAD) flow/pia_top/eco.tcl 2>&1 | tee $(TOP)/7_eco.log
+# Slew, setup and hold repair on the routed top, on the final stage's parasitics, with the
+# tiles timed by the model that sign-off reads; then, in a session of its own, the pins still
+# over the slew limit on the extracted wires, and fill.
+TOP_TILE_TIMING := $(TOP_TILE_BUILD)/timing/pia_tile_slow.lib $(TOP_TILE_BUILD)/timing/pia_tile_fast.lib
+$(TOP)/7_eco_route.odb: $(TOP)/6_final.odb $(TOP)/5_2_route.odb flow/pia_top/eco.tcl flow/pia_top/eco_move.tcl \
+		flow/common/eco.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE) $(TOP_TILE_TIMING)
+	$(TOP_OPENROAD) flow/pia_top/eco.tcl 2>&1 | tee $(TOP)/7_eco_route.log
+	$(call stage_done,$(TOP_THREADS),$(TOP)/7_eco_route.spef)
+
+$(TOP)/7_eco.odb: $(TOP)/7_eco_route.odb flow/pia_top/eco_slew_round.tcl flow/pia_top/eco_slew.tcl \
+		flow/pia_top/eco_move.tcl flow/common/eco.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE) $(TOP_TILE_TIMING)
+	$(TOP_OPENROAD) flow/pia_top/eco_slew_round.tcl 2>&1 | tee $(TOP)/7_eco.log
 	$(call stage_done,$(TOP_THREADS),$(addprefix $(TOP)/7_eco.,def v spef))
 
 # The lyt's lef paths count from the def's folder, or the vias are lost with a

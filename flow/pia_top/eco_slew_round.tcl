@@ -1,0 +1,70 @@
+# The top's ECO, second session: pins still over the slew limit on the extracted wires of the
+# ECO's route get their drivers mended (flow/pia_top/eco_slew.tcl) and the changed nets are
+# routed again; then fill, extraction and the stage's outputs. It starts from the saved
+# database of the first session (flow/pia_top/eco.tcl), because a second detailed_route in
+# one session left the database with router markers over the whole top (runs/015).
+source flow/pia_top/corners.tcl
+source flow/pia_top/clock_report.tcl
+source flow/pia_top/eco_move.tcl
+source flow/pia_top/eco_slew.tcl
+
+# the tile's model with derated input checks, as in the first session
+set tile_views build/pia_tile/timing
+set ::clock_tree_built 1
+open_top_corners 7_eco_route
+free_scan_enable
+set_propagated_clock [all_clocks]
+read_spef -corner slow $build/7_eco_route.spef
+read_spef -corner fast $build/7_eco_route.spef
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_target 10.0
+set setup_target 10.0
+set block [ord::get_db_block]
+source flow/common/eco.tcl
+report_stage 7_eco_slew_start
+
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/7_eco.spef
+  read_spef -corner slow $::build/7_eco.spef
+  read_spef -corner fast $::build/7_eco.spef
+}
+define_process_corner -ext_model_index 0 X
+
+# The first session saved no fill, so nothing is removed here: once the router has run in a
+# session, each filler removed costs a copy of the router's whole pin list (over 40 minutes
+# at the top).
+if {[llength [routed_slew_violators]] > 0} {
+  eco_record_masters
+  global_route -start_incremental
+  mend_routed_slew
+  for {set pass 1} {1} {incr pass} {
+    set off_macros [move_off_macros]
+    puts "routed slew pass $pass: $off_macros new buffers moved off the macros"
+    if {$off_macros == 0} {
+      break
+    }
+    if {$pass == 5} {
+      error "new slew buffers still stand on macros after 5 passes"
+    }
+  }
+  eco_legalize
+  global_route -end_incremental
+  eco_detailed_route $build/7_eco_slew_drc.rpt 20
+  check_antennas
+} else {
+  puts "routed slew: no pin over the limit"
+}
+eco_extract
+
+# fillers of both flavours alone, as in the final stage
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement
+global_connect
+
+save_stage 7_eco
+write_def $build/7_eco.def
+write_verilog $build/7_eco.v
+report_tree $build/7_clock.rpt
+report_stage 7_eco
+report_check_types -max_slew -max_capacitance -violators
