@@ -59,19 +59,17 @@ $(HANDOFF_TOP_SESSION) &: $(HANDOFF_TOP_DB).odb build/pia_top/scan_chains.txt $(
 		TILE_SCAN=$(HANDOFF_TILE)/pia_tile_scan_order.tsv \
 		$(HANDOFF_OPENROAD) flow/handoff/views.tcl 2>&1 | tee $(HANDOFF_LOGS)/pia_top_views.log
 
-# Tile timing models, one corner a session. Each corner has a late library and an early one
-# (_min.lib), read with read_liberty -max and -min, because a Liberty cell keeps one arc per
-# pin pair.
-$(HANDOFF_TILE)/pia_tile_%.lib: $(HANDOFF_TILE)/pia_tile_%.spef $(HANDOFF_TILE_DB).odb \
-		flow/handoff/liberty.tcl flow/handoff/input_checks.tcl flow/handoff/output_arcs.tcl \
-		flow/handoff/tile_model.py flow/pia_tile/views.sdc
-	rm -f $@ $(HANDOFF_TILE)/pia_tile_$*_min.lib $(HANDOFF_TILE)/pia_tile_$*_model.lib \
-		$(HANDOFF_TILE)/pia_tile_$*_input_checks.tsv $(HANDOFF_TILE)/pia_tile_$*_output_arcs.tsv \
-		$(HANDOFF_TILE)/pia_tile_$*_clock_shift.tsv
-	CORNER=$* STAGE=$(HANDOFF_TILE_STAGE) OUT=$(HANDOFF_TILE) \
-		$(HANDOFF_OPENROAD) flow/handoff/liberty.tcl 2>&1 | tee $(HANDOFF_LOGS)/pia_tile_$*_lib.log
-	$(PYTHON_EXE) flow/handoff/tile_model.py $(HANDOFF_TILE)/pia_tile_$*_model.lib \
-		$(HANDOFF_TILE)/pia_tile_$*_input_checks.tsv $@
+# Tile timing models: the model that the top's ECO and sign-off read (the Makefile's
+# $(TILE_TIMING)/model, made by flow/handoff/liberty.tcl and tile_model.py one corner a
+# session from the flow's extraction, whose content equals the hand-off SPEF's). Each corner
+# has a late library and an early one (_min.lib), read with read_liberty -max and -min,
+# because a Liberty cell keeps one arc per pin pair. The model is made from the tile's ECO
+# stage, so HANDOFF_TILE_STAGE must be 7_eco.
+$(HANDOFF_TILE)/pia_tile_%.lib: $(TILE_TIMING)/model/pia_tile_%.lib
+	test "$(HANDOFF_TILE_STAGE)" = 7_eco
+	mkdir -p $(@D)
+	cp $(TILE_TIMING)/model/pia_tile_$*_min.lib $(HANDOFF_TILE)/pia_tile_$*_min.lib
+	cp $< $@
 
 $(HANDOFF_TILE)/pia_tile_%_min.lib: $(HANDOFF_TILE)/pia_tile_%.lib
 	test -s $@
