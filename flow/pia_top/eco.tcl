@@ -122,11 +122,16 @@ puts "setup: $shrunk delay cells made smaller"
 
 eco_hold
 
-# The tile's timing model reads hold at its input pins up to 19 ps (ports) and 27 ps (hops)
-# better than flat timing of the same database (hand-off read-back in runs/012), and flat
-# timing of runs/012 missed hold by 4 ps from the mesh_wb port into tile 7. Paths into a tile
-# from the top's own cells get delay cells up to a larger target.
-set tile_pin_hold_target 30.0
+# Paths into a tile from the top's own cells get delay cells up to a target above the
+# design's. With write_timing_model's views the tile read hold at its input pins up to 19 ps
+# (ports) and 27 ps (hops) better than flat timing (runs/012), and the target was 30 ps. The
+# model that the ECO reads now carries the derates in its input checks and agrees with flat
+# timing within 2.9 ps on every hop and port path (read-back of runs/015). With that model
+# and the 30 ps target, 199 endpoints fell under the design's target, 18 tile pins under the
+# tile pin target after that repair, 132 delay cells stood beside the drivers of tile pins,
+# and the incremental global route stopped on congestion (GRT-0232). The target is now the
+# design's plus the read-back's 5 ps tolerance.
+set tile_pin_hold_target [expr {$hold_target + 5.0}]
 set tile_ends {}
 foreach end [find_timing_paths -path_delay min -corner fast -slack_max $tile_pin_hold_target -group_path_count 1000] {
   set pin [$end pin]
@@ -248,7 +253,9 @@ set setup_ends [lmap end [find_timing_paths -path_delay max -corner slow -slack_
 eco_setup_logic $setup_ends
 
 eco_legalize
-global_route -end_incremental
+# Overflow that the incremental global route leaves is reported and left to the detailed
+# router, rather than stopping the stage (GRT-0232).
+global_route -end_incremental -allow_congestion -congestion_report_file $build/7_eco_route_congestion.rpt
 # The router rips up every wire of a net with a non-default rule when it reads a routed
 # database: in the first ECO run it routed the eight clock roots again, with double spacing
 # against the M1 and M2 rails at their pins, and kept 96 violations there (runs/010). The

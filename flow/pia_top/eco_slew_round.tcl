@@ -49,7 +49,7 @@ if {[llength [routed_slew_violators]] > 0} {
     }
   }
   eco_legalize
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/7_eco_congestion.rpt
   eco_detailed_route $build/7_eco_slew_drc.rpt 20
   check_antennas
 } else {
