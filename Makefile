@@ -97,8 +97,9 @@ tile-clean:
 	rm -rf $(TILE)
 
 # pia_tile from placement to GDS and the views for the top
-.PHONY: tile-final tile-route tile-views tile-timing tile-signoff
-tile-final: $(TILE)/7_eco.gds tile-views tile-timing $(TILE)/final.png
+.PHONY: tile-final tile-routed tile-route tile-views tile-timing tile-signoff
+tile-final: tile-routed tile-timing
+tile-routed: $(TILE)/7_eco.gds tile-views $(TILE)/final.png
 tile-route: $(TILE)/5_2_route.odb
 
 $(TILE)/3_3_scan_chain.odb: $(TILE)/placed.odb flow/common/scan_stitch.tcl flow/common/stage.tcl
@@ -195,30 +196,41 @@ include checks/checks.mk
 # sign-off of every level from the RTL, then the project's own checks
 
 # parts that do not need each other run side by side on 15 cores and 47 GB: the tile's flow
-# at the 8 threads of its recorded runs beside the top's synthesis, the top's flow at 10
-# (about 24 GB in its ECO) beside the tile's sign-off at 5 jobs, and the top's sign-off at 12
-# jobs (about 14 GB) beside the own checks at 3 threads
+# at the 8 threads of its recorded runs beside the top's synthesis; the top's flow up to its
+# final stage at 10 (about 24 GB in its ECO) beside the tile's timing model, three corners at
+# 2 threads, and then the tile's sign-off at 5 jobs; the top's ECO, which reads the model,
+# after both; and the top's sign-off at 12 jobs (about 14 GB) beside the own checks at 3
+# threads. The model's three corners took 55 minutes one after another in front of the
+# top's flow (runs/016).
 SIGNOFF_TILE_THREADS := 8
+SIGNOFF_TIMING_THREADS := 2
 SIGNOFF_TOP_THREADS := 10
 SIGNOFF_TILE_JOBS := 5
 SIGNOFF_TOP_JOBS := 12
 SIGNOFF_CHECK_THREADS := 3
 
 # with -k a failing part stops only the parts that need it
-.PHONY: signoff signoff-tile-flow signoff-top-synth signoff-top-flow signoff-tile signoff-top signoff-checks
+.PHONY: signoff signoff-tile-flow signoff-tile-timing signoff-top-synth signoff-top-routed \
+	signoff-top-flow signoff-tile signoff-top signoff-checks
 signoff:
-	$(MAKE) -k -j 3 signoff-tile signoff-top signoff-checks
+	$(MAKE) -k -j 4 signoff-tile signoff-top signoff-checks
 
 signoff-tile-flow:
-	$(MAKE) -j 1 tile-final THREADS=$(SIGNOFF_TILE_THREADS)
+	$(MAKE) -j 1 tile-routed THREADS=$(SIGNOFF_TILE_THREADS)
+
+signoff-tile-timing: signoff-tile-flow
+	$(MAKE) -j 3 tile-timing THREADS=$(SIGNOFF_TIMING_THREADS)
 
 signoff-top-synth:
 	$(MAKE) -j 1 top-synth TOP_THREADS=$(SIGNOFF_TOP_THREADS)
 
-signoff-top-flow: signoff-tile-flow signoff-top-synth
+signoff-top-routed: signoff-tile-flow signoff-top-synth
+	$(MAKE) -j 1 $(TOP)/6_final.odb TOP_THREADS=$(SIGNOFF_TOP_THREADS)
+
+signoff-top-flow: signoff-top-routed signoff-tile-timing
 	$(MAKE) -j 1 top-final TOP_THREADS=$(SIGNOFF_TOP_THREADS)
 
-signoff-tile: signoff-tile-flow
+signoff-tile: signoff-tile-timing
 	$(MAKE) -j 1 tile-signoff THREADS=$(SIGNOFF_TILE_JOBS)
 
 signoff-top: signoff-top-flow

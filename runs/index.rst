@@ -161,3 +161,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - tile 0, DRC and LVS passed; top ECO route 0, slew round's route 0 after 2 passes; top sign-off FAIL on lvs (2 stub ends) and drc (4 rules), electrical passes
      - top 87,523.5 (standard cells)
+   * - ``016_eco_route_damage``
+     - tile, top
+     - ``make signoff`` from an empty build folder at ``8d427ae``, stopped at the top ECO's second session (segmentation fault); router's checker on the first session's database
+     - tile +8.6 (sign-off); top +12.1 (ECO first session, flow's report)
+     - 0
+     - tile +7.8 (sign-off); top +9.3 (ECO first session, flow's report)
+     - 0
+     - tile 0, SIGNOFF PASS at the release bars; top main route 0 after 11 passes, ECO route 1 after 20 passes, database damaged (6,063 to 23,315 checker markers in each of four windows)
+     - tile 5,690.9

@@ -72,7 +72,14 @@ SIGNOFF PASS (`runs/006`, run again at `runs/012`, from an empty build folder at
 CI runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` at both
 levels.
 
-The design is not signed off, and release 1.0 is not declared. Each figure names its run;
+The design is not signed off, and release 1.0 is not declared. The latest run, `runs/016`
+(`make signoff` from an empty build folder at commit `8d427ae`), signed the tile off again at
+the release bars with the same figures, and stopped after 4 h 57 min in the top's ECO: the
+database that the ECO's first detailed route saves is damaged (thousands of router-checker
+markers in each window checked, against 0 to 5 on the final stage), and the second
+session's route on it crashed. Splitting the ECO into two sessions did not cure the damage
+of `runs/015`; the cause is open. The Makefile now builds the tile's timing model beside the
+top's flow (not yet run). Each figure names its run;
 the latest, `runs/015`, rebuilt the top's ECO stage at commit `51c6edd` and signed off on
 the GDS of commit `d69349a`. Open:
 
