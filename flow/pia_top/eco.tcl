@@ -274,15 +274,17 @@ eco_detailed_route $build/7_eco_drc.rpt 20
 check_antennas
 
 # The routed-slew round runs in a session of its own (flow/pia_top/eco_slew_round.tcl),
-# which reads this stage and its extraction. A second detailed_route in this session wrote a
-# database with some 27,000 router markers over the whole top (Min_Area, Corner_Spacing on
-# M2 to M6 in sign-off's routing check, runs/015) while reporting 0 violations; the routes
-# that start from a saved database, this stage's first one and the tile's, left theirs clean
-# (runs/014). Fill comes in that session too.
+# which reads this stage and its extraction. Fill comes in that session too.
+# The database is written before the extraction, as in the final stage
+# (flow/pia_top/final.tcl): extract_parasitics rewrites the routed wires and drops the
+# router's patches. Written after it, this stage's database read 6,063 to 23,315 router
+# markers in 15 x 12 um windows where the final stage's read 0 to 5, and the next session's
+# router found 1,270,085 violations and broken nets there (runs/016); a second route in one
+# session, after an extraction, left 27,000 markers (runs/015).
+save_stage 7_eco_route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_eco_route.spef
 read_spef -corner slow $build/7_eco_route.spef
 read_spef -corner fast $build/7_eco_route.spef
-save_stage 7_eco_route
 report_stage 7_eco_route

@@ -55,16 +55,18 @@ if {[llength [routed_slew_violators]] > 0} {
 } else {
   puts "routed slew: no pin over the limit"
 }
-eco_extract
 
 # fillers of both flavours alone, as in the final stage
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 global_connect
 
+# The database, DEF and netlist are written before the extraction, which rewrites the
+# routed wires and drops the router's patches (see flow/pia_top/eco.tcl).
 save_stage 7_eco
 write_def $build/7_eco.def
 write_verilog $build/7_eco.v
+eco_extract
 report_tree $build/7_clock.rpt
 report_stage 7_eco
 report_check_types -max_slew -max_capacitance -violators
