@@ -115,3 +115,40 @@ proc mend_routed_slew {} {
   puts "routed slew: $resized drivers resized, $buffered buffers beside drivers"
   return [dict size $nets]
 }
+
+# The nets that a router's report names are routed again: their wires are destroyed, and
+# one pin of each is connected again, since the incremental global route follows
+# connections and moves but not wires, and gives new guides only to the nets it marks.
+# Called between global_route -start_incremental and -end_incremental. Returns the count.
+proc reroute_leftover_nets {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS} && $name ni $names} {
+      lappend names $name
+    }
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "reroute_leftover_nets: net $name of $report not found"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+      error "reroute_leftover_nets: net $name has no instance pin"
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "[llength $names] nets named in $report are routed again"
+  return [llength $names]
+}

@@ -34,9 +34,17 @@ define_process_corner -ext_model_index 0 X
 # The first session saved no fill, so nothing is removed here: once the router has run in a
 # session, each filler removed costs a copy of the router's whole pin list (over 40 minutes
 # at the top).
-if {[llength [routed_slew_violators]] > 0} {
+# The nets at the first session's last route violations are routed again with them
+# (flow/pia_top/eco_slew.tcl): the one left in runs/017, an M2 end 13 nm from tile 0's
+# edge, stayed through that route's last 13 passes.
+set file [open $build/7_eco_drc.rpt]
+set leftovers [regexp -all {violation type} [read $file]]
+close $file
+puts "$leftovers violations left by the first session's route"
+if {[llength [routed_slew_violators]] > 0 || $leftovers > 0} {
   eco_record_masters
   global_route -start_incremental
+  reroute_leftover_nets $build/7_eco_drc.rpt
   mend_routed_slew
   for {set pass 1} {1} {incr pass} {
     set off_macros [move_off_macros]
@@ -51,9 +59,25 @@ if {[llength [routed_slew_violators]] > 0} {
   eco_legalize
   global_route -end_incremental -allow_congestion -congestion_report_file $build/7_eco_congestion.rpt
   eco_detailed_route $build/7_eco_slew_drc.rpt 20
+  # Violations that this route leaves get the same treatment, twice at most: the route's
+  # result depends on the thread count, and a trial of this session at 6 threads ended
+  # at 0 where the first session's route, at 10, had kept one (runs/017).
+  for {set round 1} {$round <= 2} {incr round} {
+    set file [open $build/7_eco_slew_drc.rpt]
+    set left [regexp -all {violation type} [read $file]]
+    close $file
+    if {$left == 0} {
+      break
+    }
+    puts "route round $round: $left violations left, their nets are routed again"
+    global_route -start_incremental
+    reroute_leftover_nets $build/7_eco_slew_drc.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/7_eco_congestion.rpt
+    eco_detailed_route $build/7_eco_slew_drc.rpt 20
+  }
   check_antennas
 } else {
-  puts "routed slew: no pin over the limit"
+  puts "routed slew: no pin over the limit, no violation left by the first route"
 }
 
 # fillers of both flavours alone, as in the final stage
