@@ -10,13 +10,13 @@ atom stream, the F′ evaluator and nine SRAMs. The target is ASAP7 at 1.125 GHz
 
 ![pia_top routed](doc/images/pia_top_routed.png)
 
-*The routed top after its ECO (`runs/014`): the eight tiles along the north edge, the
+*The routed top after its ECO (`runs/017`): the eight tiles along the north edge, the
 SRAM cluster and the halo port in the middle of the south strip, the feeders and the
 collector beside it.*
 
 ![pia_tile routed](doc/images/pia_tile_routed.png)
 
-*The routed tile (`runs/006`, built again unchanged in `runs/014`): the mesh band along
+*The routed tile (`runs/006`, built again unchanged in `runs/014` and `runs/017`): the mesh band along
 the north edge, the link and scan pins on the west and east edges, and `core_clk` at the
 middle of the south edge.*
 
@@ -68,54 +68,47 @@ otherwise.
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), a bit-exact reference
 model, the full-size RTL of both levels, the self-checking testbench with a tile-alone
 bench, and the tile, which is routed, repaired by a scripted ECO and signed off with
-SIGNOFF PASS (`runs/006`, run again at `runs/012`, from an empty build folder at `runs/014`, and at the release bars at `runs/015`). The RTL is frozen at commit `7ff908d`.
-CI runs the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` at both
-levels.
+SIGNOFF PASS (`runs/006`, run again at `runs/012`, from an empty build folder at `runs/014`
+and `runs/017`, and at the release bars at `runs/015` and `runs/017`). The RTL is frozen at
+commit `7ff908d`. CI runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
+`mutants` at both levels.
 
-The design is not signed off, and release 1.0 is not declared. The latest run, `runs/016`
-(`make signoff` from an empty build folder at commit `8d427ae`), signed the tile off again at
-the release bars with the same figures, and stopped after 4 h 57 min in the top's ECO: the
-database that the ECO's first detailed route saves is damaged (thousands of router-checker
-markers in each window checked, against 0 to 5 on the final stage), and the second
-session's route on it crashed. Splitting the ECO into two sessions did not cure the damage
-of `runs/015`; the cause is open. The Makefile now builds the tile's timing model beside the
-top's flow (not yet run). Each figure names its run;
-the latest, `runs/015`, rebuilt the top's ECO stage at commit `51c6edd` and signed off on
-the GDS of commit `d69349a`. Open:
+The latest run, `runs/017`, built both levels from an empty build folder (`make signoff`
+started at commit `8a29040`; the top's ECO ran with the scripts of commit `baae193`). The
+damaged ECO databases of `runs/015` and `runs/016` had one cause: since commit `9cfb764`
+the top's ECO wrote its database after `extract_parasitics`, which rewrites the routed
+wires (a routed tile database written after an extraction reads 1,503 to 34,309
+router-checker markers a window, 0 to 19 without). Commit `baae193` writes it before, as
+the final stage does. The second ECO session now also routes again the nets that the
+first session's route left a violation on (commit `95aee34`), and its route ends at 0.
+The top's whole sign-off on that database (commit `a3fc206`, started 22:05:41) had passed
+every check but `routing` when this was written, `routing` still running: lvs, drc,
+slack (36 of 36; worst hold +5.6 ps at FF), electrical, clocks, ir, macros, power and the
+rest. Its verdict is recorded in `runs/017`. Until a whole run ends with SIGNOFF PASS the
+design is not signed off, and release 1.0 is not declared.
 
-* The top's sign-off on the database of `runs/015` (commit `51c6edd`, GDS of `d69349a`)
-  ended SIGNOFF FAIL on `routing`, `lvs` and `drc` (26 checks pass); `electrical`, which failed in `runs/014`, passes,
-  with setup, hold, clocks, power, IR, macros and grid passing as before.
-  * `lvs`: 2 stub wire ends that the first form of the GDS filter dropped were missing
-    from the GDS. Commit `e8eea3f` keeps them, and a GDS streamed with it passed `lvs` in
-    a run of that check alone; a whole run on it is still to come (`pia_top:lvs`).
-  * `drc`: 35,396 V1 enclosure, 2,130 M3 and 212 M2 corner spacing and 26 V1 spacing
-    markers, most at the west end column's top corner, where `runs/014` had none. The
-    cause is not yet found; the filtered and unfiltered GDS have the same shapes on
-    every layer compared, so the GDS filter does not cause them (`pia_top:drc`).
-  * `routing`: the router's checker finds 3,208 corner spacing violations on M2 to M5 in
-    the database, which `runs/014` did not have; the ECO's second route, after the
-    routed-slew round, reported none (`pia_top:routing`).
-* Hold at the input `mesh_eb_in_data[25]` into tile 0 misses by 2.6 ps at FF with the
-  tile's hand-off Liberty and the handed-off budget. Sign-off does not see it, because the
-  flow's tile views leave the derates out of their input hold checks; the flow and the
-  top's ECO must take the hand-off model (`top_port_hold`).
-* The tile's hand-off Liberty now agrees with flat timing within 2.9 ps on every hop and
-  port path in the functional mode (was up to 48 ps); in the shift mode it is up to
-  12.6 ps pessimistic on scan holds (`runs/015`).
-* `make signoff` applies the release bars (`--release`) at both levels; the tile passes
-  them. The run that writes the top's first record applies the working bars, so the
-  top's release run follows its first passing run.
-* `make signoff` from an empty build folder took 6 h 24 min 36 s (`runs/014`). The
-  routed-slew round adds about 55 minutes to the top's ECO stage (1 h 49 min in
-  `runs/015`), which takes a whole build to about 7 h 20 min, over the 7 hours; the
-  round's route (two passes over the whole top, about 21 minutes each) and the top's
-  sign-off (2 h 10 min) hold it.
+Open:
+
+* The design is not signed off from one `make signoff` at one commit: the run of
+  `runs/017` started at `8a29040`, its ECO scripts changed before the ECO ran, its second
+  ECO session was rebuilt at `95aee34`, and the top's sign-off was run by hand
+  (`make top-signoff`) at `a3fc206`. A whole `make signoff` from an empty build folder at
+  one commit, and the release run with `--release` at both levels, are still to come.
+* Wall time: on this machine the tile's flow to its views took 51 min, the top's flow to
+  the end of its ECO 2 h 15 min from the start, the top's sign-off about 1 h 10 min to
+  1 h 20 min with nothing large beside it (`runs/017`). The top's sign-off needs about
+  27 GB; a trial run beside it (21 GB) made the kernel stop it once.
+* The ECO sessions read the port budgets from the register that the SDC picks before
+  their SPEF is loaded, and sign-off after: the second session's report reads -0.9 ps of
+  hold at `halo_in_data[125]` where sign-off reads +5.6 ps (`runs/017`).
 * Sign-off's equivalence check of the tile left 9 of 14,614 compare points to random
-  simulation, and its DRC deck ran on 36 of the tile's 96 windows (`runs/006`).
+  simulation, and its DRC deck ran on 36 of the tile's 96 windows (`runs/006`); the top's
+  deck ran on 357 of 1,782 windows (`runs/017`).
 * Three mutants survive the bench at the top, each listed with the reason no port can see
   it in `tb/README.rst`; the tile's last survivor is caught by the tile-alone bench, which
   a release does not count (29 of 30 caught by the array bench alone, `runs/015`).
+* The hand-off views (`make handoff`) and their read-back have not been built from the
+  database of `runs/017`; the last read-back is that of `runs/015`.
 
 ## RTL freeze
 
@@ -183,7 +176,7 @@ counts set in the `Makefile`. A part that fails stops only the parts that need i
 | `model` | bit-exact reference model |
 | `tb`, `tests` | testbench, its case generator and generated cases |
 | `constraints` | SDC of both levels in the `func` and `shift` modes |
-| `flow` | ORFS synthesis settings and the project's own Tcl stages |
+| `flow` | ORFS synthesis settings and the project's own Tcl stages; `flow/probe` holds two diagnostic scripts that are not part of the flow (`runs/017`) |
 | `checks` | the project's own checks beside the sign-off command |
 | `signoff` | sign-off configurations, locked limits and the pending list |
 | `designs` | design descriptions for sign-off |
