@@ -461,17 +461,15 @@ integrator who reads the tile's SPEF hierarchically into OpenSTA must do the sam
 Open items
 ==========
 
-* The block's sign-off on the database of ``runs/015`` failed ``lvs`` on two wire ends
-  missing from the GDS (the filter that streams it is fixed), ``routing`` on 3,208 corner
-  spacing violations left by the ECO's second route, and ``drc`` on four rules, likely the
-  same, so the block is not signed off and its GDS is not final.
-* The port results above come from ``runs/010``; the sign-offs of ``runs/014`` and
-  ``runs/015`` passed every slack item in both modes, but their per-port worst paths are
-  not yet copied here.
-* Hold at ``mesh_eb_in_data[25]`` misses by 2.6 ps at FF against the handed-off budget
-  (above). The block's sign-off does not see it, because it times the tiles with the
-  flow's Liberty views, whose input hold checks leave out the derates; the flow does not
-  yet use the hand-off model.
+* The block's sign-off on the ECO stage of ``runs/017`` ended SIGNOFF PASS (29 checks;
+  setup +12.1 ps, hold +5.6 ps, static drop 1.576%), with ``routing``, ``drc`` and ``lvs``
+  clean. That build was not one ``make signoff`` at one commit, and the release run at the
+  release bars is still to come, so the GDS of this build is not yet the release's.
+* The port results above come from ``runs/010``; the sign-off of ``runs/017`` passed every
+  slack item in both modes, but its per-port worst paths are not yet copied here. Hold at
+  ``mesh_eb_in_data[25]`` into tile 0, which missed by 2.6 ps with the hand-off model in
+  ``runs/015``, reads +32.1 ps at FF in that sign-off, which times the tiles with the same
+  derated model.
 * In the shift mode the tile's timing model reads hold on the scan hops 12 ps and at
   ``scan_in`` 10.6 ps pessimistic against flat timing, because the model is made in the
   functional mode (``runs/015``).

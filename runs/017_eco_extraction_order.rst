@@ -188,4 +188,26 @@ under the pending row pia_top:lvs: remove the row". Since ``routing`` would have
 the same way on its row, the run was stopped at 22:05, both rows were taken off (commit
 ``a3fc206``), and the whole run started again at 22:05:41.
 
-(verdict to be completed)
+The whole run at commit ``a3fc206`` (``make top-signoff TOP_THREADS=12``, ``--record``,
+22:05:41 to 23:14:14, 1 h 08 min 33 s, nothing else running):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1579 s
+   PASS  electrical   13 of 13 items passed, 1947 s
+   PASS  slack        36 of 36 items passed, 1949 s
+   PASS  power        3 of 3 items passed, 2110 s
+   PASS  drc          3 of 3 items passed, 2153 s
+   PASS  clocks       10 of 10 items passed, 3050 s
+   PASS  ir           2 of 2 items passed, 3318 s
+   PASS  macros       19 of 19 items passed, 3606 s
+   PASS  routing      6 of 6 items passed, 4100 s
+   SIGNOFF PASS pia_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures (``report.json``, now the top's rows of ``runs/signoff.csv``): setup +12.053 ps
+(func SS), hold +5.616 ps (func FF and shift FF, ``halo_in_data[125]``), shift SS setup
++4,660.9 ps; static drop 1.576% (11.03 mV); power 177.7 mW on the workload, clock 9.26 mW;
+clock skew 51.5 ps, port register skew 29.7 ps, worst clock slew 31.8 ps; 44,758 placed
+cells, 6,062.6 um2 of standard cells. Hold at ``mesh_eb_in_data[25]`` into tile 0, the
+miss of ``runs/015`` with the derated tile model, reads +32.1 ps at FF; the pending row
+``top_port_hold`` is taken off. The DRC deck ran on 357 of the die's 1,782 windows.

@@ -22,7 +22,7 @@ middle of the south edge.*
 
 ## Targets and results
 
-Each figure names the run that made it. `runs/014` is one `make signoff` from an empty
+Each figure names the run that made it. `runs/017` built both levels from an empty build folder and signed both off (the record names its commits). `runs/014` is one `make signoff` from an empty
 build folder at commit `2301c52`. `runs/015` reran the top's ECO stage with the
 routed-slew round on that build (commit `51c6edd`), then both sign-offs and the own checks;
 every stage it reused came from `runs/014` with the same inputs. The tile's figures of
@@ -50,18 +50,18 @@ otherwise.
 | channels between tiles | at most 10 um | 6.048 um | `runs/007` |
 | mesh latency | at most 10 cycles | 9 cycles, checked in every bench run | bench |
 | SLVT share | at most 28% of cells | 11.6% of the routed tile, 16.4% of the top after its ECO | `runs/006`, `runs/014` |
-| top detailed route | clean | 0 violations after 11 passes in 58 min (64 passes and 3 h 05 min in `runs/009`); ECO route 0 after 4 passes, the routed-slew round's route 0 after 2 | `runs/014`, `runs/015` |
-| top setup and hold | 0 ps slack | sign-off: +12.1 ps setup at SS, +5.9 ps hold at FF, every corner in both modes (36 items) | `runs/014` |
+| top detailed route | clean | main route 0 after 11 passes in 24 min; ECO first route 1 left, second session's route 0 after 6 passes; sign-off `routing` passes | `runs/017` |
+| top setup and hold | 0 ps slack | sign-off: +12.1 ps setup at SS, +5.6 ps hold at FF, every corner in both modes (36 items) | `runs/017` |
 | top slew on extracted wires | at most 320 ps at SS | sign-off `electrical` passes, 13 of 13 items (8 pins up to 362.9 ps in `runs/014`) | `runs/015` |
 | top register matching (`rtl`) | proved | PASS on the final stage, 5 of 23,430 points by random simulation | `runs/012` |
 | top clock slew | at most 60 ps at TT | 31.8 ps at the worst clock pin | `runs/014` |
 | top port register skew | within 44.4 ps of the mean | 29.5 ps (52.0 ps at TT in `runs/012`) | `runs/014` |
 | skew across all tile and top registers | at most 100 ps | 63.4 ps at SS and 56.3 ps at FF (flow's report); tile flops 56.6 ps at SS and 42.9 ps at FF in flat timing | `runs/014` |
-| top static IR drop | 1.7% share of the 2% per rail | 1.575% (11.02 mV) on VDD, 1.558% (10.90 mV) on VSS, at the east end column's top corner; each tile at its own run's 13.11 mW | `runs/014` |
-| top power | | 177.6 mW on the workload, each tile counted at its own run's 13.11 mW (SRAMs and tiles 154.3 mW, clock 9.3 mW) | `runs/014` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the database of `runs/015`, 26 checks pass: `electrical` passes (the miss of `runs/014`); `routing` fails on 3,208 corner spacing violations left by the ECO's second route, `drc` on 4 rules (likely the same), `lvs` on 2 stub wire ends missing from the GDS (fixed by commit `e8eea3f`, lvs alone then passes) | `runs/015` |
-| flat timing across the array | met | PASS in func and shift at SS and FF: setup +12.1 ps (func SS), hold +6.2 ps (func FF), +7.0 ps (shift FF), the tiles' port coupling grounded | `runs/015` |
-| top DRC, LVS | clean | DRC deck and LVS pass on the ECO stage | `runs/014` |
+| top static IR drop | 1.7% share of the 2% per rail | 1.576% (11.03 mV), each tile at its own run's 13.11 mW | `runs/017` |
+| top power | | 177.7 mW on the workload, each tile counted at its own run's 13.11 mW (clock 9.3 mW) | `runs/017` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (working bars, `--record`) on the ECO stage of `runs/017`; `routing`, `drc` and `lvs` pass, which failed on the damaged database of `runs/015` | `runs/017` |
+| flat timing across the array | met | PASS in func and shift at SS and FF: setup +12.1 ps (func SS), hold +6.1 ps (func FF), +9.0 ps (shift FF), the tiles' port coupling grounded | `runs/017` |
+| top DRC, LVS | clean | sign-off `drc` (357 of 1,782 windows) and `lvs` pass on the ECO stage | `runs/017` |
 
 ## Status
 
@@ -81,11 +81,13 @@ wires (a routed tile database written after an extraction reads 1,503 to 34,309
 router-checker markers a window, 0 to 19 without). Commit `baae193` writes it before, as
 the final stage does. The second ECO session now also routes again the nets that the
 first session's route left a violation on (commit `95aee34`), and its route ends at 0.
-The top's whole sign-off on that database (commit `a3fc206`, started 22:05:41) had passed
-every check but `routing` when this was written, `routing` still running: lvs, drc,
-slack (36 of 36; worst hold +5.6 ps at FF), electrical, clocks, ir, macros, power and the
-rest. Its verdict is recorded in `runs/017`. Until a whole run ends with SIGNOFF PASS the
-design is not signed off, and release 1.0 is not declared.
+The top's whole sign-off on that database (commit `a3fc206`, 1 h 08 min) ended
+**SIGNOFF PASS pia_top**, 29 checks: setup +12.1 ps (func SS), hold +5.6 ps (FF), static
+drop 1.576%, 177.7 mW, routing, drc and lvs clean. Its figures are now the top's record in
+`runs/signoff.csv`. With the tile's SIGNOFF PASS at the release bars in the same build and
+every own check passing (flat timing: setup +12.1 ps, hold +6.1 ps func FF, +9.0 ps shift
+FF), both levels are signed off on the build of `runs/017`. Release 1.0 is not declared:
+that build was not one `make signoff` at one commit (below).
 
 Open:
 
@@ -95,8 +97,8 @@ Open:
   (`make top-signoff`) at `a3fc206`. A whole `make signoff` from an empty build folder at
   one commit, and the release run with `--release` at both levels, are still to come.
 * Wall time: on this machine the tile's flow to its views took 51 min, the top's flow to
-  the end of its ECO 2 h 15 min from the start, the top's sign-off about 1 h 10 min to
-  1 h 20 min with nothing large beside it (`runs/017`). The top's sign-off needs about
+  the end of its ECO 2 h 15 min from the start, the top's sign-off 1 h 08 min 33 s
+  with nothing large beside it (`runs/017`). The top's sign-off needs about
   27 GB; a trial run beside it (21 GB) made the kernel stop it once.
 * The ECO sessions read the port budgets from the register that the SDC picks before
   their SPEF is loaded, and sign-off after: the second session's report reads -0.9 ps of
