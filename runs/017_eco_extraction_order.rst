@@ -206,7 +206,7 @@ The whole run at commit ``a3fc206`` (``make top-signoff TOP_THREADS=12``, ``--re
 
 Figures (``report.json``, now the top's rows of ``runs/signoff.csv``): setup +12.053 ps
 (func SS), hold +5.616 ps (func FF and shift FF, ``halo_in_data[125]``), shift SS setup
-+4,660.9 ps; static drop 1.576% (11.03 mV); power 177.7 mW on the workload, clock 9.26 mW;
++4,660.9 ps; static drop 1.576% (11.03 mV) on VDD and 1.559% (10.9 mV) on VSS, both at the east mesh port's registers by the east end column (973.8, 164.4 um); power 177.7 mW on the workload, clock 9.26 mW;
 clock skew 51.5 ps, port register skew 29.7 ps, worst clock slew 31.8 ps; 44,758 placed
 cells, 6,062.6 um2 of standard cells. Hold at ``mesh_eb_in_data[25]`` into tile 0, the
 miss of ``runs/015`` with the derated tile model, reads +32.1 ps at FF; the pending row

@@ -57,7 +57,7 @@ otherwise.
 | top clock slew | at most 60 ps at TT | 31.8 ps at the worst clock pin | `runs/014` |
 | top port register skew | within 44.4 ps of the mean | 29.5 ps (52.0 ps at TT in `runs/012`) | `runs/014` |
 | skew across all tile and top registers | at most 100 ps | 63.4 ps at SS and 56.3 ps at FF (flow's report); tile flops 56.6 ps at SS and 42.9 ps at FF in flat timing | `runs/014` |
-| top static IR drop | 1.7% share of the 2% per rail | 1.576% (11.03 mV), each tile at its own run's 13.11 mW | `runs/017` |
+| top static IR drop | 1.7% share of the 2% per rail | 1.576% (11.03 mV) on VDD, 1.559% (10.9 mV) on VSS, at the east end column; each tile at its own run's 13.11 mW | `runs/017` |
 | top power | | 177.7 mW on the workload, each tile counted at its own run's 13.11 mW (clock 9.3 mW) | `runs/017` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (working bars, `--record`) on the ECO stage of `runs/017`; `routing`, `drc` and `lvs` pass, which failed on the damaged database of `runs/015` | `runs/017` |
 | flat timing across the array | met | PASS in func and shift at SS and FF: setup +12.1 ps (func SS), hold +6.1 ps (func FF), +9.0 ps (shift FF), the tiles' port coupling grounded | `runs/017` |
