@@ -173,9 +173,9 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
    * - ``017_eco_extraction_order``
      - tile, top
      - ``make signoff`` from an empty build folder at ``8a29040`` with the ECO written before extraction (``baae193``); second ECO session rebuilt with the leftover route repair (``95aee34``); top sign-off at ``a3fc206``
-     - tile +8.6 (sign-off); top +12.1 (sign-off slack, flow's report)
+     - tile +8.6 (sign-off); top +12.1 (sign-off)
      - 0
      - tile +7.8 (sign-off); top +5.6 (sign-off, func FF)
      - 0
-     - tile 0, SIGNOFF PASS at the release bars; top main route 0 after 11 passes, ECO routes 1 and then 0; checker windows as on the final stage; top sign-off drc and lvs pass
+     - tile 0, SIGNOFF PASS at the release bars; top main route 0 after 11 passes, ECO routes 1 and then 0; checker windows as on the final stage; top SIGNOFF PASS, 29 checks, routing, drc and lvs clean
      - tile 5,690.9
