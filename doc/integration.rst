@@ -434,6 +434,15 @@ together:
 the early ones. A Liberty cell keeps one arc per pin pair, and the late and early paths
 of the tile differ by 9 to 15 ps at SS, so one library cannot serve both analyses.
 
+These libraries are made with ``scan_en`` free, so that they keep the scan arcs, and the
+top's sign-off reads them in both modes. For the scan shift mode ``make handoff`` also
+writes ``pia_tile_shift_CORNER.lib`` and ``pia_tile_shift_CORNER_min.lib``, made the same
+way with the shift clock of 10 ns and ``scan_en`` held at 1 (``flow/handoff/liberty_shift.tcl``,
+``flow/handoff/views_shift.sdc``). Read in shift, the functional libraries give hold on the
+scan hops between tiles about 12 ps and setup at ``scan_in`` 19 ps pessimistic against flat
+timing of the same database; the shift libraries agree with it within 3.5 ps. A timer that
+analyses the shift mode reads the shift libraries.
+
 The arcs of ``write_timing_model`` are replaced by tables measured on the routed tile
 (``flow/handoff/input_checks.tcl``, ``flow/handoff/output_arcs.tcl``,
 ``flow/handoff/tile_model.py``):

@@ -21,7 +21,8 @@ handoff_views = $(addprefix $(1)/$(2),.gds .lef .v _lvs.v _pins.tsv _scan_chains
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _func_$(corner).sdc _shift_$(corner).sdc))
 
 HANDOFF_TILE_VIEWS := $(call handoff_views,$(HANDOFF_TILE),pia_tile) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/pia_tile_$(corner).lib $(HANDOFF_TILE)/pia_tile_$(corner)_min.lib)
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/pia_tile_$(corner).lib $(HANDOFF_TILE)/pia_tile_$(corner)_min.lib \
+		$(HANDOFF_TILE)/pia_tile_shift_$(corner).lib $(HANDOFF_TILE)/pia_tile_shift_$(corner)_min.lib)
 HANDOFF_TOP_VIEWS := $(call handoff_views,$(HANDOFF_TOP),pia_top)
 
 .PHONY: handoff handoff-check handoff-check-tile handoff-check-top handoff-check-timing
@@ -64,15 +65,33 @@ $(HANDOFF_TOP_SESSION) &: $(HANDOFF_TOP_DB).odb build/pia_top/scan_chains.txt $(
 # session from the flow's extraction, whose content equals the hand-off SPEF's). Each corner
 # has a late library and an early one (_min.lib), read with read_liberty -max and -min,
 # because a Liberty cell keeps one arc per pin pair. The model is made from the tile's ECO
-# stage, so HANDOFF_TILE_STAGE must be 7_eco.
+# stage, so HANDOFF_TILE_STAGE must be 7_eco. The early library is written after the late one,
+# so that the rule below finds it up to date.
 $(HANDOFF_TILE)/pia_tile_%.lib: $(TILE_TIMING)/model/pia_tile_%.lib
 	test "$(HANDOFF_TILE_STAGE)" = 7_eco
 	mkdir -p $(@D)
-	cp $(TILE_TIMING)/model/pia_tile_$*_min.lib $(HANDOFF_TILE)/pia_tile_$*_min.lib
 	cp $< $@
+	cp $(TILE_TIMING)/model/pia_tile_$*_min.lib $(HANDOFF_TILE)/pia_tile_$*_min.lib
 
 $(HANDOFF_TILE)/pia_tile_%_min.lib: $(HANDOFF_TILE)/pia_tile_%.lib
 	test -s $@
+
+# The tile's timing model in the scan shift mode (pia_tile_shift_CORNER.lib and _min.lib),
+# made like the functional one, one corner a session, from the hand-off's extraction, with
+# the shift clock and scan_en held at 1 (flow/handoff/liberty_shift.tcl). The functional
+# model leaves scan_en free; at the top in shift it read hold on the scan hops 12 ps and
+# setup at scan_in 19 ps pessimistic against flat timing, and this one reads within 3.5 ps.
+HANDOFF_SHIFT_MODEL := $(HANDOFF)/shift_model
+$(HANDOFF_TILE)/pia_tile_shift_%.lib: $(HANDOFF_TILE_DB).odb $(HANDOFF_TILE)/pia_tile_%.spef \
+		flow/handoff/liberty_shift.tcl flow/handoff/views_shift.sdc flow/handoff/liberty.tcl \
+		flow/handoff/input_checks.tcl flow/handoff/output_arcs.tcl flow/handoff/tile_model.py flow/pia_tile/views.sdc
+	mkdir -p $(HANDOFF_SHIFT_MODEL)/$* $(HANDOFF_LOGS)
+	rm -f $@ $(HANDOFF_TILE)/pia_tile_shift_$*_min.lib $(HANDOFF_SHIFT_MODEL)/$*/*
+	CORNER=$* STAGE=$(HANDOFF_TILE_STAGE) OUT=$(HANDOFF_SHIFT_MODEL)/$* SPEF=$(HANDOFF_TILE)/pia_tile_$*.spef \
+		$(HANDOFF_OPENROAD) flow/handoff/liberty_shift.tcl 2>&1 | tee $(HANDOFF_LOGS)/pia_tile_shift_$*_model.log
+	$(PYTHON_EXE) flow/handoff/tile_model.py $(HANDOFF_SHIFT_MODEL)/$*/pia_tile_$*_model.lib \
+		$(HANDOFF_SHIFT_MODEL)/$*/pia_tile_$*_input_checks.tsv $@
+	touch $(HANDOFF_TILE)/pia_tile_shift_$*_min.lib
 
 # Constraints as the integrator reads them, one file a mode and corner, each with the
 # reference register of the port budgets that sign-off picks at that corner

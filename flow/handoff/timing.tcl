@@ -17,9 +17,11 @@ foreach file [corner_libraries $corner] {
 foreach ram {fakeram_256x64 fakeram_256x128 fakeram_32x46} {
   read_liberty $platform/lib/NLDM/$ram.lib
 }
+# the tile's model of the mode: pia_tile_CORNER.lib in func, pia_tile_shift_CORNER.lib in shift
+set tile_model [expr {$mode eq "shift" ? "pia_tile_shift_$tile_corner" : "pia_tile_$tile_corner"}]
 if {$model eq "liberty"} {
-  read_liberty -max $handoff/pia_tile/pia_tile_$tile_corner.lib
-  read_liberty -min $handoff/pia_tile/pia_tile_${tile_corner}_min.lib
+  read_liberty -max $handoff/pia_tile/$tile_model.lib
+  read_liberty -min $handoff/pia_tile/${tile_model}_min.lib
 } else {
   read_verilog $handoff/pia_tile/pia_tile.v
 }
