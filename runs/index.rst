@@ -179,3 +179,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - tile 0, SIGNOFF PASS at the release bars; top main route 0 after 11 passes, ECO routes 1 and then 0; checker windows as on the final stage; top SIGNOFF PASS, 29 checks, routing, drc and lvs clean
      - tile 5,690.9
+   * - ``018_release_run``
+     - tile, top
+     - one ``make signoff`` from an empty build folder in a clean clone at ``2fbb1e8``, 3 h 29 min 21 s; hand-off views from that build at ``43d7cd2`` (``runs/019``)
+     - tile +8.6 (sign-off); top +12.1 (sign-off)
+     - 0
+     - tile +7.8 (sign-off); top +5.6 (sign-off, func FF)
+     - 0
+     - tile 0, top 0 (routes, ECO routes 1 then 0); SIGNOFF PASS at the release bars at both levels (28 and 30 checks); every own check passes
+     - tile 5,690.9; top 6,062.6 (the top's own standard cells)
