@@ -4,11 +4,12 @@ Integration notes
 
 ``pia_top`` is a hardened block with one clock, one reset, the halo port to the node, both
 directions of the node's east-west mesh channel and six scan chains. Each node chip
-carries four copies. The block is not signed off. Its last whole sign-off run, on the ECO
-stage of ``runs/014`` (built from an empty build folder at commit ``2301c52``), ended
-SIGNOFF FAIL on ``electrical`` alone: eight pins over the 320 ps slew limit at SS, which the
-next build's ECO mends. Figures marked ``runs/014`` come from that build; the others come
-from the earlier databases of ``runs/010`` or ``runs/011`` and are listed under Open items.
+carries four copies. These notes describe release 1.0: the design of commit ``2fbb1e8``,
+built by one ``make signoff`` from an empty build folder and signed off at the release
+bars at both levels (``runs/018``, SIGNOFF PASS ``pia_tile`` and ``pia_top``), with the
+hand-off views of ``make handoff`` from that build and their read-back (``runs/019``).
+Figures without a run name come from those two runs; a figure from an earlier run names
+it.
 
 Outline and orientation
 =======================
@@ -127,22 +128,57 @@ The minimum delays of 0 mean that an input must not change before the block's me
 arrival, and that an output does not change before it. The functional figures are the
 specification's halo and mesh budgets, and the other ports take the mesh budget.
 
-.. list-table:: Port results (sign-off of the ECO stage, ``runs/010``)
+.. list-table:: Port results, worst bit of each bus (functional mode, flat netlist with parasitics and the handed-off SDC, ``runs/019``)
    :header-rows: 1
 
-   * - item
-     - result
-   * - every path from or to a port
-     - met at SS, TT and FF in both modes
-   * - worst output setup
-     - +143.8 ps at SS (``scan_out[5]``)
-   * - worst output hold
-     - +39.8 ps at FF (``halo_out_data[89]``)
-   * - worst input path at TT
-     - +147.3 ps (``halo_out_ready`` to the halo port's output register)
-   * - registers on port paths, from the mean arrival
-     - within 26.3 ps at SS, 30.1 ps at TT and 41.4 ps at FF, against 44.4 ps (5% of the
-       period)
+   * - ports
+     - setup slack at SS (ps)
+     - hold slack at FF (ps)
+   * - ``halo_in_data``
+     - +54.4 (bit 126)
+     - +5.6 (bit 125)
+   * - ``halo_in_valid``
+     - +114.9
+     - +22.4
+   * - ``halo_out_ready``
+     - +76.8 (into the output data registers' enable)
+     - +28.1
+   * - ``halo_in_ready``
+     - +246.5
+     - +53.0
+   * - ``halo_out_valid``
+     - +153.7
+     - +100.4
+   * - ``halo_out_data``
+     - +270.1
+     - +40.1
+   * - ``mesh_eb_in_data``, ``mesh_eb_in_valid``
+     - +23.8 (bit 65, into tile 0), +97.2
+     - +18.6, +18.6
+   * - ``mesh_wb_in_data``, ``mesh_wb_in_valid``
+     - +84.7 (into tile 7), +120.1
+     - +15.8, +16.9
+   * - ``mesh_eb_out_data``, ``mesh_eb_out_valid``
+     - +274.5, +327.6
+     - +44.6, +46.5
+   * - ``mesh_wb_out_data``, ``mesh_wb_out_valid``
+     - +223.2, +289.3
+     - +70.5, +72.9
+   * - ``rst_n``
+     - +155.5
+     - +21.1
+   * - ``scan_in``
+     - +80.8 (into tile 0)
+     - +17.2
+   * - ``scan_out``
+     - +164.7 (``scan_out[4]``)
+     - +36.6 (``scan_out[3]``)
+
+Sign-off (``runs/018``) met every path from or to a port at SS, TT and FF in both modes;
+its worst port figures are the same as above (hold +5.6 ps at ``halo_in_data[125]``,
+output hold +36.9 ps at ``scan_out[3]``). The registers on port paths lie within 29.1 ps
+of the mean arrival at SS, 21.9 ps at TT and 29.7 ps at FF, against 44.4 ps (5% of the
+period).
 
 Clock
 =====
@@ -150,34 +186,38 @@ Clock
 ``core_clk`` is the only clock. It runs at 1.125 GHz (888.8 ps) in the functional mode and
 at 100 MHz (10 ns) in scan shift, with 27 ps of setup and 8 ps of hold uncertainty in both.
 It enters on M5 at the middle of the south edge, where the pin drives exactly one
-``BUFx12_ASAP7_75t_L`` (``clock_entry``, in the netlist of ``runs/011``). That buffer feeds
+``BUFx12_ASAP7_75t_L`` (``clock_entry``). That buffer feeds
 the H-tree to the eight tile clock pins and the tree of the south strip, and the block
 balances both, so the chip delivers the clock to this one pin.
 
-.. list-table:: Clock latency and skew (``runs/014``)
+.. list-table:: Clock latency and skew (``runs/018``)
    :header-rows: 1
 
    * - corner
-     - mean arrival at the registers after the pin (ps)
+     - mean arrival at the top's registers after the pin (ps)
+     - port registers from that mean, at most (ps)
      - skew across tile and top registers (ps)
      - skew across all tile registers, flat (ps)
    * - SS
      - 518.2
-     - 63.4
-     - 56.6
+     - 29.1
+     - 64.0
+     - 57.5
    * - TT
-     - 387.5
+     - 387.6
+     - 21.9
      -
      -
    * - FF
      - 311.2
-     - 56.3
-     - 42.9
+     - 29.7
+     - 56.9
+     - 43.6
 
-The latency comes from sign-off's clock check, the skew across tile and top registers from
-the ECO stage's own report, and the flat skew from ``checks/flat_timing.tcl`` with
-parasitics. Sign-off measured the port registers within 29.5 ps of the mean arrival
-(limit 44.4 ps) and the worst clock pin slew at 31.8 ps at TT. The specification allows 100 ps of skew across all tiles.
+The mean arrivals and the port registers' spread come from sign-off's clock check (limit
+44.4 ps), the skew across tile and top registers from the ECO stage's own clock report, and
+the flat skew from ``checks/flat_timing.tcl`` with parasitics. The worst clock pin slew is
+31.8 ps at TT (limit 60 ps). The specification allows 100 ps of skew across all tiles.
 
 The array expects the chip's registers at its ports to be clocked at its mean arrival, so
 the chip's tree must reach the block's clock pin earlier than those registers by the
@@ -194,10 +234,10 @@ The handed-off constraints (``build/handoff/pia_top/pia_top_MODE_CORNER.sdc``, o
 for each mode and for SS, TT and FF) give the port budgets against the clock pin of one
 register, the top's register nearest the mean arrival of the top's own registers at that
 corner, as sign-off picks it with the tiles timed by their Liberty. A timer reads the file
-of the corner it analyses. With these budgets and the tile's hand-off Liberty, the input
-``mesh_eb_in_data[25]`` into tile 0 misses hold by 2.6 ps at FF (the netlist of the tile
-reads the same), so the chip must hold that input at least 2.6 ps past the budget's
-minimum delay of zero until the block is repaired (``runs/015``).
+of the corner it analyses. With these budgets every port path is met with the tile's
+hand-off Liberty and with its netlist (table above); the worst hold, +5.6 ps at
+``halo_in_data[125]`` at FF, is all the margin that the chip's skew against the block's
+mean arrival may take from an input's minimum delay of zero.
 
 Halo port
 =========
@@ -296,7 +336,7 @@ chain passes one rising-edge flop in the east end column (``scan_end_0`` to
 Chains 4 and 5 have no lockup latch. The scan flops' outputs invert, and a chain whose
 length is odd returns its input inverted.
 
-.. list-table:: Chains (``runs/010``)
+.. list-table:: Chains (``build/handoff/pia_top/pia_top_scan_chains.tsv``, ``runs/019``)
    :header-rows: 1
 
    * - chain
@@ -305,16 +345,17 @@ length is odd returns its input inverted.
      - inverting
    * - 0 to 3
      - ``scan_in[k]`` (west), ``scan_out[k]`` (east)
-     - 9,753 each (8 · 1,219 in the tiles and ``scan_end_k``)
+     - 9,753 each (8 · 1,219 in the tiles and ``scan_end_k``), with eight lockup latches
+       (``g_tile[n].u_tile/scan_lockup_k``)
      - yes
    * - 4
      - ``scan_in[4]``, ``scan_out[4]`` (south)
-     - 3,088
+     - 3,122
      - no
    * - 5
      - ``scan_in[5]``, ``scan_out[5]`` (south)
-     - 3,089
-     - yes
+     - 3,122
+     - no
 
 ``make handoff`` writes the chains to ``build/handoff/pia_top/pia_top_scan_chains.tsv``
 and their order, cell by cell, to ``pia_top_scan_order.tsv``.
@@ -323,9 +364,9 @@ In scan shift, ``scan_en`` is held at 1, ``core_clk`` runs at 100 MHz or slower,
 port has 2,500 ps of input and output delay. In the functional mode ``scan_en`` is held at
 0. Both modes hold it constant, so its own transitions are timed in neither, and it must be
 switched while ``core_clk`` is stopped. ``scan_en`` is also the test enable of every clock
-gate in the tiles, which are open throughout shift. On the ECO stage of ``runs/010``,
-shift met setup with +4,690.9 ps at SS and hold with +5.2 ps at FF, and the scan shift
-simulation passed every chain.
+gate in the tiles, which are open throughout shift. On the ECO stage,
+shift met setup with +4,660.9 ps at SS and hold with +5.6 ps at FF in sign-off
+(``runs/018``), and the scan shift simulation passed every chain on the ECO netlist.
 
 Power
 =====
@@ -337,7 +378,8 @@ alternating 25 um apart, in rows 50 um apart centred on the die's height, which 
 three rows at 36.265, 86.265 and 136.265 um. Each bump is a 16 um pad over a group of its
 rail's M9 straps. ``flow/pia_top/bumps.tcl`` writes the bumps from the grid to
 ``signoff/pia_top.bumps.toml``, with each pad as feed points every 2 um along every M9
-strap under it. In ``runs/010`` the block was fed at 57 ``VDD`` and 60 ``VSS`` bumps.
+strap under it. Sign-off fed the block at 1,566 ``VDD`` and 1,620 ``VSS`` such points
+(``runs/018``).
 
 .. list-table:: Layers
    :header-rows: 1
@@ -359,16 +401,16 @@ strap under it. In ``runs/010`` the block was fed at 57 ``VDD`` and 60 ``VSS`` b
 
 The chip routes nothing across the block on any layer from M1 to M9. The M8 and M9 rows
 above are those of the grid script (``flow/pia_top/grid.tcl``), which also gives the F′
-table SRAM a dense grid of its own from its pins up to M8. The database of ``runs/010``
-had an older grid with one 1.6 um M9 strap a rail every 50 um and 1.6 um M8 straps every
-25 um.
+table SRAM a dense grid of its own from its pins up to M8.
 
 The specification allows a static drop of 2% per rail from the bumps to the cells. The
 drops of the two levels add, so the share is 0.3% inside a tile and 1.7% in the top's
 grid. Sign-off feeds each rail at its bump pads as ideal sources, so the drop ahead of the
 bumps is not in these figures. The SRAMs' currents are their typical-only Liberty views
-and the specification's 2 mW per 256x64, 3 mW per 256x128 and 1 mW for the 32x46, so the
-top's drop is an estimate.
+plus the 2 mW per 256x64, 3 mW per 256x128 and 1 mW for the 32x46 that the specification
+gives as each SRAM's whole power (the locked limits add them to the Liberty power, so the
+SRAMs are counted with more than the specification's figure), and the top's drop is an
+estimate.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -380,16 +422,13 @@ top's drop is an estimate.
    * - ``pia_tile``
      - 0.3%
      - 0.227% (1.59 mV) on ``VDD``
-     - ``runs/006``
-   * - ``pia_top``, older grid
+     - ``runs/018``
+   * - ``pia_top``
      - 1.7%
-     - 5.16% (36.1 mV) on ``VDD`` and 3.97% (27.8 mV) on ``VSS``, worst at the F′ table
-       SRAM, failing
-     - ``runs/010``
-   * - ``pia_top``, current grid
-     - 1.7%
-     - not measured
-     - open
+     - 1.576% (11.0 mV) on ``VDD`` at ``u_mesh_port_east/out_data[47]`` and 1.559%
+       (10.9 mV) on ``VSS`` at ``u_mesh_port_east/out_data[11]``, both at (973.8, 164.4 to
+       164.7) um in the east end column, each tile at its own run's 13.11 mW
+     - ``runs/018``
 
 .. list-table:: Power on the workload (bench ``+test=workload``, functional mode, TT)
    :header-rows: 1
@@ -399,20 +438,20 @@ top's drop is an estimate.
      - run
    * - ``pia_tile``
      - 13.1 mW, of which 3.7 mW in the clock
-     - ``runs/006``
+     - ``runs/018``
    * - ``pia_top`` in all
-     - 177.1 mW
-     - ``runs/010``
+     - 177.7 mW
+     - ``runs/018``
    * - the top's own cells
-     - 22.8 mW, of which 9.1 mW in the clock
-     - ``runs/010``
+     - 23.4 mW, of which 9.3 mW in the clock (the total less the blocks' 154.3 mW)
+     - ``runs/018``
    * - eight tiles
      - 104.9 mW, each at the 13.11 mW of its own run
-     - ``runs/010``
+     - ``runs/018``
    * - nine SRAMs
-     - 49.5 mW, estimate (28.5 mW from their typical-only Liberty views and the
-       specification's 21 mW)
-     - ``runs/010``
+     - 49.5 mW, estimate (the blocks' 154.3 mW less the tiles; their typical-only
+       Liberty views and the specification's 21 mW)
+     - ``runs/018``
 
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -470,21 +509,18 @@ integrator who reads the tile's SPEF hierarchically into OpenSTA must do the sam
 Open items
 ==========
 
-* The block's sign-off on the ECO stage of ``runs/017`` ended SIGNOFF PASS (29 checks;
-  setup +12.1 ps, hold +5.6 ps, static drop 1.576%), with ``routing``, ``drc`` and ``lvs``
-  clean. That build was not one ``make signoff`` at one commit, and the release run at the
-  release bars is still to come, so the GDS of this build is not yet the release's.
-* The port results above come from ``runs/010``; the sign-off of ``runs/017`` passed every
-  slack item in both modes, but its per-port worst paths are not yet copied here. Hold at
-  ``mesh_eb_in_data[25]`` into tile 0, which missed by 2.6 ps with the hand-off model in
-  ``runs/015``, reads +32.1 ps at FF in that sign-off, which times the tiles with the same
-  derated model.
-* In the shift mode the tile's timing model reads hold on the scan hops 12 ps and at
-  ``scan_in`` 10.6 ps pessimistic against flat timing, because the model is made in the
-  functional mode (``runs/015``).
-* The static drop of ``runs/014`` is 1.575% on VDD and 1.558% on VSS at the east end
-  column's top corner, with each tile counted at its own run's power; the SRAMs' share
-  rests on their typical-only models and the specification's powers.
+* The SRAMs have typical-only timing views and no layout in the kit. Paths that touch them
+  carry twice the derate; the top's power, its static drop and the SRAMs' share of both
+  are estimates; the GDS holds them as empty cells, which the chip must replace with the
+  SRAMs' layout.
+* The specification's SRAM powers are counted on top of the SRAMs' Liberty power, where the
+  specification gives them as each SRAM's whole power, so the drop above is judged with
+  larger currents than the specification's (``signoff/pending``, ``lock_macro_mw``).
+* Sign-off's DRC deck ran on 357 of the top's 1,782 windows and 36 of the tile's 96, and
+  the kit has no LVS deck: LVS traced the metal and vias of the GDS to the cells' pins,
+  with no device extracted, and the tiles traced to their pins only at the top.
+* The equivalence checks of sign-off compare with ``scan_en`` = 0 only; the scan chains are
+  checked by simulation (``checks/scan_shift``).
 
 Software limits
 ===============

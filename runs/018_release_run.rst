@@ -106,7 +106,10 @@ stamped and are read from their reports and the make log.
 
 The critical path runs through the tile's flow (54 min), the top's flow (1 h 31 min) and
 the top's sign-off (1 h 04 min). The tile's model and sign-off, and the own checks, ran
-beside it. While the top's sign-off and the own checks ran together, the machine showed
+beside it. From 02:01 to 02:12 the tile's hand-off views and shift-mode models
+(``runs/019``), two sessions at 2 threads, also ran beside the top's sign-off, from a
+second clone at ``43d7cd2`` on the same build folder; they read the tile's databases and
+wrote only under ``build/handoff``. While the top's sign-off and the own checks ran together, the machine showed
 25 GB in use of 47 at the one reading taken (02:25).
 
 The first detailed-route passes counted 13,142 (tile) and 9,198 (top) violations where

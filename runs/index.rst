@@ -188,3 +188,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - tile 0, top 0 (routes, ECO routes 1 then 0); SIGNOFF PASS at the release bars at both levels (28 and 30 checks); every own check passes
      - tile 5,690.9; top 6,062.6 (the top's own standard cells)
+   * - ``019_handoff_readback``
+     - tile, top
+     - ``make handoff`` and ``make -k handoff-check`` on the build of ``runs/018`` at ``43d7cd2``; the tile's timing model for scan shift added
+     - top with tile Liberty +12.1, flat +12.1 (handed-off SDC)
+     - 0
+     - top with tile Liberty +5.6, flat +5.6 (func FF)
+     - 0
+     - layout, netlist and GDS read-back PASS at both levels; model against flat timing within 3.6 ps on 90 paths in each of func and shift at SS and FF (shift SS 19.4 ps apart with the functional model)
+     - n/a

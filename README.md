@@ -10,107 +10,98 @@ atom stream, the F′ evaluator and nine SRAMs. The target is ASAP7 at 1.125 GHz
 
 ![pia_top routed](doc/images/pia_top_routed.png)
 
-*The routed top after its ECO (`runs/017`): the eight tiles along the north edge, the
-SRAM cluster and the halo port in the middle of the south strip, the feeders and the
-collector beside it.*
+*The routed top after its ECO (`runs/018`, the release run): the eight tiles along the north
+edge, the SRAM cluster and the halo port in the middle of the south strip, the feeders and
+the collector beside it.*
 
 ![pia_tile routed](doc/images/pia_tile_routed.png)
 
-*The routed tile (`runs/006`, built again unchanged in `runs/014` and `runs/017`): the mesh band along
-the north edge, the link and scan pins on the west and east edges, and `core_clk` at the
-middle of the south edge.*
+*The routed tile (`runs/018`): the mesh band along the north edge, the link and scan pins on
+the west and east edges, and `core_clk` at the middle of the south edge.*
+
+## Release 1.0
+
+Release 1.0 is the design built from commit `2fbb1e8`. One `make signoff` from an empty
+build folder, in a clean clone at that commit, ran for 3 h 29 min 21 s on 15 cores and
+ended with **SIGNOFF PASS pia_tile** (28 checks) and **SIGNOFF PASS pia_top** (30 checks),
+both at the release bars (`--release`), and every own check passing (`runs/018`). Later
+commits change only the hand-off scripts and the documents: at commit `43d7cd2` every
+stage of that build still matched its inputs ("stamps: 46 of 46 targets match"), and
+`make handoff` built the hand-off views from it (`runs/019`).
 
 ## Targets and results
 
-Each figure names the run that made it. `runs/017` built both levels from an empty build folder and signed both off (the record names its commits). `runs/014` is one `make signoff` from an empty
-build folder at commit `2301c52`. `runs/015` reran the top's ECO stage with the
-routed-slew round on that build (commit `51c6edd`), then both sign-offs and the own checks;
-every stage it reused came from `runs/014` with the same inputs. The tile's figures of
-`runs/006` (commit `0c13b9f`) came out the same, digit for digit, in `runs/009`, `runs/014`
-and `runs/015`. Rows marked `runs/010` or `runs/012` are from earlier builds of the top and
-have not yet been measured again. Timing is at SS for setup and FF for hold, with 5% derates
-and the specification's uncertainties, on extracted parasitics unless the row says
-otherwise.
+Each figure names the run that made it. `runs/018` is the release run above; every figure
+it measured equals that of `runs/017` (a build from empty whose stages ran at three
+commits), digit for digit. Rows marked with an earlier run were not measured again in
+`runs/018`. Timing is at SS for setup and FF for hold, with 5% derates and the
+specification's uncertainties, on extracted parasitics unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars (`--release`), 28 checks, record within its limits | `runs/006`, `runs/015` |
-| tile setup and hold | 0 ps slack | +8.6 ps setup, +7.8 ps hold | `runs/006`, `runs/014` |
-| tile static IR drop | 0.3% share of the 2% per rail | 0.227% (1.59 mV) | `runs/006` |
-| tile power | | 13.1 mW on the workload (clock 3.7 mW) | `runs/006` |
-| tile clock | | latency 225 ps, skew 37 ps at SS | `runs/006` |
-| tile DRC, LVS, routing | clean | 0 router and DRC violations, LVS passed | `runs/006` |
-| throughput | 4 pairs a cycle | 4,000 pairs per 1,000 cycles, density and force passes | bench `test=workload` |
-| tile size | 28,000 cells (estimate) | 40,452 cells at `N_SEG` = 8 | `runs/006`, `doc/spec.rst` |
-| top's own logic | 13,000 cells (estimate) | 36,105 standard cells at synthesis, register names kept | `runs/012`, `doc/spec.rst` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 28 checks, record within its limits | `runs/018` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, record within its limits | `runs/018` |
+| tile setup and hold | 0 ps slack | +8.6 ps setup (func SS), +7.8 ps hold (FF) | `runs/018` |
+| top setup and hold | 0 ps slack | +12.1 ps setup (func SS), +5.6 ps hold (func and shift FF, `halo_in_data[125]`), 36 of 36 slack items in both modes at SS, TT and FF | `runs/018` |
+| flat timing across the array | met | PASS in func and shift at SS and FF: setup +12.1 ps (func SS), hold +6.1 ps (func FF), +9.0 ps (shift FF), the tiles' port coupling grounded | `runs/018` |
+| tile static IR drop | 0.3% share of the 2% per rail | 0.227% (1.59 mV) | `runs/018` |
+| top static IR drop | 1.7% share of the 2% per rail | 1.576% (11.0 mV) on VDD, 1.559% (10.9 mV) on VSS, at the east mesh port's registers; each tile at its own run's 13.11 mW | `runs/018` |
+| tile power | | 13.1 mW on the workload (clock 3.7 mW) | `runs/018` |
+| top power | | 177.7 mW on the workload, each tile at its own run's 13.11 mW (clock 9.3 mW); SRAM share an estimate | `runs/018` |
+| tile clock | | latency 225 ps, skew 37 ps at SS, clock pin slew 19.3 ps at TT | `runs/018` |
+| top clock slew | at most 60 ps at TT | 31.8 ps at the worst of 6,248 clock pins | `runs/018` |
+| top port register skew | within 44.4 ps of the mean | 29.1 ps (SS), 21.9 ps (TT), 29.7 ps (FF) | `runs/018` |
+| skew across all tile registers | at most 100 ps | 57.5 ps at func SS and 43.6 ps at func FF in flat timing | `runs/018` |
+| tile DRC, LVS, routing | clean | 0 router violations, sign-off `drc` (36 of 96 windows), `lvs` and `routing` pass | `runs/018` |
+| top DRC, LVS, routing | clean | main route 0 after 11 passes; ECO routes 1, then 0 after 6 passes; sign-off `routing` (0 shorts, 0 opens of 48,959 nets), `drc` (357 of 1,782 windows) and `lvs` pass | `runs/018` |
+| top slew on extracted wires | at most 320 ps at SS | worst 316.3 ps, `electrical` 13 of 13 items | `runs/018` |
+| register matching (`rtl`) | proved | PASS at both levels; 9 of 14,614 (tile) and 5 of 23,430 (top) compare points by random simulation | `runs/018` |
+| throughput | 4 pairs a cycle | 4,000 pairs per 1,000 cycles, density and force passes | `runs/018` (bench `test=workload`) |
+| mesh latency | at most 10 cycles | 9 cycles, checked in every bench run and by `mesh_latency` | `runs/018` |
+| SLVT share | at most 28% of cells | 11.55% of the routed tile, 16.64% of the top | `runs/018` |
+| tile size | 28,000 cells (estimate) | 40,452 cells at synthesis at `N_SEG` = 8 | `runs/018`, `doc/spec.rst` |
+| top's own logic | 13,000 cells (estimate) | 36,105 standard cells at synthesis, register names kept | `runs/018`, `doc/spec.rst` |
 | table segments | 16 planned, 8 to 24 | 8 | `runs/001` |
-| tile utilization | 58% | 59.1% placed, 64.1% after routing | `runs/006` |
-| top utilization | 52% | 51.4% at the floorplan, 52% after the ECO (87,523 um² of standard cells) | `runs/012`, `runs/014` |
+| tile utilization | 58% | 59.1% placed, 64.1% after routing | `runs/006`, `runs/018` |
+| top utilization | 52% | 52.2% after the ECO | `runs/018` |
 | top outline | about 6:1 | 982.368 x 172.530 um, 5.69 | `doc/spec.rst`, Outlines |
 | channels between tiles | at most 10 um | 6.048 um | `runs/007` |
-| mesh latency | at most 10 cycles | 9 cycles, checked in every bench run | bench |
-| SLVT share | at most 28% of cells | 11.6% of the routed tile, 16.4% of the top after its ECO | `runs/006`, `runs/014` |
-| top detailed route | clean | main route 0 after 11 passes in 24 min; ECO first route 1 left, second session's route 0 after 6 passes; sign-off `routing` passes | `runs/017` |
-| top setup and hold | 0 ps slack | sign-off: +12.1 ps setup at SS, +5.6 ps hold at FF, every corner in both modes (36 items) | `runs/017` |
-| top slew on extracted wires | at most 320 ps at SS | sign-off `electrical` passes, 13 of 13 items (8 pins up to 362.9 ps in `runs/014`) | `runs/015` |
-| top register matching (`rtl`) | proved | PASS on the final stage, 5 of 23,430 points by random simulation | `runs/012` |
-| top clock slew | at most 60 ps at TT | 31.8 ps at the worst clock pin | `runs/014` |
-| top port register skew | within 44.4 ps of the mean | 29.5 ps (52.0 ps at TT in `runs/012`) | `runs/014` |
-| skew across all tile and top registers | at most 100 ps | 63.4 ps at SS and 56.3 ps at FF (flow's report); tile flops 56.6 ps at SS and 42.9 ps at FF in flat timing | `runs/014` |
-| top static IR drop | 1.7% share of the 2% per rail | 1.576% (11.03 mV) on VDD, 1.559% (10.9 mV) on VSS, at the east end column; each tile at its own run's 13.11 mW | `runs/017` |
-| top power | | 177.7 mW on the workload, each tile counted at its own run's 13.11 mW (clock 9.3 mW) | `runs/017` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (working bars, `--record`) on the ECO stage of `runs/017`; `routing`, `drc` and `lvs` pass, which failed on the damaged database of `runs/015` | `runs/017` |
-| flat timing across the array | met | PASS in func and shift at SS and FF: setup +12.1 ps (func SS), hold +6.1 ps (func FF), +9.0 ps (shift FF), the tiles' port coupling grounded | `runs/017` |
-| top DRC, LVS | clean | sign-off `drc` (357 of 1,782 windows) and `lvs` pass on the ECO stage | `runs/017` |
+| `make signoff` wall time | | 3 h 29 min 21 s from an empty build folder on this machine (the build is held to 7 h) | `runs/018` |
 
 ## Status
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), a bit-exact reference
-model, the full-size RTL of both levels, the self-checking testbench with a tile-alone
-bench, and the tile, which is routed, repaired by a scripted ECO and signed off with
-SIGNOFF PASS (`runs/006`, run again at `runs/012`, from an empty build folder at `runs/014`
-and `runs/017`, and at the release bars at `runs/015` and `runs/017`). The RTL is frozen at
-commit `7ff908d`. CI runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` at both levels.
+model, the full-size RTL of both levels (frozen at commit `7ff908d`), the self-checking
+testbench with a tile-alone bench, both levels routed, repaired by scripted ECOs and
+signed off at the release bars from one `make signoff` at one commit (`runs/018`), the
+project's own checks, and the hand-off views with their read-back (`runs/019`). CI runs
+the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` at both levels.
 
-The latest run, `runs/017`, built both levels from an empty build folder (`make signoff`
-started at commit `8a29040`; the top's ECO ran with the scripts of commit `baae193`). The
-damaged ECO databases of `runs/015` and `runs/016` had one cause: since commit `9cfb764`
-the top's ECO wrote its database after `extract_parasitics`, which rewrites the routed
-wires (a routed tile database written after an extraction reads 1,503 to 34,309
-router-checker markers a window, 0 to 19 without). Commit `baae193` writes it before, as
-the final stage does. The second ECO session now also routes again the nets that the
-first session's route left a violation on (commit `95aee34`), and its route ends at 0.
-The top's whole sign-off on that database (commit `a3fc206`, 1 h 08 min) ended
-**SIGNOFF PASS pia_top**, 29 checks: setup +12.1 ps (func SS), hold +5.6 ps (FF), static
-drop 1.576%, 177.7 mW, routing, drc and lvs clean. Its figures are now the top's record in
-`runs/signoff.csv`. With the tile's SIGNOFF PASS at the release bars in the same build and
-every own check passing (flat timing: setup +12.1 ps, hold +6.1 ps func FF, +9.0 ps shift
-FF), both levels are signed off on the build of `runs/017`. Release 1.0 is not declared:
-that build was not one `make signoff` at one commit (below).
+Open, and listed here rather than mended:
 
-Open:
-
-* The design is not signed off from one `make signoff` at one commit: the run of
-  `runs/017` started at `8a29040`, its ECO scripts changed before the ECO ran, its second
-  ECO session was rebuilt at `95aee34`, and the top's sign-off was run by hand
-  (`make top-signoff`) at `a3fc206`. A whole `make signoff` from an empty build folder at
-  one commit, and the release run with `--release` at both levels, are still to come.
-* Wall time: on this machine the tile's flow to its views took 51 min, the top's flow to
-  the end of its ECO 2 h 15 min from the start, the top's sign-off 1 h 08 min 33 s
-  with nothing large beside it (`runs/017`). The top's sign-off needs about
-  27 GB; a trial run beside it (21 GB) made the kernel stop it once.
+* `signoff/pending` keeps three rows, none of them a failing check: `tile_cells` and
+  `top_cells` (each level's cell count is over the specification's estimate; where the
+  excess lies is in `doc/spec.rst`, Planned size), and `lock_macro_mw` (the locked limits
+  add the specification's SRAM powers to their Liberty power, where the specification
+  gives them as the SRAMs' whole power, so the top's power and drop are judged with the
+  larger figures).
+* The SRAMs have typical-only timing views and no layout in the kit: paths that touch them
+  carry twice the derate, their power and the top's static drop are estimates, and the
+  GDS holds them as empty cells.
 * The ECO sessions read the port budgets from the register that the SDC picks before
   their SPEF is loaded, and sign-off after: the second session's report reads -0.9 ps of
-  hold at `halo_in_data[125]` where sign-off reads +5.6 ps (`runs/017`).
-* Sign-off's equivalence check of the tile left 9 of 14,614 compare points to random
-  simulation, and its DRC deck ran on 36 of the tile's 96 windows (`runs/006`); the top's
-  deck ran on 357 of 1,782 windows (`runs/017`).
+  hold at `halo_in_data[125]` where sign-off reads +5.6 ps (`runs/017`, `runs/018`).
+* Sign-off's DRC deck ran on 36 of the tile's 96 windows and 357 of the top's 1,782; its
+  equivalence checks compare with `scan_en` = 0 only, and leave the compare points above to
+  random simulation.
 * Three mutants survive the bench at the top, each listed with the reason no port can see
   it in `tb/README.rst`; the tile's last survivor is caught by the tile-alone bench, which
-  a release does not count (29 of 30 caught by the array bench alone, `runs/015`).
-* The hand-off views (`make handoff`) and their read-back have not been built from the
-  database of `runs/017`; the last read-back is that of `runs/015`.
+  a release does not count (29 of 30 caught by the array bench alone).
+* The first detailed-route passes counted 13,142 (tile) and 9,198 (top) violations in
+  `runs/018` and 9,249 and 5,715 in `runs/017` with the same inputs and threads; the route's
+  end, the ECO routes and every signed-off figure were the same.
+* The top's sign-off needs about 27 GB, and must not share the machine with another large
+  session (`runs/017`).
 
 ## RTL freeze
 
@@ -134,6 +125,8 @@ The test command is `bash .ci/run`, which runs `make ci`: sign-off's `lock`, `de
 placement with its floorplan check, the top's synthesis, and sign-off's early constraint
 runs on both levels, the top's on views of the placed tile. It took 13 min 4 s on 15
 cores, beside a sign-off run, with an empty `HOME` at commit `6d58dd3` (`runs/015`).
+The release run of `runs/018` is `make signoff` in a clean clone with `build/` linked to an
+empty folder, then `make handoff` and `make -k handoff-check`.
 
 | command | result |
 |---|---|
