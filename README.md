@@ -134,7 +134,7 @@ empty folder, then `make handoff` and `make -k handoff-check`.
 | `make tile-final`, `make tile-signoff` | the routed and repaired tile with its GDS and views, and its sign-off run |
 | `make top-final`, `make top-signoff` | the routed top with its GDS, and its sign-off run |
 | `make -k own-checks` | the project's own checks (`checks/README.rst`) |
-| `make handoff`, `make -k handoff-check` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty late and early at each corner, netlists, SPEF, SDC for each mode and corner, pin order, scan chains) and their read-back against the databases and flat timing |
+| `make handoff`, `make -k handoff-check` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty late and early at each corner for `func` and for scan shift, netlists, SPEF, SDC for each mode and corner, pin order, scan chains) and their read-back against the databases and flat timing |
 | `make tile`, `make top` | placed databases, floorplan checks and pictures |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
