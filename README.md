@@ -123,8 +123,9 @@ ASAP7 kit of OpenROAD-flow-scripts.
 The test command is `bash .ci/run`, which runs `make ci`: sign-off's `lock`, `design`,
 `bench`, `coverage` and `mutants` checks at both levels, the tile's flow through
 placement with its floorplan check, the top's synthesis, and sign-off's early constraint
-runs on both levels, the top's on views of the placed tile. It took 13 min 4 s on 15
-cores, beside a sign-off run, with an empty `HOME` at commit `6d58dd3` (`runs/015`).
+runs on both levels, the top's on views of the placed tile. It took 10 min 11 s on 15
+cores, with nothing beside it and an empty `HOME`, at commit `1f308c3` ("ci: 5 passed,
+0 failed").
 The release run of `runs/018` is `make signoff` in a clean clone with `build/` linked to an
 empty folder, then `make handoff` and `make -k handoff-check`.
 
