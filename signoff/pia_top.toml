@@ -51,3 +51,9 @@ lef = "$tile_views/pia_tile.lef"
 gds = "$tile_build/7_eco.gds"
 lib = { slow = "$tile_timing/pia_tile_slow.lib", typical = "$tile_timing/pia_tile_typical.lib", fast = "$tile_timing/pia_tile_fast.lib" }
 report = "$tile_build/signoff/report.json"
+
+# reads and position reads back to back at the halo port, with answers checked under stalls and a reset
+[[extra_bench]]
+top = "pia_rate_tb"
+files = ["tb/pia_rate_tb.sv"]
+plusargs = ["+test=rate", "+test=mix", "+test=mix +seed=2", "+test=mix +seed=3"]

@@ -1,4 +1,6 @@
-module pia_halo_port (
+module pia_halo_port #(
+    parameter ANSWER_DEPTH = 7
+) (
     input core_clk,
     input port_rst_n,
     input rst_n,
@@ -16,14 +18,21 @@ module pia_halo_port (
 
     input answer_reserve,
     output answer_credit,
+    output [2:0] answer_slot,
     input answer_push,
-    input [127:0] answer_data
+    input [2:0] answer_entry,
+    input [127:0] answer_data,
+    input position_answer_push,
+    input [2:0] position_answer_entry,
+    input [127:0] position_answer
 );
 
     localparam OP_CLEAR = 4'd12;
     localparam OP_PASS = 4'd13;
     localparam OP_FEVAL = 4'd14;
     localparam OP_DONE = 4'd15;
+    localparam [3:0] DEPTH_COUNT = ANSWER_DEPTH;
+    localparam [2:0] LAST_ENTRY = ANSWER_DEPTH - 1;
 
     reg ready_q;
     reg blocked_q;
@@ -34,9 +43,11 @@ module pia_halo_port (
 
     reg out_valid_q;
     reg [127:0] out_data_q;
-    reg answer_full;
-    reg [127:0] answer_buffer;
-    reg [1:0] answers_held;
+    reg [127:0] answer_store [0:ANSWER_DEPTH-1];
+    reg [ANSWER_DEPTH-1:0] answer_filled;
+    reg [2:0] answer_head;
+    reg [2:0] answer_tail;
+    reg [3:0] answers_held;
 
     // handshakes at the pins
     wire in_accept = halo_in_valid && halo_in_ready;
@@ -91,33 +102,68 @@ module pia_halo_port (
         end
     end
 
-    // answer buffer and output register
-    wire load_out = answer_full && (!out_valid_q || out_taken);
+    // answer store, entries reserved in command order at dispatch and written in any order
+    reg [ANSWER_DEPTH-1:0] answer_select;
+    reg [ANSWER_DEPTH-1:0] position_select;
+    reg [ANSWER_DEPTH-1:0] head_select;
+    integer e;
 
-    assign answer_credit = (answers_held < 2'd2);
+    always @(*) begin
+        for (e = 0; e < ANSWER_DEPTH; e = e + 1) begin
+            answer_select[e] = answer_push && ({29'd0, answer_entry} == e);
+            position_select[e] = position_answer_push && ({29'd0, position_answer_entry} == e);
+            head_select[e] = ({29'd0, answer_head} == e);
+        end
+    end
+
+    wire load_out = answer_filled[answer_head] && (!out_valid_q || out_taken);
+
+    // the reserve comes late through the collector's ready, so it selects last
+    wire [3:0] held_reserved = load_out ? answers_held : answers_held + 4'd1;
+    wire [3:0] held_kept = load_out ? answers_held - 4'd1 : answers_held;
+
+    assign answer_credit = (answers_held != DEPTH_COUNT);
+    assign answer_slot = answer_tail;
 
     always @(posedge core_clk) begin
         if (!rst_n) begin
             out_valid_q <= 1'b0;
-            answer_full <= 1'b0;
-            answers_held <= 2'd0;
+            answer_filled <= {ANSWER_DEPTH{1'b0}};
+            answer_head <= 3'd0;
+            answer_tail <= 3'd0;
+            answers_held <= 4'd0;
         end else begin
             if (load_out) begin
                 out_valid_q <= 1'b1;
             end else if (out_taken) begin
                 out_valid_q <= 1'b0;
             end
-            answer_full <= answer_push || (answer_full && !load_out);
-            answers_held <= answers_held + {1'b0, answer_reserve} - {1'b0, out_taken};
+            answer_filled <= (answer_filled & ~(head_select & {ANSWER_DEPTH{load_out}})) | answer_select | position_select;
+            if (load_out) begin
+                answer_head <= (answer_head == LAST_ENTRY) ? 3'd0 : answer_head + 3'd1;
+            end
+            if (answer_reserve) begin
+                answer_tail <= (answer_tail == LAST_ENTRY) ? 3'd0 : answer_tail + 3'd1;
+            end
+            answers_held <= answer_reserve ? held_reserved : held_kept;
+        end
+    end
+
+    integer k;
+
+    always @(posedge core_clk) begin
+        for (k = 0; k < ANSWER_DEPTH; k = k + 1) begin
+            if (answer_select[k]) begin
+                answer_store[k] <= answer_data;
+            end else if (position_select[k]) begin
+                answer_store[k] <= position_answer;
+            end
         end
     end
 
     always @(posedge core_clk) begin
         if (load_out) begin
-            out_data_q <= answer_buffer;
-        end
-        if (answer_push) begin
-            answer_buffer <= answer_data;
+            out_data_q <= answer_store[answer_head];
         end
     end
 
@@ -141,14 +187,37 @@ module pia_halo_port (
         end
     end
 
+    // entries reserved and not yet written, apart from the store logic
+    reg [ANSWER_DEPTH-1:0] answer_owed;
+    reg [ANSWER_DEPTH-1:0] tail_select;
+    integer t;
+
+    always @(*) begin
+        for (t = 0; t < ANSWER_DEPTH; t = t + 1) begin
+            tail_select[t] = answer_reserve && ({29'd0, answer_tail} == t);
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            answer_owed <= {ANSWER_DEPTH{1'b0}};
+        end else begin
+            answer_owed <= (answer_owed & ~(answer_select | position_select)) | tail_select;
+        end
+    end
+
     // checks
     always @(posedge core_clk) begin
         if (rst_n && checks_armed) begin
             // no flit is taken while a pass, clear or F' evaluation runs
             assert (!(in_accept && (long_open != 2'd0)));
             assert (!(push_skid && !pop_skid && skid_count == 2'd2));
-            assert (!(answer_push && answer_full && !load_out));
-            assert (!(answer_reserve && answers_held == 2'd2));
+            // every answer lands in an entry that waits for it, and no entry is reserved twice
+            assert (!(answer_reserve && answers_held == DEPTH_COUNT));
+            assert (!(answer_reserve && (answer_owed[answer_tail] || answer_filled[answer_tail])));
+            assert (!(answer_push && !answer_owed[answer_entry]));
+            assert (!(position_answer_push && !answer_owed[position_answer_entry]));
+            assert (!(answer_push && position_answer_push && (answer_entry == position_answer_entry)));
         end
     end
 

@@ -1,4 +1,6 @@
-module pia_sequencer (
+module pia_sequencer #(
+    parameter ANSWER_DEPTH = 7
+) (
     input core_clk,
     input rst_n,
 
@@ -10,8 +12,13 @@ module pia_sequencer (
     output command_pop,
     output answer_reserve,
     input answer_credit,
+    input [2:0] answer_slot,
     output answer_push,
+    output [2:0] answer_entry,
     output [127:0] answer_data,
+    output position_answer_push,
+    output [2:0] position_answer_entry,
+    output [127:0] position_answer,
 
     output parameter_write,
     output [7:0] parameter_select,
@@ -79,35 +86,33 @@ module pia_sequencer (
     localparam STATE_DRAIN = 3'd4;
     localparam STATE_DONE = 3'd5;
 
-    localparam SOURCE_COLLECTOR = 1'b0;
-    localparam SOURCE_POSITIONS = 1'b1;
+    localparam [3:0] DEPTH_COUNT = ANSWER_DEPTH;
+    localparam [2:0] LAST_ENTRY = ANSWER_DEPTH - 1;
 
     reg [2:0] state;
     reg [63:0] position_data;
     reg [3:0] long_opcode;
     reg [7:0] long_tag;
     reg [10:0] walk_index;
-    reg [1:0] answers_pending;
-    reg answer_source;
+    reg [2:0] long_entry;
     reg [2:0] rpos_valid;
     reg [9:0] rpos_index [0:2];
+    reg [2:0] rpos_entry [0:2];
     integer i;
 
     // decode
     wire [3:0] opcode = command_data[127:124];
     wire [9:0] atom_index = command_data[73:64];
     wire dispatching = (state == STATE_DISPATCH) && command_valid;
-    wire answers_from_collector = (answers_pending == 2'd0) || (answer_source == SOURCE_COLLECTOR);
-    wire answers_from_positions = (answers_pending == 2'd0) || (answer_source == SOURCE_POSITIONS);
     wire is_long = (opcode == OP_CLEAR) || (opcode == OP_PASS) || (opcode == OP_FEVAL);
 
     reg accept;
     always @(*) begin
         case (opcode)
             OP_ADDRHO, OP_ADDFORCE, OP_WFPRIME: accept = op_ready;
-            OP_READ: accept = op_ready && answer_credit && answers_from_collector;
-            OP_RPOS: accept = answer_credit && answers_from_positions;
-            OP_CLEAR, OP_PASS, OP_FEVAL: accept = answer_credit && (answers_pending == 2'd0) && collector_idle;
+            OP_READ: accept = op_ready && answer_credit;
+            OP_RPOS: accept = answer_credit;
+            OP_CLEAR, OP_PASS, OP_FEVAL: accept = answer_credit && collector_idle;
             default: accept = 1'b1;
         endcase
     end
@@ -164,7 +169,7 @@ module pia_sequencer (
                     op_value = {80'd0, command_data[15:0]};
                 end
                 OP_READ: begin
-                    op_valid = answer_credit && answers_from_collector;
+                    op_valid = answer_credit;
                     op_type = COLLECT_READ;
                 end
                 default: begin
@@ -226,6 +231,7 @@ module pia_sequencer (
         if (start_long) begin
             long_opcode <= opcode;
             long_tag <= command_data[7:0];
+            long_entry <= answer_slot;
             walk_index <= 11'd0;
         end else if (walk_step) begin
             walk_index <= walk_index + 11'd1;
@@ -236,7 +242,7 @@ module pia_sequencer (
     assign pass_force = command_data[64];
     assign pass_active = (state == STATE_PASS);
 
-    // answers, kept in command order
+    // answers, written to the entries that the port reserved at dispatch
     always @(posedge core_clk) begin
         if (!rst_n) begin
             rpos_valid <= 3'd0;
@@ -247,8 +253,35 @@ module pia_sequencer (
 
     always @(posedge core_clk) begin
         rpos_index[0] <= atom_index;
+        rpos_entry[0] <= answer_slot;
         for (i = 1; i < 3; i = i + 1) begin
             rpos_index[i] <= rpos_index[i-1];
+            rpos_entry[i] <= rpos_entry[i-1];
+        end
+    end
+
+    // entries of the reads in the collector, which answers them in order
+    reg [2:0] read_entry [0:ANSWER_DEPTH-1];
+    reg [2:0] read_head;
+    reg [2:0] read_tail;
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            read_head <= 3'd0;
+            read_tail <= 3'd0;
+        end else begin
+            if (collector_answer_valid) begin
+                read_head <= (read_head == LAST_ENTRY) ? 3'd0 : read_head + 3'd1;
+            end
+            if (issue_read) begin
+                read_tail <= (read_tail == LAST_ENTRY) ? 3'd0 : read_tail + 3'd1;
+            end
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (issue_read) begin
+            read_entry[read_tail] <= answer_slot;
         end
     end
 
@@ -267,27 +300,17 @@ module pia_sequencer (
     wire [127:0] read_answer = {OP_READ, 2'b00, collector_answer_index, collector_answer_word[126:87],
                                 saturate_24(collector_answer_word[86:58]), saturate_24(collector_answer_word[57:29]),
                                 saturate_24(collector_answer_word[28:0])};
-    wire [127:0] rpos_answer = {OP_RPOS, 50'd0, rpos_index[2], rpos_word};
     wire [127:0] done_answer = {OP_DONE, 4'd0, long_opcode, 108'd0, long_tag};
     wire send_done = (state == STATE_DONE);
-    wire send_answer = collector_answer_valid || rpos_valid[2];
 
-    assign answer_push = send_answer || send_done;
-    assign answer_data = collector_answer_valid ? read_answer : (rpos_valid[2] ? rpos_answer : done_answer);
+    // a done never meets a read answer, because a long command starts with the collector idle
+    assign answer_push = collector_answer_valid || send_done;
+    assign answer_entry = collector_answer_valid ? read_entry[read_head] : long_entry;
+    assign answer_data = collector_answer_valid ? read_answer : done_answer;
 
-    always @(posedge core_clk) begin
-        if (!rst_n) begin
-            answers_pending <= 2'd0;
-            answer_source <= SOURCE_COLLECTOR;
-        end else begin
-            answers_pending <= answers_pending + {1'b0, issue_read || issue_rpos} - {1'b0, send_answer};
-            if (issue_read) begin
-                answer_source <= SOURCE_COLLECTOR;
-            end else if (issue_rpos) begin
-                answer_source <= SOURCE_POSITIONS;
-            end
-        end
-    end
+    assign position_answer_push = rpos_valid[2];
+    assign position_answer_entry = rpos_entry[2];
+    assign position_answer = {OP_RPOS, 50'd0, rpos_index[2], rpos_word};
 
     // checks run once reset has been seen, because registers power up arbitrary
     reg checks_armed = 1'b0;
@@ -298,11 +321,23 @@ module pia_sequencer (
         end
     end
 
+    // reads in the collector counted apart from the entry queue
+    reg [3:0] read_outstanding;
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            read_outstanding <= 4'd0;
+        end else begin
+            read_outstanding <= read_outstanding + {3'd0, issue_read} - {3'd0, collector_answer_valid};
+        end
+    end
+
     // checks
     always @(posedge core_clk) begin
         if (rst_n && checks_armed) begin
-            assert (!(collector_answer_valid && rpos_valid[2]));
-            assert (!(send_done && send_answer));
+            assert (!(send_done && collector_answer_valid));
+            assert (!(issue_read && read_outstanding == DEPTH_COUNT));
+            assert (!(collector_answer_valid && read_outstanding == 4'd0));
         end
     end
 

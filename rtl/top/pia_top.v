@@ -26,6 +26,7 @@ module pia_top (
 );
 
     localparam FEEDER_STAGES = 2;
+    localparam ANSWER_DEPTH = 7;
 
     // the port register resets the tiles and one more stage resets the top
     reg port_rst_n;
@@ -42,10 +43,17 @@ module pia_top (
     wire command_pop;
     wire answer_reserve;
     wire answer_credit;
+    wire [2:0] answer_slot;
     wire answer_push;
+    wire [2:0] answer_entry;
     wire [127:0] answer_data;
+    wire position_answer_push;
+    wire [2:0] position_answer_entry;
+    wire [127:0] position_answer;
 
-    pia_halo_port u_halo_port (
+    pia_halo_port #(
+        .ANSWER_DEPTH(ANSWER_DEPTH)
+    ) u_halo_port (
         .core_clk(core_clk),
         .port_rst_n(port_rst_n),
         .rst_n(core_rst_n),
@@ -60,8 +68,13 @@ module pia_top (
         .command_pop(command_pop),
         .answer_reserve(answer_reserve),
         .answer_credit(answer_credit),
+        .answer_slot(answer_slot),
         .answer_push(answer_push),
-        .answer_data(answer_data)
+        .answer_entry(answer_entry),
+        .answer_data(answer_data),
+        .position_answer_push(position_answer_push),
+        .position_answer_entry(position_answer_entry),
+        .position_answer(position_answer)
     );
 
     wire parameter_write;
@@ -105,7 +118,9 @@ module pia_top (
     wire [255:0] position_read_data;
     wire [511:0] force_read_data;
 
-    pia_sequencer u_sequencer (
+    pia_sequencer #(
+        .ANSWER_DEPTH(ANSWER_DEPTH)
+    ) u_sequencer (
         .core_clk(core_clk),
         .rst_n(core_rst_n),
         .command_valid(command_valid),
@@ -113,8 +128,13 @@ module pia_top (
         .command_pop(command_pop),
         .answer_reserve(answer_reserve),
         .answer_credit(answer_credit),
+        .answer_slot(answer_slot),
         .answer_push(answer_push),
+        .answer_entry(answer_entry),
         .answer_data(answer_data),
+        .position_answer_push(position_answer_push),
+        .position_answer_entry(position_answer_entry),
+        .position_answer(position_answer),
         .parameter_write(parameter_write),
         .parameter_select(parameter_select),
         .parameter_value(parameter_value),
