@@ -106,6 +106,47 @@ if {$clocks eq "propagated"} {
   puts "flat_timing: clocks are IDEAL, so skew and clock latency are not measured"
 }
 
+# every endpoint constrained. check_setup reports through sta's report stream, so the capture is
+# proved on a report that must name the clock before its silence is read as none found.
+sta::redirect_string_begin
+report_clock_properties
+set capture [sta::redirect_string_end]
+if {![string match "*core_clk*" $capture]} {
+  fail "the report stream could not be captured, so check_setup can't be read"
+}
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained_report [string trim [sta::redirect_string_end]]
+set unconstrained 0
+if {$unconstrained_report ne ""} {
+  if {![regexp {There (?:are|is) (\d+) unconstrained endpoints?} $unconstrained_report -> unconstrained]} {
+    fail "unparsed check_setup report: [lindex [split $unconstrained_report \n] 0]"
+  }
+  foreach line [lrange [split $unconstrained_report \n] 1 5] {
+    puts "flat_timing: unconstrained [string trim $line]"
+  }
+  lappend failures "$unconstrained unconstrained endpoints"
+}
+puts "flat_timing: $mode $corner unconstrained endpoints $unconstrained"
+
+# every register clocked
+set unclocked {}
+set registers [all_registers -clock_pins]
+foreach pin $registers {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9 || abs($early) > 1e9} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "flat_timing: $mode $corner registers [llength $registers], without a clock arrival [llength $unclocked]"
+if {[llength $unclocked] > 0} {
+  foreach name [lrange $unclocked 0 4] {
+    puts "flat_timing: unclocked $name"
+  }
+  lappend failures "[llength $unclocked] registers without a clock arrival"
+}
+
 # whole design
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
@@ -191,24 +232,106 @@ foreach {name direction in_pins} $hops {
   puts [format "flat_timing: %-8s %-5s %-28s %-28s" $name $direction {*}$columns]
 }
 
+# Scan hops in shift, by kind: each scan input and lockup latch input is one hop. A tile's
+# chain heads are found from its scan_in pins, and the top's flops after the array from the
+# last tile's scan_out pins.
+if {$mode eq "shift" && !$placed_trial} {
+  set kinds [list "inside tiles" "tile to tile" "top to tile" "tile to top" "inside top"]
+  set kind_of [dict create]
+  for {set k 0} {$k < 8} {incr k} {
+    set heads [get_fanout -from [get_pins [format {g_tile\[%d\].u_tile/scan_in*} $k]] -endpoints_only -flat]
+    if {[llength $heads] == 0} {
+      fail "no chain heads found after the scan inputs of tile $k"
+    }
+    foreach pin $heads {
+      dict set kind_of [get_full_name $pin] [expr {$k == 0 ? "top to tile" : "tile to tile"}]
+    }
+  }
+  set ends [get_fanout -from [get_pins {g_tile\[7\].u_tile/scan_out*}] -endpoints_only -flat]
+  if {[llength $ends] == 0} {
+    fail "no top flops found after the scan outputs of tile 7"
+  }
+  foreach pin $ends {
+    dict set kind_of [get_full_name $pin] "tile to top"
+  }
+  set hop_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SI"]
+  set lockup_pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ DLL*"] -filter "name == D"]
+  foreach kind $kinds {
+    dict set hops_by_kind $kind [dict create count 0 max {} min {}]
+  }
+  set untimed 0
+  foreach pin [concat $hop_pins $lockup_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $kind_of $name]} {
+      set kind [dict get $kind_of $name]
+    } elseif {[string match {g_tile\[[0-7]\].u_tile/*} $name]} {
+      set kind "inside tiles"
+    } else {
+      set kind "inside top"
+    }
+    dict with hops_by_kind $kind {
+      incr count
+      foreach delay {max min} {
+        set slack [get_property $pin slack_$delay]
+        if {![string is double -strict $slack] || abs($slack) > 1e9} {
+          incr untimed
+          if {$untimed <= 5} {
+            puts "flat_timing: untimed scan hop ($delay) at $name"
+          }
+          continue
+        }
+        set worst [set $delay]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set $delay [list $slack $name]
+        }
+      }
+    }
+  }
+  puts [format "flat_timing: %-13s %6s %-12s %-12s" "scan hops" count "setup (ps)" "hold (ps)"]
+  foreach kind $kinds {
+    set found [dict get $hops_by_kind $kind]
+    if {[dict get $found count] == 0} {
+      fail "no scan hops of the kind $kind"
+    }
+    set columns {}
+    foreach delay {max min} {
+      set worst [dict get $found $delay]
+      if {$worst eq ""} {
+        lappend columns "untimed"
+        continue
+      }
+      lappend columns [format "%.1f" [lindex $worst 0]]
+      if {[lindex $worst 0] < 0} {
+        lappend failures [format "scan hop %s %s slack %.1f ps at %s" $kind $delay {*}$worst]
+      }
+    }
+    puts [format "flat_timing: %-13s %6d %-12s %-12s" $kind [dict get $found count] {*}$columns]
+    foreach delay {max min} {
+      set worst [dict get $found $delay]
+      if {$worst ne ""} {
+        puts "flat_timing: worst $kind $delay at [lindex $worst 1]"
+      }
+    }
+  }
+  if {$untimed > 0} {
+    lappend failures "$untimed scan hop checks untimed"
+  }
+}
+
 # skew over every flop of the eight tiles, each at the midpoint of its early and late arrival
 if {$clocks eq "propagated"} {
   set earliest ""
   set latest ""
   set count 0
-  set unclocked 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     if {![string match {g_tile\[[0-7]\].u_tile/*} $name]} {
       continue
     }
-    # OpenSTA passes no edge through a clock gate whose SE is held at 1, so in shift the gated
-    # flops have no arrival and are counted apart
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9 || abs($early) > 1e9} {
-      incr unclocked
-      continue
+      fail "$name has no clock arrival, so the skew can't be taken"
     }
     set arrival [expr {($late + $early) / 2.0}]
     if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
@@ -226,14 +349,59 @@ if {$clocks eq "propagated"} {
   puts [format "flat_timing: tile flops %d, clock arrival %.1f to %.1f ps, skew %.1f ps (limit 100)" \
     $count [lindex $earliest 0] [lindex $latest 0] $skew]
   puts "flat_timing: earliest [lindex $earliest 1], latest [lindex $latest 1]"
-  if {$unclocked > 0} {
-    puts "flat_timing: $unclocked tile flops without a clock arrival, left out of the skew"
-    if {$mode eq "func"} {
-      lappend failures "$unclocked tile flops without a clock arrival"
-    }
-  }
   if {$skew > 100} {
     lappend failures [format "skew %.1f ps across the tiles" $skew]
+  }
+}
+
+# Delay from scan_en to every scan select and clock gate SE pin, for the time that core_clk
+# must stay stopped around a change of scan_en. The flops' case value is lifted for it.
+if {$mode eq "shift" && !$placed_trial} {
+  set select_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+  set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+  unset_case_analysis $select_pins
+  # ports carry no arrival in sta, so the delay counts from the input pins on the port's net
+  set port_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+  if {[llength $port_loads] == 0} {
+    fail "no input pin on the net of scan_en"
+  }
+  set port_late ""
+  set port_early ""
+  foreach pin $port_loads {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9 || abs($early) > 1e9} {
+      fail "[get_full_name $pin] on the net of scan_en has no arrival"
+    }
+    if {$port_late eq "" || $late < $port_late} {
+      set port_late $late
+    }
+    if {$port_early eq "" || $early < $port_early} {
+      set port_early $early
+    }
+  }
+  foreach {group pins} [list "scan select" $select_pins "clock gate SE" $gate_pins] {
+    set latest ""
+    set earliest ""
+    foreach pin $pins {
+      foreach edge {rise fall} {
+        set late [get_property $pin arrival_max_$edge]
+        set early [get_property $pin arrival_min_$edge]
+        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9 || abs($early) > 1e9} {
+          fail "[get_full_name $pin] has no arrival from scan_en"
+        }
+        set late [expr {$late - $port_late}]
+        set early [expr {$early - $port_early}]
+        if {$latest eq "" || $late > [lindex $latest 0]} {
+          set latest [list $late [get_full_name $pin]]
+        }
+        if {$earliest eq "" || $early < [lindex $earliest 0]} {
+          set earliest [list $early [get_full_name $pin]]
+        }
+      }
+    }
+    puts [format "flat_timing: scan_en to %s (%d pins) at %s: latest %.1f ps at %s, earliest %.1f ps" \
+      $group [llength $pins] $corner {*}$latest [lindex $earliest 0]]
   }
 }
 

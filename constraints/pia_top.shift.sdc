@@ -2,8 +2,11 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# scan shift is on in shift mode
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift is on in shift mode. The value is set on the flops' scan-select pins, not on
+# scan_en: held at the clock gates' SE it would pass no edge through them in OpenSTA, whose
+# arc from CLK to GCLK carries the condition ENA + !ENA * SE, and leave the gated flops
+# unclocked. The gates' SE keeps its clock-gating check against the shift clock.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
 
 source [file join [file dirname [info script]] pia_top.sdc]
 

@@ -88,6 +88,22 @@ foreach {name direction in_pins} $hops {
   }
 }
 
+# every scan input check and scan output arc of each tile in shift
+if {$mode eq "shift"} {
+  for {set k 0} {$k < 8} {incr k} {
+    foreach pin [get_pins [format {g_tile\[%d\].u_tile/scan_in*} $k]] {
+      foreach delay {max min} {
+        worst_path "tile $k [regsub {^.*/} [get_full_name $pin] {}]" $delay [list $into $pin]
+      }
+    }
+    foreach pin [get_pins [format {g_tile\[%d\].u_tile/scan_out*} $k]] {
+      foreach delay {max min} {
+        worst_path "tile $k [regsub {^.*/} [get_full_name $pin] {}]" $delay [list -through $pin]
+      }
+    }
+  }
+}
+
 # ports, the worst bit of each bus
 set buses {}
 foreach port [get_ports *] {
