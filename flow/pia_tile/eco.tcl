@@ -4,13 +4,15 @@ source flow/pia_tile/band.tcl
 
 # the port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
-open_stage 6_final
-set_propagated_clock [all_clocks]
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-
-# slack and slew are judged on the final stage's extraction of the same database
+# Slack and slew are judged on the final stage's extraction of the same database. It is read
+# ahead of the SDC, which picks the port budgets' reference register from the clock arrivals.
+read_libraries
+read_db $build/6_final.odb
 read_spef -corner slow $build/views/pia_tile.spef
 read_spef -corner fast $build/views/pia_tile.spef
+setup_stage
+set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 report_stage 7_eco_start
 
 # with both corners in one session the port budgets come out about 2 ps better for hold and

@@ -10,14 +10,11 @@ set tile_views build/pia_tile/timing
 
 # the port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
-open_top_corners 6_final
+# slack and slew are judged on the final stage's extraction of the same database
+open_top_corners 6_final $build/6_final.spef
 free_scan_enable
 set_propagated_clock [all_clocks]
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-
-# slack and slew are judged on the final stage's extraction of the same database
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
 report_stage 7_eco_start
 
 # Both corners in one session read the tile's port budgets a few ps away from sign-off,

@@ -11,11 +11,9 @@ source flow/pia_top/eco_slew.tcl
 # the tile's model with derated input checks, as in the first session
 set tile_views build/pia_tile/timing
 set ::clock_tree_built 1
-open_top_corners 7_eco_route
+open_top_corners 7_eco_route $build/7_eco_route.spef
 free_scan_enable
 set_propagated_clock [all_clocks]
-read_spef -corner slow $build/7_eco_route.spef
-read_spef -corner fast $build/7_eco_route.spef
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_target 10.0
 set setup_target 10.0
