@@ -255,11 +255,16 @@ pass through a few gates into registers, and ``halo_out_ready`` also enables the
 output data registers. The node may drive both from its own logic within its 400 ps.
 
 A two-entry buffer behind the input register lets the port take a flit in every cycle
-while commands keep draining. A ``PASS``, ``CLEAR`` or ``FEVAL`` holds ``halo_in_ready``
-low from the cycle after its acceptance until its ``DONE`` flit has been taken, and at
-most two answers wait in the block before the commands that answer stall. The node must
-therefore take answers without waiting for ``halo_in_ready``, or the port can never
-proceed. Reads are separate commands, so a slow ``halo_out_ready`` delays a pass only at
+while commands keep draining. ``READ`` and ``RPOS`` are taken one a cycle in any mix,
+and their answers leave in command order, one a cycle. A ``READ`` is answered 8 cycles
+after its acceptance and an ``RPOS`` 6 cycles after, a ``READ`` later when a write to its
+bank is still under way. Each answering command reserves an entry of a seven-entry answer
+store when it is dispatched, so the block holds at most eight answers, seven in the store
+and one in the output register. While no answer is taken, the port still takes up to ten
+answering flits (eight dispatched and two in the input buffer) before ``halo_in_ready``
+falls. A ``PASS``, ``CLEAR`` or ``FEVAL`` holds ``halo_in_ready`` low from the cycle after
+its acceptance until its ``DONE`` flit has been taken. The node must therefore take
+answers without waiting for ``halo_in_ready``, or the port can never proceed. Reads are separate commands, so a slow ``halo_out_ready`` delays a pass only at
 its ``DONE``.
 
 Mesh channel
@@ -316,8 +321,9 @@ first edge that samples ``rst_n`` high.
      - the last flop of each chain, known from the second edge of reset
      - the same, without function in the functional mode
 
-Every command that was not answered before reset is lost. Reset clears every valid bit,
-state machine, counter and parameter. It keeps the SRAM contents, the tile tables and the
+A command is lost if reset comes before it has run. A write into the SRAMs has run once a
+command accepted after it has been answered. A later one may be lost or partly done.
+Reset clears every valid bit, state machine, counter and parameter. It keeps the SRAM contents, the tile tables and the
 range table, but a command that was running may have written part of them, so after a
 reset the software must write the parameters, the tables and the range table again and
 issue ``CLEAR`` before the next pass. The bench checks these rules (``+test=reset``, with a

@@ -472,7 +472,9 @@ Throughput
 
 A batch of R ≥ 22 records takes 8·R cycles for 32·R pair slots, which is four pairs a
 cycle. Fill and drain are the same for every pass, so the rate between passes of B and of
-2·B batches with the same ranges is the sustained rate.
+2·B batches with the same ranges is the sustained rate. A ``PASS`` starts once every
+earlier command has completed. Its ``DONE`` is then offered 306 + 8·Σ max(R\ :sub:`b`, 22)
+cycles after the ``PASS`` was taken.
 
 Top level
 =========
@@ -561,6 +563,14 @@ F′ values, and a ``WFTAB`` sent straight after ``FEVAL`` takes effect only in 
 ``FEVAL``. An assertion
 in the halo port checks that no flit is taken while one of the three long commands runs.
 
+When no earlier command is still running, ``CLEAR`` offers its ``DONE`` 1,290 cycles after
+it is taken (up to 1,295 behind writes), and ``FEVAL`` between 14 + 3.5·``n_local`` and
+28 + 3.5·``n_local`` cycles after (137 cycles at 32 atoms, 3,612 at 1,024). ``READ`` and
+``RPOS`` are taken one a cycle in any mix and answered 8 and 6 cycles after they are taken.
+``ADDRHO``, ``ADDFORCE`` and ``WFPRIME`` each read and write one single-port bank, so they
+are taken about one every 1.2 cycles with the banks in turn and one every two cycles on one
+bank.
+
 An ``n_local`` above 1024 is taken as 1024, and parameter selects above 3 are ignored.
 A ``CUTOFF`` item always carries the current values of both ``rc2`` and ``tab_shift``.
 
@@ -588,6 +598,8 @@ A ``CUTOFF`` item always carries the current values of both ``rc2`` and ``tab_sh
      - 11 (0 to 1024)
      - 0
 
+``tab_shift`` and ``fp_shift`` take bits 2:0 of the value.
+
 .. list-table:: Answers
    :header-rows: 1
 
@@ -614,9 +626,11 @@ The range table holds 64 entries. A pass walks it from entry 0: batch 0 takes en
 to and including the first with ``last`` set, batch 1 the following ones, and so on. The
 walk wraps from entry 63 to entry 0, and a batch ends after 64 entries even where none
 has ``last`` set. A batch streams its ranges in entry order and each range from low to
-high. A range whose high index is below its low one streams nothing. A run of more than
-about seven empty ranges can leave a frame without a record, which lengthens the batch
-without changing its results.
+high. A range whose high index is below its low one streams nothing. The walk takes two
+cycles for each entry and one for each index, and keeps up to eight records queued ahead of
+the frames. A run of empty ranges leaves frames without a record only once it outlasts that
+queue, one frame for every four entries more. This lengthens the batch without changing its
+results.
 
 Memories
 --------
