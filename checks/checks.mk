@@ -18,7 +18,8 @@ CHECK_TOP_SPEF ?= build/pia_top/7_eco.spef
 CHECK_TOP_CHAINS ?= build/pia_top/scan_chains.txt
 
 .PHONY: own-checks check-four_state check-floorplan check-slvt_share check-mesh_latency check-flat_timing \
-	check-flat_timing-placed check-scan_shift check-scan_shift-tile check-scan_shift-top
+	check-flat_timing-placed check-scan_shift check-scan_shift-tile check-scan_shift-top \
+	check-scan_shift-stand_in
 
 own-checks: check-four_state check-floorplan check-slvt_share check-mesh_latency check-flat_timing check-scan_shift
 
@@ -69,17 +70,24 @@ check-flat_timing-placed:
 	  || status=1; \
 	done; exit $${status:-0}
 
-check-scan_shift: check-scan_shift-tile check-scan_shift-top
+check-scan_shift: check-scan_shift-tile check-scan_shift-top check-scan_shift-stand_in
 
 check-scan_shift-tile:
 	python3 checks/scan_shift.py --top pia_tile --netlist $(CHECK_TILE_NETLIST) \
 		--chains $(CHECK_TILE_CHAINS) --out $(CHECKS)/scan_shift/pia_tile
 
-# Icarus takes about three hours through the top's chains, Verilator about twenty minutes
+# Each tile instance is simulated as one shift register per tile chain, because Icarus takes
+# about three hours through eight tile netlists. The tile check shifts the tile's own flops.
 check-scan_shift-top:
-	python3 checks/scan_shift.py --top pia_top --simulator verilator --jobs $(CHECK_THREADS) --netlist $(CHECK_TOP_NETLIST) \
+	python3 checks/scan_shift.py --top pia_top --netlist $(CHECK_TOP_NETLIST) \
 		--chains $(CHECK_TOP_CHAINS) --out $(CHECKS)/scan_shift/pia_top \
-		--extra $(CHECK_TILE_NETLIST) sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeram_32x46.v
+		--stand-in pia_tile --stand-in-netlist $(CHECK_TILE_NETLIST) --stand-in-chains $(CHECK_TILE_CHAINS) \
+		--extra sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeram_32x46.v
+
+# the tile's stand-in against its netlist, sample for sample
+check-scan_shift-stand_in:
+	python3 checks/scan_shift.py --top pia_tile --netlist $(CHECK_TILE_NETLIST) \
+		--chains $(CHECK_TILE_CHAINS) --out $(CHECKS)/scan_shift/pia_tile_stand_in --cross-check
 
 .PHONY: FORCE
 FORCE:
