@@ -354,13 +354,44 @@ if {$clocks eq "propagated"} {
   }
 }
 
-# Delay from scan_en to every scan select and clock gate SE pin, for the time that core_clk
-# must stay stopped around a change of scan_en. The flops' case value is lifted for it.
+# Delay from scan_en to every scan-select and clock gate SE pin, for the time that core_clk
+# must stay stopped around a change of scan_en. Ports carry no arrival in sta, so it counts
+# from the input pins on the port's net. Those and the gates are read before the flops' case
+# value is lifted.
+proc arrival_pair {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  foreach value [list $late $early [get_property $pin arrival_max_fall] [get_property $pin arrival_min_fall]] {
+    if {![string is double -strict $value] || abs($value) > 1e9} {
+      fail "[get_full_name $pin] has no arrival from scan_en"
+    }
+  }
+  return [list [expr {max($late, [get_property $pin arrival_max_fall])}] \
+    [expr {min($early, [get_property $pin arrival_min_fall])}]]
+}
+
+proc scan_enable_spread {group pins port_late port_early} {
+  set latest ""
+  set earliest ""
+  foreach pin $pins {
+    lassign [arrival_pair $pin] late early
+    set late [expr {$late - $port_late}]
+    set early [expr {$early - $port_early}]
+    if {$latest eq "" || $late > [lindex $latest 0]} {
+      set latest [list $late [get_full_name $pin]]
+    }
+    if {$earliest eq "" || $early < [lindex $earliest 0]} {
+      set earliest [list $early [get_full_name $pin]]
+    }
+  }
+  puts [format "flat_timing: scan_en to %s (%d pins) at %s: latest %.1f ps at %s, earliest %.1f ps" \
+    $group [llength $pins] $::corner {*}$latest [lindex $earliest 0]]
+}
+
 if {$mode eq "shift" && !$placed_trial} {
-  set select_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
-  set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
-  unset_case_analysis $select_pins
-  # ports carry no arrival in sta, so the delay counts from the input pins on the port's net
+  # sta reads a pin's arrival only as far as the last full search went
+  worst_slack -max
+  worst_slack -min
   set port_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
   if {[llength $port_loads] == 0} {
     fail "no input pin on the net of scan_en"
@@ -368,11 +399,7 @@ if {$mode eq "shift" && !$placed_trial} {
   set port_late ""
   set port_early ""
   foreach pin $port_loads {
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9 || abs($early) > 1e9} {
-      fail "[get_full_name $pin] on the net of scan_en has no arrival"
-    }
+    lassign [arrival_pair $pin] late early
     if {$port_late eq "" || $late < $port_late} {
       set port_late $late
     }
@@ -380,29 +407,16 @@ if {$mode eq "shift" && !$placed_trial} {
       set port_early $early
     }
   }
-  foreach {group pins} [list "scan select" $select_pins "clock gate SE" $gate_pins] {
-    set latest ""
-    set earliest ""
-    foreach pin $pins {
-      foreach edge {rise fall} {
-        set late [get_property $pin arrival_max_$edge]
-        set early [get_property $pin arrival_min_$edge]
-        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9 || abs($early) > 1e9} {
-          fail "[get_full_name $pin] has no arrival from scan_en"
-        }
-        set late [expr {$late - $port_late}]
-        set early [expr {$early - $port_early}]
-        if {$latest eq "" || $late > [lindex $latest 0]} {
-          set latest [list $late [get_full_name $pin]]
-        }
-        if {$earliest eq "" || $early < [lindex $earliest 0]} {
-          set earliest [list $early [get_full_name $pin]]
-        }
-      }
-    }
-    puts [format "flat_timing: scan_en to %s (%d pins) at %s: latest %.1f ps at %s, earliest %.1f ps" \
-      $group [llength $pins] $corner {*}$latest [lindex $earliest 0]]
+  set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+  if {[llength $gate_pins] == 0} {
+    fail "no clock gate SE pins"
   }
+  scan_enable_spread "clock gate SE" $gate_pins $port_late $port_early
+  set select_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+  unset_case_analysis $select_pins
+  worst_slack -max
+  worst_slack -min
+  scan_enable_spread "scan select" $select_pins $port_late $port_early
 }
 
 if {[llength $failures] > 0} {
