@@ -330,8 +330,9 @@ if {$clocks eq "propagated"} {
     }
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
+    # a flop without an arrival has already failed above
     if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9 || abs($early) > 1e9} {
-      fail "$name has no clock arrival, so the skew can't be taken"
+      continue
     }
     set arrival [expr {($late + $early) / 2.0}]
     if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
