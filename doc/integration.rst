@@ -366,13 +366,54 @@ length is odd returns its input inverted.
 ``make handoff`` writes the chains to ``build/handoff/pia_top/pia_top_scan_chains.tsv``
 and their order, cell by cell, to ``pia_top_scan_order.tsv``.
 
-In scan shift, ``scan_en`` is held at 1, ``core_clk`` runs at 100 MHz or slower, and every
-port has 2,500 ps of input and output delay. In the functional mode ``scan_en`` is held at
-0. Both modes hold it constant, so its own transitions are timed in neither, and it must be
-switched while ``core_clk`` is stopped. ``scan_en`` is also the test enable of every clock
-gate in the tiles, which are open throughout shift. On the ECO stage,
-shift met setup with +4,660.9 ps at SS and hold with +5.6 ps at FF in sign-off
-(``runs/018``), and the scan shift simulation passed every chain on the ECO netlist.
+In scan shift, ``scan_en`` is at 1, ``core_clk`` runs at 100 MHz or slower, and every port
+has 2,500 ps of input and output delay. ``scan_en`` drives the scan-select pin of every
+scan flop and the test enable of the 40 clock gates in the tiles, which are open throughout
+shift. The shift SDC holds the flops' scan-select pins at 1 rather than ``scan_en`` itself,
+because a clock gate whose test enable is held at 1 passes no clock edge in OpenSTA, and
+its flops would go untimed. The gates' test enable keeps its clock-gating check. In the
+functional mode ``scan_en`` is held at 0.
+
+The transitions of ``scan_en`` are timed in neither mode, so it must be switched while
+``core_clk`` is stopped. At SS it reaches the scan-select pins 0.14 to 2.92 ns after its
+port, and the clock gates by 2.51 ns, while ``core_clk`` reaches the flops 0.49 to 0.55 ns
+after its own port (flat timing of ``runs/020``). ``core_clk`` must therefore stay stopped
+for at least 1 ns before a change of ``scan_en`` and at least 3.5 ns after it.
+
+Shift timing covers every register: flat timing in shift at SS and FF finds no
+unconstrained endpoint and no register without a clock arrival, and times every scan hop.
+
+.. list-table:: Scan hops in shift (flat timing, ``runs/020``)
+   :header-rows: 1
+
+   * - kind
+     - hops
+     - worst setup at SS (ps)
+     - worst hold at SS (ps)
+   * - inside a tile
+     - 39,008
+     - +4,853.3
+     - +22.1
+   * - tile to tile
+     - 28
+     - +4,674.3
+     - +5,083.6
+   * - top to tile 0
+     - 4
+     - +7,085.1
+     - +142.0
+   * - tile 7 to top
+     - 4
+     - +4,764.4
+     - +5,099.5
+   * - inside the top
+     - 7,006
+     - +7,167.0
+     - +25.9
+
+The hops from a tile's lockup latch hold half a shift period. The scan shift simulation
+flushes every chain of the top with the tiles as stand-ins of their chains and every chain
+of the tile netlist (``checks/README.rst``).
 
 Power
 =====
@@ -482,11 +523,13 @@ of the tile differ by 9 to 15 ps at SS, so one library cannot serve both analyse
 These libraries are made with ``scan_en`` free, so that they keep the scan arcs, and the
 top's sign-off reads them in both modes. For the scan shift mode ``make handoff`` also
 writes ``pia_tile_shift_CORNER.lib`` and ``pia_tile_shift_CORNER_min.lib``, made the same
-way with the shift clock of 10 ns and ``scan_en`` held at 1 (``flow/handoff/liberty_shift.tcl``,
-``flow/handoff/views_shift.sdc``). Read in shift, the functional libraries give hold on the
-scan hops between tiles about 12 ps and setup at ``scan_in`` 19 ps pessimistic against flat
-timing of the same database; the shift libraries agree with it within 3.5 ps. A timer that
-analyses the shift mode reads the shift libraries.
+way with the shift clock of 10 ns and the flops' scan-select pins held at 1, as in the
+shift SDC (``flow/handoff/liberty_shift.tcl``, ``flow/handoff/views_shift.sdc``). Read in
+shift, the functional libraries give hold on the scan hops between tiles about 12 ps and
+setup at ``scan_in`` 19 ps pessimistic against flat timing of the same database
+(``runs/019``). A timer that analyses the shift mode reads the shift libraries. The
+read-back compares every ``scan_in`` check and ``scan_out`` arc of each tile instance in
+shift with flat timing's path.
 
 The arcs of ``write_timing_model`` are replaced by tables measured on the routed tile
 (``flow/handoff/input_checks.tcl``, ``flow/handoff/output_arcs.tcl``,

@@ -197,3 +197,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - layout, netlist and GDS read-back PASS at both levels; model against flat timing within 3.6 ps on 90 paths in each of func and shift at SS and FF (shift SS 19.4 ps apart with the functional model)
      - n/a
+   * - ``020_answer_store_shift_timing``
+     - tile, top
+     - both levels from an empty build folder with the answer store (``6a1cc4e``), the shift constraints on the scan-select pins (``508a19c``) and the ECO's SPEF read first (``46a6df1``); stages at several commits, checks by hand
+     - tile +8.5 (sign-off); top -4.1 (flow, first ECO session)
+     - 0
+     - tile +7.7 (sign-off); top -1.3 (flow, first ECO session)
+     - 0
+     - tile 0, sign-off passes but ``record`` (power 13.381 against 13.107 mW); top main route 0 after a first pass of 11,912; flat timing in shift SS 0 unconstrained endpoints on the final-stage netlist
+     - tile 5,690.9

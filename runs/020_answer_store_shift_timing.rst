@@ -1,0 +1,214 @@
+=====================================================================
+020: answer store, shift timing of the gated flops, top scan shift
+=====================================================================
+
+Both levels built from an empty build folder in ``/work/main`` on 15 cores: the tile's
+flow at commit ``4410c5a`` with the tile's ECO script of ``46a6df1`` (the tile's RTL and
+every other tile stage input are the same at both), then the top from its synthesis at
+``6a1cc4e`` with the ECO scripts of ``46a6df1``, and both sign-off runs with the
+constraints of ``508a19c``. This is not a release run: its stages ran at several commits,
+and the own checks and the hand-off ran by hand after the sign-off runs. Nothing generated
+here is committed.
+
+Halo port rate
+==============
+
+The locked bench never offers ``READ`` or ``RPOS`` back to back, so it passed while the
+port took them at a quarter of its rate. The new ``tb/pia_rate_tb.sv`` offers them back to
+back with ``halo_out_ready`` high and with random stalls, and checks every answer against a
+model of the memories kept in the bench. On the RTL of ``4410c5a`` (``+lenient`` prints the
+figures instead of stopping at the first refusal):
+
+.. code-block:: text
+
+   BENCH FAIL flit a0000000000000280000000000000000 refused in a back-to-back block (test rate, seed 1, cycle 2443)
+   reads back to back: 200 flits taken in 788 cycles, 588 cycles refused
+   positions back to back: 200 flits taken in 592 cycles, 392 cycles refused
+   alternating back to back: 64 flits taken in 309 cycles, 245 cycles refused
+
+Cause: the port's credit allowed two answering commands in flight, and a ``READ`` holds
+its credit for seven cycles from dispatch to the output register; the sequencer also kept
+``READ`` and ``RPOS`` from overlapping because they answer after different latencies.
+Fix (``6a1cc4e``): a seven-entry answer store in the port, reserved in command order at
+dispatch and written by each source at the entry it owes, and the one-source rule removed.
+Seven entries cover the ``READ`` loop of seven cycles; with six, 200 ``READ`` took 232
+cycles. After the fix:
+
+.. code-block:: text
+
+   reads back to back: 200 flits taken in 200 cycles, 0 cycles refused, last answer taken 207 cycles after the first flit
+   positions back to back: 200 flits taken in 200 cycles, 0 cycles refused, last answer taken 205 cycles after the first flit
+   alternating back to back: 64 flits taken in 64 cycles, 0 cycles refused, last answer taken 71 cycles after the first flit
+   mixed back to back: 200 flits taken in 200 cycles, 0 cycles refused, last answer taken 207 cycles after the first flit
+   4045 flits taken, 1755 answers checked, 7709 cycles
+   BENCH PASS
+
+The function checks of both levels (``lock``, ``design``, ``bench``, ``coverage``,
+``mutants``) pass at ``6a1cc4e``: the top's lines 915 of 917 and branches 448 of 449,
+mutants 27 of 30 with the three survivors listed in ``tb/README.rst``, control mutants 20
+of 20. The top's synthesis grew from 36,105 to 40,119 standard cells; the halo port and the
+sequencer are no longer kept as modules in that netlist, so ``doc/spec.rst`` counts them in
+the ``pia_top`` row.
+
+Shift timing of the gated flops
+===============================
+
+OpenSTA evaluates the ASAP7 clock gate's arc from CLK to GCLK under its condition
+``(ENA) + (!ENA * SE)``, and with ``scan_en`` held at 1 by case analysis it passes no edge
+through the gate, so the 1.0 shift constraints left every flop behind the five clock gates
+of a tile unclocked. On the tile's global-routed database of this build (kit Liberty, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift constraints
+     - ``check_setup`` unconstrained endpoints
+     - SI pins without a timed hold path
+     - clock pins without an arrival
+   * - 1.0 (``set_case_analysis 1`` on ``scan_en``)
+     - 2,520
+     - 2,936 of 4,876
+     - 2,520 of 4,876
+   * - ``508a19c`` (on the flops' SE pins)
+     - 0
+     - 0 of 4,876
+     - 0 of 4,876
+
+Fix (``508a19c``): the shift value is set on the scan-select pins of the scan flops, and
+the clock gates' SE stays free under its clock-gating check. The tile's shift model
+(``flow/handoff/views_shift.sdc``) takes the same form. The tile's sign-off passes ``sdc``
+(20 of 20), ``constrained`` (19 of 19), ``exceptions`` and ``clocks`` with it.
+
+Top scan shift
+==============
+
+The 1.0 release run stopped in the top's scan shift compile:
+``%Error: Internal Error: ../V3TSP.cpp:355: No unmarked edges found in tour`` (Verilator
+5.046). The check now runs in Icarus (``45b72a2``) with each tile instance replaced by a
+stand-in of its four chains, made from the tile's chain listing and netlist, and a
+cross-check runs the stand-in against the tile's netlist sample for sample. On a
+scan-stitched top netlist of this RTL (placed, before the tree):
+
+.. code-block:: text
+
+   scan_shift: chain 0 scan_in[0] -> scan_out[0]: 9753 flops, inverting, 200 bits compared, 0 wrong
+   scan_shift: chain 4 scan_in[4] -> scan_out[4]: 3122 flops, not inverting, 6831 bits compared, 0 wrong
+   scan_shift: chain 5 scan_in[5] -> scan_out[5]: 3122 flops, not inverting, 6831 bits compared, 0 wrong
+   scan_shift: PASS
+
+It failed as it should on a top chain listing with chain 4 two flops short (3,464 wrong
+bits), on a tile listing with chain 1's polarity wrong (refused when read), on a tile
+chain length of 1,217 in the stand-in (51 wrong bits) and on a top netlist with one SI pin
+moved (3,422 wrong bits). The cross-check failed on a tile netlist with one SI pin moved
+(200 of 200 bits of chain 2 wrong).
+
+The same check in flat timing, on the top's final-stage netlist (``6_final.v``) with the
+1.0 shift SDC in place of the committed one, fails as it should:
+
+.. code-block:: text
+
+   flat_timing: unconstrained g_tile[0].u_tile/accumulate/add_target[2]$_DFF_P_/SI
+   flat_timing: shift SS unconstrained endpoints 20160
+   flat_timing: shift SS registers 46059, without a clock arrival 20160
+   flat_timing: unclocked g_tile[0].u_tile/home[0].atom.fprime[0]$_DFFE_PP_/CLK
+   flat_timing: FAIL: g_tile[0].u_tile/home[0].atom.fprime[0]$_DFFE_PP_/CLK has no clock arrival, so the skew can't be taken
+
+That run stopped at the skew; since ``54f1494`` such a flop is left out of the skew and
+every failure is listed. With the committed SDC on the same netlist (shift, SS):
+
+.. code-block:: text
+
+   flat_timing: shift SS unconstrained endpoints 0
+   flat_timing: shift SS registers 46059, without a clock arrival 0
+   flat_timing: shift SS setup WNS 4674.3 ps TNS 0.0 ps
+   flat_timing: shift SS hold WNS 19.3 ps TNS 0.0 ps
+   flat_timing: scan hops      count setup (ps)   hold (ps)
+   flat_timing: inside tiles   39008 4853.3       22.1
+   flat_timing: tile to tile      28 4674.3       5083.6
+   flat_timing: top to tile        4 7085.1       142.0
+   flat_timing: tile to top        4 4764.4       5099.5
+   flat_timing: inside top      7006 7167.0       25.9
+   flat_timing: tile flops 39008, clock arrival 493.9 to 551.7 ps, skew 57.7 ps (limit 100)
+   flat_timing: scan_en to clock gate SE (40 pins) at SS: latest 2506.3 ps at g_tile[0].u_tile/table_bank[0].gate.icg/SE, earliest 991.9 ps
+   flat_timing: scan_en to scan select (46018 pins) at SS: latest 2921.4 ps at g_tile[0].u_tile/home[0].atom.position[13]$_DFFE_PP_/SE, earliest 143.2 ps
+   flat_timing: PASS
+
+The lockup latch at the end of each tile chain launches on the falling edge, so the hops
+between tiles and into the top's end flops hold half a shift period. ``scan_en`` reaches
+its last scan-select pin 2.92 ns after its port at SS, because the flow gives its tree four
+cycles; ``doc/integration.rst`` derives from these figures how long ``core_clk`` must stay
+stopped around a change of ``scan_en``.
+
+Tile
+====
+
+The tile's flow ran at 8 threads from 20:59 to 23:05 UTC beside other work. Its ECO, which
+now reads its SPEF before the SDC, started at +12.4 ps setup and -7.6 ps hold (FF) and
+mended the hold with 4 delay cells. Sign-off at the release bars:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  slack        30 of 30 items passed
+   FAIL  record       14 of 15 items passed
+   SIGNOFF FAIL pia_tile (not signed off): 27 passed; failed: record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``runs/018``
+     - this run
+   * - setup, func SS
+     - +8.561 ps
+     - +8.483 ps (``scan_in[1]`` to ``link.in_data[12]``)
+   * - hold, func and shift FF
+     - +7.845 ps
+     - +7.680 ps (``scan_in[2]`` to a table-bank flop)
+   * - setup, shift SS
+     - 
+     - +4,832 ps (``home[4].atom.index[8]`` to ``scan_lockup_3``)
+   * - power
+     - 13.107 mW
+     - 13.381 mW
+
+``record`` fails on the power alone: the tile's activity comes from the top's bench, whose
+reads now run at the port's full rate. The record is written again once the top signs off.
+The tile's hand-off views, with the shift models made from the new shift SDC, passed the
+layout, netlist and GDS read-back (``make handoff-check-tile``). The tile's own checks
+passed: four-state, mesh latency, the tile's scan shift (Icarus) and the stand-in's
+cross-check.
+
+Top
+===
+
+.. list-table:: Flow stages (the flow's own report, both corners in one session)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS at SS (ps)
+     - hold WNS at FF (ps)
+   * - tree and repair
+     - +7.7 / 0
+     - +10.0
+   * - global route, before repair
+     - -194.5 / -127,282
+     - -17.8
+   * - global route
+     - -83.9 / -6,101
+     - -5.8
+   * - final
+     - -48.7 / -1,587
+     - -9.8
+   * - ECO, first session
+     - -4.1 / -4.1
+     - -1.3
+
+The main route started at 11,912 violations (9,198 in ``runs/018``) and ended at 0. The
+final stage placed 48,907 cells at 53% utilization. After the first ECO session the worst
+setup is ``u_collector/r1_word[59]`` (-4.1 ps) and the worst hold two write-data pins of
+the first force bank's SRAM (-1.3 ps), where the SRAM's typical-only view carries the
+doubled derate.

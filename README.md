@@ -29,6 +29,35 @@ commits change only the hand-off scripts and the documents: at commit `43d7cd2` 
 stage of that build still matched its inputs ("stamps: 46 of 46 targets match"), and
 `make handoff` built the hand-off views from it (`runs/019`).
 
+## Release 1.0.1, in progress
+
+Release 1.0.1 takes three changes to the design and its checks, all committed: the halo
+port takes `READ` and `RPOS` one a cycle in any mix (`6a1cc4e`), the shift constraints
+clock every register with the kit's Liberty (`508a19c`), and the top's scan shift
+simulation runs in Icarus with the tiles as stand-ins of their chains (`45b72a2`); the ECO
+sessions also pick the port budgets' reference register on their SPEF (`46a6df1`).
+`runs/020` built both levels with them from an empty build folder, but at several commits
+and with the checks run by hand, so it is not the release run. Its state when this README was written:
+
+* `pia_tile`: every sign-off check passes but `record`, whose power figure (13.381 mW) is
+  2.1% above the recorded 13.107 mW because the top's bench now reads at the full rate;
+  setup +8.5 ps (func SS), hold +7.7 ps (FF), and in shift with every flop clocked hold
+  +7.7 ps at FF. The tile's hand-off views, shift models included, pass their read-back.
+* `pia_top`: built again from synthesis (40,119 standard cells, 48,907 placed at 53%
+  utilization) and routed to 0 violations; after its first ECO session the flow reads
+  -4.1 ps of setup (SS) and -1.3 ps of hold (FF, at an SRAM's write data). Its second ECO
+  session and its sign-off had not finished.
+* Own checks: four-state, mesh latency, the tile's scan shift and the stand-in's
+  cross-check pass. Flat timing in shift at SS passes on the top's final-stage netlist
+  with every register clocked, and fails on it with the 1.0 shift SDC (20,160
+  unconstrained endpoints). Flat timing on the ECO netlist and the top's scan shift
+  simulation on it had not run.
+
+Still to do for 1.0.1: the sign-off record of both levels for the new power and size, the
+top's sign-off if it is not yet passing, and one `make signoff` from an empty build folder
+at one commit, followed by `make handoff` and `make -k handoff-check`. Until then release
+1.0 below is the signed-off design, and its figures stand in the table.
+
 ## Targets and results
 
 Each figure names the run that made it. `runs/018` is the release run above; every figure
@@ -88,9 +117,17 @@ Open, and listed here rather than mended:
 * The SRAMs have typical-only timing views and no layout in the kit: paths that touch them
   carry twice the derate, their power and the top's static drop are estimates, and the
   GDS holds them as empty cells.
-* The ECO sessions read the port budgets from the register that the SDC picks before
-  their SPEF is loaded, and sign-off after: the second session's report reads -0.9 ps of
-  hold at `halo_in_data[125]` where sign-off reads +5.6 ps (`runs/017`, `runs/018`).
+* In release 1.0 the ECO sessions read the port budgets from the register that the SDC
+  picks before their SPEF is loaded, and sign-off after: the second session's report reads
+  -0.9 ps of hold at `halo_in_data[125]` where sign-off reads +5.6 ps (`runs/017`,
+  `runs/018`). Commit `46a6df1` reads the SPEF first; its effect is measured in `runs/020`.
+* In release 1.0 the shift constraints held `scan_en` at 1, and OpenSTA then passes no
+  edge through a tile clock gate, so the shift timing of the project's own scripts and of
+  the hand-off's shift models left the 2,520 flops behind the gates of each tile untimed.
+  Sign-off's own shift checks timed them. Commit `508a19c` mends the constraints.
+* The top's scan shift simulation of release 1.0 ran in Verilator 5, which stops on a
+  fresh top netlist with an internal error (`V3TSP.cpp:355`), so a `make signoff` from an
+  empty build at `4410c5a` ended with status 2. It runs in Icarus from `45b72a2`.
 * Sign-off's DRC deck ran on 36 of the tile's 96 windows and 357 of the top's 1,782; its
   equivalence checks compare with `scan_en` = 0 only, and leave the compare points above to
   random simulation.
@@ -105,11 +142,14 @@ Open, and listed here rather than mended:
 
 ## RTL freeze
 
-The RTL of both levels is frozen at commit `7ff908d`. It passes every bench run at both
-levels, with 99.8% line and 99.8% branch coverage at the top, and 99.2% and 99.1% at the
-tile by the array bench alone, 100% of both with the tile-alone bench (the `limits` and
-`tile_saturate` runs, `tb/README.rst`). Later RTL changes need a reason from a report, a review case or a failing test, and
-are made as ECOs (`flow/pia_tile/eco.tcl` shows the form of the layout side).
+The RTL of both levels was frozen at commit `7ff908d` for release 1.0. The top's RTL has
+changed once since, at commit `6a1cc4e`, because the halo port took `READ` and `RPOS` at a
+quarter of its rate (a failing test in `tb/pia_rate_tb.sv`). The change adds a seven-entry
+answer store and 821 flops, and the top is built again from its RTL rather than patched
+on its routed database. The tile's RTL is unchanged. Both levels pass every bench
+run, with 99.8% line and 99.8% branch coverage at the top, and 99.2% and 99.1% at the tile
+by the array bench alone, 100% of both with the tile-alone bench (the `limits` and
+`tile_saturate` runs, `tb/README.rst`).
 
 ## Tools
 
