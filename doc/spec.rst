@@ -795,23 +795,24 @@ The specification estimates 28,000 cells a tile and 13,000 for the top's own log
      - placed and routed
    * - ``pia_tile``
      - 28,000
-     - 40,452 (``runs/009``, as in ``runs/006``)
-     - 44,600 (``runs/006``)
+     - 40,452
+     - 44,600 (64.1% utilization)
    * - ``pia_top``, own logic
      - 13,000
-     - 36,105 standard cells, with nine SRAMs and eight tile instances besides
-     - 42,731 (``runs/010``, from the earlier netlist of 35,516 cells)
+     - 40,119 standard cells, with nine SRAMs and eight tile instances besides
+     - TOP_PLACED
    * - array
      - about 237,000
-     - 8 · 40,452 + 36,105 = 359,721
-     - about 400,000
+     - 8 · 40,452 + 40,119 = 363,735
+     - ARRAY_PLACED
 
-The top's figure at synthesis comes from the netlist that keeps every register apart and
-under its RTL name (``flow/pia_top/synth_keep.tcl``, commit ``2949493``), from which the top
-is being rebuilt. Its placed figure is not measured yet, so the array's placed size is
-estimated from the tile's 44,600 and the earlier top netlist's 42,731. The placed figures
-are sign-off's count of placed cells, which adds the clock trees and the repair and hold
-cells to the synthesized ones.
+The tile's figures are those of release 1.0 (``runs/018``), which ``runs/020`` built again
+with the same result. The top's come from ``runs/020``, the first build with the answer
+store; release 1.0 had 36,105 standard cells at synthesis and 44,758 placed cells at 52.2%
+utilization (``runs/018``). The top's netlist keeps every register apart and under its RTL
+name (``flow/pia_top/synth_keep.tcl``). The placed figures are the count of placed cells
+after the ECO, which adds the clock trees and the repair and hold cells to the synthesized
+ones.
 
 The tables below list the cells of each level by module at the end of synthesis. Each
 module counts the cells of its own section of the Yosys report, without its kept
@@ -875,7 +876,7 @@ The row's other 31,296 cells are logic, which the report does not divide further
      - 40,452
 
 In the top, the collector, the configuration decoder and the F′ evaluator alone take 24,117
-cells, more than the whole estimate of 13,000, and the excess is 23,105 cells. The
+cells, more than the whole estimate of 13,000, and the whole top exceeds it by 27,119 cells. The
 configuration decoder holds the 64-entry range table in flops (1,344 of its 1,443). The
 ``pia_top`` row counts the eight tiles and 8,500 standard cells: the halo port with its
 answer store and the sequencer, which this netlist does not keep as modules, the port and

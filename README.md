@@ -43,10 +43,15 @@ and with the checks run by hand, so it is not the release run. Its state when th
   2.1% above the recorded 13.107 mW because the top's bench now reads at the full rate;
   setup +8.5 ps (func SS), hold +7.7 ps (FF), and in shift with every flop clocked hold
   +7.7 ps at FF. The tile's hand-off views, shift models included, pass their read-back.
-* `pia_top`: built again from synthesis (40,119 standard cells, 48,907 placed at 53%
-  utilization) and routed to 0 violations; after its first ECO session the flow reads
-  -4.1 ps of setup (SS) and -1.3 ps of hold (FF, at an SRAM's write data). Its second ECO
-  session and its sign-off had not finished.
+* `pia_top`: built again from synthesis (40,119 standard cells) and routed to 0
+  violations; after both ECO sessions the flow reads -4.1 ps of setup at SS
+  (`u_collector/p3_index[7]` to `u_collector/r1_word[59]`, inside the collector, whose
+  RTL is unchanged) and -1.1 ps of hold at FF (write data of the first force bank's SRAM).
+  Flat timing reads the same -4.1 ps in func at SS, so the top does not meet timing yet and
+  needs a repair in its ECO. Sign-off's `structure` failed on four output bits that the
+  answer store leaves constant (`halo_out_data[122]`, `[123]`, `[125]`, `[127]`: bits
+  of the answers' opcodes and zero field); they are now listed under `[[allow]]` with the
+  reason, and `structure` passes (7 of 7) on this netlist.
 * Own checks: four-state, mesh latency, the tile's scan shift and the stand-in's
   cross-check pass. Flat timing in shift at SS passes on the top's final-stage netlist
   with every register clocked, and fails on it with the 1.0 shift SDC (20,160
