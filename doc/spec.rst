@@ -800,11 +800,11 @@ The specification estimates 28,000 cells a tile and 13,000 for the top's own log
    * - ``pia_top``, own logic
      - 13,000
      - 40,119 standard cells, with nine SRAMs and eight tile instances besides
-     - TOP_PLACED
+     - 49,094 (``runs/020``, not yet signed off)
    * - array
      - about 237,000
      - 8 · 40,452 + 40,119 = 363,735
-     - ARRAY_PLACED
+     - 8 · 44,600 + 49,094 = 405,894
 
 The tile's figures are those of release 1.0 (``runs/018``), which ``runs/020`` built again
 with the same result. The top's come from ``runs/020``, the first build with the answer
