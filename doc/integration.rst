@@ -375,41 +375,41 @@ its flops would go untimed. The gates' test enable keeps its clock-gating check.
 functional mode ``scan_en`` is held at 0.
 
 The transitions of ``scan_en`` are timed in neither mode, so it must be switched while
-``core_clk`` is stopped. At SS it reaches the scan-select pins 0.14 to 2.92 ns after its
-port, and the clock gates by 2.51 ns, while ``core_clk`` reaches the flops 0.49 to 0.55 ns
-after its own port (flat timing of ``runs/020``). ``core_clk`` must therefore stay stopped
+``core_clk`` is stopped. At SS it reaches the scan-select pins 0.14 to 2.93 ns after its
+port, and the clock gates by 2.51 ns, while ``core_clk`` reaches the tile flops 0.49 to
+0.55 ns after its own port (flat timing of ``runs/020``). ``core_clk`` must therefore stay stopped
 for at least 1 ns before a change of ``scan_en`` and at least 3.5 ns after it.
 
 Shift timing covers every register: flat timing in shift at SS and FF finds no
 unconstrained endpoint and no register without a clock arrival, and times every scan hop.
 
-.. list-table:: Scan hops in shift (flat timing, ``runs/020``)
+.. list-table:: Scan hops in shift (flat timing of the ECO netlist, ``runs/020``)
    :header-rows: 1
 
    * - kind
      - hops
      - worst setup at SS (ps)
-     - worst hold at SS (ps)
+     - worst hold at FF (ps)
    * - inside a tile
      - 39,008
-     - +4,853.3
-     - +22.1
+     - +4,852.1
+     - +5.9
    * - tile to tile
      - 28
-     - +4,674.3
-     - +5,083.6
+     - +4,676.0
+     - +5,023.4
    * - top to tile 0
      - 4
-     - +7,085.1
-     - +142.0
+     - +7,127.8
+     - +30.8
    * - tile 7 to top
      - 4
-     - +4,764.4
-     - +5,099.5
+     - +4,765.6
+     - +5,048.8
    * - inside the top
      - 7,006
-     - +7,167.0
-     - +25.9
+     - +7,164.1
+     - +6.4
 
 The hops from a tile's lockup latch hold half a shift period. The scan shift simulation
 flushes every chain of the top with the tiles as stand-ins of their chains and every chain

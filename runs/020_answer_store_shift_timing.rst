@@ -206,9 +206,96 @@ Top
    * - ECO, first session
      - -4.1 / -4.1
      - -1.3
+   * - ECO, second session (slew)
+     - -4.1 / -4.1
+     - -1.1
 
 The main route started at 11,912 violations (9,198 in ``runs/018``) and ended at 0. The
 final stage placed 48,907 cells at 53% utilization. After the first ECO session the worst
 setup is ``u_collector/r1_word[59]`` (-4.1 ps) and the worst hold two write-data pins of
 the first force bank's SRAM (-1.3 ps), where the SRAM's typical-only view carries the
 doubled derate.
+
+The second session mended 100 pins over the slew limit on 15 nets (4 drivers resized, 11
+buffers) and routed to 0. The worst setup path runs inside the collector, whose RTL is
+unchanged: it loses 69 ps of clock skew (launch 500.7 ps, capture 431.7 ps) and ends in an
+``AOI21x1`` driving 12.5 fF at 94 ps of slew.
+
+.. code-block:: text
+
+   u_collector/r1_word[59]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1304.04 1308.14   -4.10 (VIOLATED)
+   g_bank[0].u_forces/u_macro/wd_in[118] (fakeram_256x128)  380.84  379.51   -1.33 (VIOLATED)
+
+Flat timing on the ECO netlist
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - unconstrained, unclocked
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - result
+   * - func SS
+     - 0, 0
+     - -4.1 (``r1_word[59]``)
+     - +20.6
+     - FAIL
+   * - func FF
+     - 0, 0
+     - +207.7
+     - -1.1 (SRAM ``wd_in[118]``)
+     - FAIL
+   * - shift SS
+     - 0, 0
+     - +4,676.0
+     - +20.6
+     - PASS
+   * - shift FF
+     - 0, 0
+     - +4,810.5
+     - -1.1 (SRAM ``wd_in[118]``)
+     - FAIL
+
+Skew over the 39,008 tile flops is 57.7 ps at SS and 42.9 ps at FF. Every scan hop meets
+setup and hold at both corners: the worst hold at FF is +5.9 ps inside a tile, +6.4 ps
+inside the top and +30.8 ps from the top into tile 0, and the hops that start at a lockup
+latch hold half a shift period. ``scan_en`` reaches its last scan-select pin 2,925 ps (SS)
+and 1,992 ps (FF) after its port, and its last clock gate 2,510 ps and 1,653 ps after.
+
+The top's scan shift simulation ran on the ECO netlist in Icarus 13.0 (compile 48 s,
+simulation 2,054 s, beside the top's sign-off):
+
+.. code-block:: text
+
+   scan_shift: chain 0 scan_in[0] -> scan_out[0]: 9753 flops, inverting, 200 bits compared, 0 wrong
+   scan_shift: chain 4 scan_in[4] -> scan_out[4]: 3503 flops, inverting, 6450 bits compared, 0 wrong
+   scan_shift: chain 5 scan_in[5] -> scan_out[5]: 3503 flops, inverting, 6450 bits compared, 0 wrong
+   scan_shift: PASS
+
+Chains 4 and 5 hold the top's own flops, 3,503 each in this netlist against 3,122 in
+release 1.0.
+
+Top sign-off
+------------
+
+Sign-off of this top, against the configuration of ``ed19e7d``, failed ``structure`` and
+``rtl`` on the same cause:
+
+.. code-block:: text
+
+   fail constant_output: 4 constant outputs not listed under [[allow]] what = "constant_output": halo_out_data[122], halo_out_data[123], halo_out_data[125], halo_out_data[127]
+   fail outputs: 2 of 388 outputs differ from the RTL: halo_out_data[125], halo_out_data[127]
+   fail registers: 2 of 7173 registers' next states differ from the RTL: u_halo_port.blocked_q, u_halo_port.ready_q
+   note: 16 registers of the RTL have no partner: u_halo_port.answer_store[6][125], ...
+
+Every answer has bits 127 and 125 of its opcode set and bits 123:122 clear. The answer
+store was a memory array, which synthesis maps to flops after the project's script marks
+the registers it keeps, so the store's constant bits and then the output register's were
+tied off. The RTL's entries are unknown until written, so the netlist's outputs and the
+port's hold logic, which reads the output register's opcode, no longer match the RTL.
+Listing the outputs under ``[[allow]]`` (``dfe829b``) passed ``structure`` but leaves
+``rtl`` failing, and was taken back. The mend writes the store as one register per entry,
+which synthesis keeps with every bit (1,280 enabled flops in the port alone, 7 · 128 of
+them the store), so the top has to be built again.
