@@ -38,12 +38,6 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram_32x46"
 model = ["sim/fakeram_32x46.v"]
 
-# answers carry opcode 10, 11 or 15 and zeros in bits 123:120, so synthesis ties these bits
-[[allow]]
-what = "constant_output"
-names = ["halo_out_data[122]", "halo_out_data[123]", "halo_out_data[125]", "halo_out_data[127]"]
-reason = "every answer's opcode (READ 10, RPOS 11, DONE 15) has bits 127 and 125 set, and bits 123:122 are zero in every answer, so the output register's bits are constants"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -43,7 +43,7 @@ module pia_halo_port #(
 
     reg out_valid_q;
     reg [127:0] out_data_q;
-    reg [127:0] answer_store [0:ANSWER_DEPTH-1];
+    wire [127:0] answer_store [0:ANSWER_DEPTH-1];
     reg [ANSWER_DEPTH-1:0] answer_filled;
     reg [2:0] answer_head;
     reg [2:0] answer_tail;
@@ -149,17 +149,26 @@ module pia_halo_port #(
         end
     end
 
-    integer k;
+    // One register per entry rather than a memory array, so that synthesis keeps every
+    // bit as a flop under its RTL name. The opcode bits are the same in every answer, and
+    // a memory's bits would be tied to them, which the RTL's unwritten entries are not.
+    genvar g;
 
-    always @(posedge core_clk) begin
-        for (k = 0; k < ANSWER_DEPTH; k = k + 1) begin
-            if (answer_select[k]) begin
-                answer_store[k] <= answer_data;
-            end else if (position_select[k]) begin
-                answer_store[k] <= position_answer;
+    generate
+        for (g = 0; g < ANSWER_DEPTH; g = g + 1) begin : entry
+            reg [127:0] word;
+
+            always @(posedge core_clk) begin
+                if (answer_select[g]) begin
+                    word <= answer_data;
+                end else if (position_select[g]) begin
+                    word <= position_answer;
+                end
             end
+
+            assign answer_store[g] = word;
         end
-    end
+    endgenerate
 
     always @(posedge core_clk) begin
         if (load_out) begin
