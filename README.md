@@ -44,23 +44,25 @@ and with the checks run by hand, so it is not the release run. Its state when th
   setup +8.5 ps (func SS), hold +7.7 ps (FF), and in shift with every flop clocked hold
   +7.7 ps at FF. The tile's hand-off views, shift models included, pass their read-back.
 * `pia_top`: built again from synthesis (40,119 standard cells) and routed to 0
-  violations; after both ECO sessions the flow reads -4.1 ps of setup at SS
+  violations. After both ECO sessions it misses setup by 4.1 ps at SS
   (`u_collector/p3_index[7]` to `u_collector/r1_word[59]`, inside the collector, whose
-  RTL is unchanged) and -1.1 ps of hold at FF (write data of the first force bank's SRAM).
-  Flat timing reads the same -4.1 ps in func at SS, so the top does not meet timing yet and
-  needs a repair in its ECO. Sign-off's `structure` failed on four output bits that the
-  answer store leaves constant (`halo_out_data[122]`, `[123]`, `[125]`, `[127]`: bits
-  of the answers' opcodes and zero field); they are now listed under `[[allow]]` with the
-  reason, and `structure` passes (7 of 7) on this netlist.
-* Own checks: four-state, mesh latency, the tile's scan shift and the stand-in's
-  cross-check pass. Flat timing in shift at SS passes on the top's final-stage netlist
-  with every register clocked, and fails on it with the 1.0 shift SDC (20,160
-  unconstrained endpoints). Flat timing on the ECO netlist and the top's scan shift
-  simulation on it had not run.
+  RTL is unchanged) and hold by 1.1 ps at FF (write data of the first force bank's SRAM),
+  in the flow and in flat timing alike. Its sign-off failed `structure` and `rtl`: the
+  answer store was a memory array, whose constant opcode bits synthesis tied off, so four
+  `halo_out_data` bits and the port's hold logic no longer matched the RTL. Commit
+  `893425b` writes the store as one register per entry, which keeps every bit, so the top
+  must be built again.
+* Own checks on this build: four-state, mesh latency, the tile's scan shift, the
+  stand-in's cross-check and the top's scan shift (Icarus, every chain, 0 wrong bits) pass.
+  Flat timing finds no unconstrained endpoint and no register without a clock arrival in
+  either mode at SS or FF, and every scan hop meets setup and hold; it passes in shift at
+  SS and fails on the two misses above in the other three runs. With the 1.0 shift SDC
+  it fails (20,160 unconstrained endpoints).
 
-Still to do for 1.0.1: the sign-off record of both levels for the new power and size, the
-top's sign-off if it is not yet passing, and one `make signoff` from an empty build folder
-at one commit, followed by `make handoff` and `make -k handoff-check`. Until then release
+Still to do for 1.0.1: a top build with the store kept, a repair of the two timing misses
+in the top's ECO stage, the sign-off record of both levels for the new power and size, and
+one `make signoff` from an empty build folder at one commit, followed by `make handoff`
+and `make -k handoff-check`. Until then release
 1.0 below is the signed-off design, and its figures stand in the table.
 
 ## Targets and results
