@@ -170,9 +170,9 @@ ASAP7 kit of OpenROAD-flow-scripts.
 The test command is `bash .ci/run`, which runs `make ci`: sign-off's `lock`, `design`,
 `bench`, `coverage` and `mutants` checks at both levels, the tile's flow through
 placement with its floorplan check, the top's synthesis, and sign-off's early constraint
-runs on both levels, the top's on views of the placed tile. It took 10 min 11 s on 15
-cores, with nothing beside it and an empty `HOME`, at commit `1f308c3` ("ci: 5 passed,
-0 failed").
+runs on both levels, the top's on views of the placed tile. It took 16 min 18 s on 15
+cores with an empty `HOME` at commit `777cf12`, beside the top's sign-off run ("ci: 5
+passed, 0 failed"), and 10 min 11 s with nothing beside it at `1f308c3`.
 The release run of `runs/018` is `make signoff` in a clean clone with `build/` linked to an
 empty folder, then `make handoff` and `make -k handoff-check`.
 
