@@ -299,3 +299,29 @@ Listing the outputs under ``[[allow]]`` (``dfe829b``) passed ``structure`` but l
 ``rtl`` failing, and was taken back. The mend writes the store as one register per entry,
 which synthesis keeps with every bit (1,280 enabled flops in the port alone, 7 · 128 of
 them the store), so the top has to be built again.
+
+The rest of that sign-off run, as far as it had gone when this record was written (it
+had run for 92 minutes beside the own checks and CI):
+
+.. code-block:: text
+
+   PASS  lock, size, bench, design, equiv, coverage, gatesim, placement, mutants, grid, lvs,
+         power, crossings, drc, macros
+   FAIL  ir           1 of 2 items passed, 5508 s
+         fail drop/VDD: 1.7047 % (at most 1.7), 11.9 mV at u_mesh_port_east/out_data[60]$_DFF_P_ (973.809, 164.43)
+
+The static drop on VDD rose from 1.576% in release 1.0 to 1.705%, at the same east mesh
+port registers, with each tile at 13.381 mW against 13.107 mW and the top's answer store
+added. Its slack, clock, constraint and record checks had not reported.
+
+Open after this run
+===================
+
+* The top is built again at ``893425b`` or later, with the answer store kept as flops.
+* The collector path that missed setup by 4.1 ps and the SRAM write-data pins that missed
+  hold by 1.1 ps after the ECO need a repair in the ECO stage if they recur, since the
+  flow's own report already showed them.
+* The drop on VDD is 0.005 points over the top's 1.7% share.
+* The sign-off record of both levels is written again once both pass.
+* One ``make signoff`` from an empty build folder at one commit, then ``make handoff`` and
+  ``make -k handoff-check``, makes the release.

@@ -52,6 +52,10 @@ and with the checks run by hand, so it is not the release run. Its state when th
   `halo_out_data` bits and the port's hold logic no longer matched the RTL. Commit
   `893425b` writes the store as one register per entry, which keeps every bit, so the top
   must be built again.
+* The top's sign-off also failed `ir`: the static drop on VDD is 1.705% against the 1.7%
+  share (1.576% in release 1.0), at the east mesh port's registers, with the tiles' power up
+  from 13.107 to 13.381 mW each. Its slack and constraint checks had not reported when this
+  was written.
 * Own checks on this build: four-state, mesh latency, the tile's scan shift, the
   stand-in's cross-check and the top's scan shift (Icarus, every chain, 0 wrong bits) pass.
   Flat timing finds no unconstrained endpoint and no register without a clock arrival in
@@ -60,7 +64,7 @@ and with the checks run by hand, so it is not the release run. Its state when th
   it fails (20,160 unconstrained endpoints).
 
 Still to do for 1.0.1: a top build with the store kept, a repair of the two timing misses
-in the top's ECO stage, the sign-off record of both levels for the new power and size, and
+in the top's ECO stage and of the drop, the sign-off record of both levels for the new power and size, and
 one `make signoff` from an empty build folder at one commit, followed by `make handoff`
 and `make -k handoff-check`. Until then release
 1.0 below is the signed-off design, and its figures stand in the table.
