@@ -42,7 +42,9 @@ and with the checks run by hand, so it is not the release run. Its state when th
 * `pia_tile`: every sign-off check passes but `record`, whose power figure (13.381 mW) is
   2.1% above the recorded 13.107 mW because the top's bench now reads at the full rate;
   setup +8.5 ps (func SS), hold +7.7 ps (FF), and in shift with every flop clocked hold
-  +7.7 ps at FF. The tile's hand-off views, shift models included, pass their read-back.
+  +7.7 ps at FF. The tile's hand-off views, shift models included, pass the layout,
+  netlist and GDS read-back; the models' timing read-back needs the top's views and has
+  not run.
 * `pia_top`: built again from synthesis (40,119 standard cells) and routed to 0
   violations. After both ECO sessions it misses setup by 4.1 ps at SS
   (`u_collector/p3_index[7]` to `u_collector/r1_word[59]`, inside the collector, whose
