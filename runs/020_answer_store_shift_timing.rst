@@ -310,9 +310,25 @@ had run for 92 minutes beside the own checks and CI):
    FAIL  ir           1 of 2 items passed, 5508 s
          fail drop/VDD: 1.7047 % (at most 1.7), 11.9 mV at u_mesh_port_east/out_data[60]$_DFF_P_ (973.809, 164.43)
 
+Later in the same run:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 6054 s
+   PASS  parasitics   3 of 3 items passed, 6057 s
+   FAIL  slack        33 of 36 items passed, 6060 s
+         fail setup/func/SS: -0.004072 ns (at least 0), u_collector/p3_index[7]$_DFF_P_/QN to u_collector/r1_word[59]$_DFF_P_/D; 1 of 18412 endpoints miss
+         fail hold/func/FF: -0.001098 ns (at least 0), u_collector/write_data[118]$_DFF_P_/QN to g_bank[0].u_forces/u_macro/wd_in[118]; 2 of 18412 endpoints miss
+         fail hold/shift/FF: -0.001098 ns (at least 0), (the same path); 2 of 18420 endpoints miss
+   PASS  corners      11 of 11 items passed, 6060 s
+
+Sign-off reads the same -4.1 ps and -1.1 ps as the flow's second ECO session, which now
+picks the port budgets' reference register on its SPEF (``46a6df1``).
+
 The static drop on VDD rose from 1.576% in release 1.0 to 1.705%, at the same east mesh
 port registers, with each tile at 13.381 mW against 13.107 mW and the top's answer store
-added. Its slack, clock, constraint and record checks had not reported.
+added. Its clock, constraint and record checks had not reported when this record was
+written.
 
 Open after this run
 ===================

@@ -56,8 +56,9 @@ and with the checks run by hand, so it is not the release run. Its state when th
   must be built again.
 * The top's sign-off also failed `ir`: the static drop on VDD is 1.705% against the 1.7%
   share (1.576% in release 1.0), at the east mesh port's registers, with the tiles' power up
-  from 13.107 to 13.381 mW each. Its slack and constraint checks had not reported when this
-  was written.
+  from 13.107 to 13.381 mW each. Its `slack` check reads the same -4.1 ps of setup and
+  -1.1 ps of hold as the flow (33 of 36 items pass). Its clock and constraint checks had not
+  reported when this was written.
 * Own checks on this build: four-state, mesh latency, the tile's scan shift, the
   stand-in's cross-check and the top's scan shift (Icarus, every chain, 0 wrong bits) pass.
   Flat timing finds no unconstrained endpoint and no register without a clock arrival in
