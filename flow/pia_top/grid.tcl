@@ -13,6 +13,19 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
 
+# The end columns beside the tile row hold the mesh ports, whose output registers stand
+# packed at the die's short edges, 20 to 28 um from the nearest bump row, and draw their
+# current along M1 and M2 rails of about 45 to 70 ohms a um to the nearest M5 strap. On the
+# run-020 top the static drop on VDD reached 11.9 mV (1.70%) at the east port's registers
+# (sign-off's ir). Each end column takes two more M5 straps of each rail between the mesh's,
+# which halves the rails' run: the run-020 final database with its grid drawn again so read
+# 8.07 mV (1.15%), its worst then at the SRAM cluster, the M7 straps that were tried
+# alongside changing nothing more.
+set core_width [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dx]]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.0 -number_of_straps 2
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+  -offset [expr {$core_width - 6.504}] -number_of_straps 2
+
 # M8 and M9 carry no signals and are as resistive as M7, so they are filled
 # with straps of the deck's 2 um maximum width. M8 alternates the rails every
 # 3 um, so that both cross every SRAM and tile. Each bump stands over a group of
