@@ -7,7 +7,7 @@ pia_tile,excepted_endpoints,0
 pia_tile,exceptions,2
 pia_tile,hold_slack_ns,0.007845
 pia_tile,period_ns,0.8888
-pia_tile,power_mw,13.1067
+pia_tile,power_mw,13.3808
 pia_tile,setup_slack_ns,0.008561
 pia_tile,synth_cells,40452
 pia_tile,timed_endpoints,20404
