@@ -211,6 +211,10 @@ The M5 and M6 straps stop at the tiles, whose abstracts block those layers.
      - straps across the macros' M4 supply stripes
      - 0.12 um
      - 2.16 um
+   * - M5 in the end columns
+     - two more VDD and VSS pairs in each column, 2.7 um from the straps above
+     - 0.12 um
+     - 5.4 um
    * - M6
      - VDD and VSS straps 0.096 um apart
      - 0.288 um
@@ -220,26 +224,32 @@ The M5 and M6 straps stop at the tiles, whose abstracts block those layers.
      - 0.544 um
      - 10.8 um
    * - M8
-     - VDD and VSS straps 10.9 um apart
-     - 1.6 um
-     - 25 um
+     - VDD and VSS straps alternating, 1 um apart
+     - 2.0 um
+     - 6 um
    * - M9
-     - VDD and VSS straps 23.4 um apart, the supply pins
-     - 1.6 um
-     - 50 um
+     - groups of three straps of one rail 4 um apart, the supply pins
+     - 2.0 um
+     - 50 um a rail
 
-The M9 straps of the two rails alternate 25 um apart, so one strap of each rail lies
+The M9 groups of the two rails alternate 25 um apart, so one group of each rail lies
 under every bump of the node's 50 um bump array.
+
+The mesh ports' output registers stand packed at the top of the end columns, 20 to 28 um
+from the nearest bump row, and the M1 and M2 rails (45 to 70 ohms a um at sign-off's sheet
+resistances) carry their current to the nearest M5 strap. With the end columns' M5 at the
+strip's pitch, the static drop on ``VDD`` reached 11.9 mV (1.70%, over the top's 1.7%
+share) at the east port's registers in ``runs/020``. The end columns' extra M5 pairs halve
+the rails' run there: the run-020 final database with its grid drawn again with them read
+8.07 mV (1.15%), its worst then at the SRAM cluster (``runs/021``).
 
 In the channels between tiles, the grid's M6 stubs crossed the hop lanes at the heights
 of the tiles' M6 mesh pins, and in three channels an M7 strap stood within 0.2 um of a
 tile edge. The detailed route of ``runs/009`` left its last 21 violations and two supply
-shorts exactly there. No cell stands in a channel, so the ECO stage
+shorts exactly there. No cell stands in a channel, so the grid stage
 (``flow/pia_top/channel_power.tcl``) removes the channels' M6 stubs and their vias from
-0.408 um below the tile's lowest M6 signal pin upwards, ends the channels' M5 and M7
-straps at that height, and routes again the nets that the routed stage's report names.
-The floorplan's grid is unchanged, so the routed stage is the same; a later rebuild can
-take the trim into the grid stage itself.
+0.408 um below the tile's lowest M6 signal pin upwards, and ends the channels' M5 and M7
+straps at that height.
 
 The vias between M6 and M7 are cut at a pitch of 0.078 um and those between M8 and M9 at
 0.114 um, which leaves 0.046 um between the 0.032 um V6 cuts and 0.074 um between the

@@ -443,7 +443,7 @@ strap under it. Sign-off fed the block at 1,566 ``VDD`` and 1,620 ``VSS`` such p
      - ``VDD`` and ``VSS`` straps 2 um wide, alternating every 3 um, east to west across
        the die
    * - M9
-     - groups of five 2 um straps 3 um apart (14 um wide), one group a rail every 50 um
+     - groups of three 2 um straps 4 um apart (14 um wide), one group a rail every 50 um
        with the rails 25 um apart, north to south, the block's supply pins
 
 The chip routes nothing across the block on any layer from M1 to M9. The M8 and M9 rows

@@ -155,97 +155,12 @@ foreach pin $tile_ends {
 set hold_target $design_hold_target
 puts "[llength $tile_ends] tile input pins from the top's cells under the tile pin hold target"
 
-# A delay cell is first placed at its load's origin, which for an SRAM is the macro's corner,
-# tens of um from the pin: in runs/010 such cells drove up to 26 fF with 0.50 ns of slew at
-# SS, over the library's limits. Delay cells that drive a macro pin move onto that pin, and
-# legalizing puts them at the nearest free site beside it.
-set at_pins 0
-set at_drivers 0
-foreach inst $::moved {
-  if {[[$inst getMaster] getName] ni $delay_cells} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set master [[$load getInst] getMaster]
-      if {![$master isBlock]} {
-        continue
-      }
-      # A tile's pins stand over its own cells or in a channel without rows, so a delay
-      # cell in front of one goes to the cell that drives it, and joins that cell's fence.
-      if {[$master getName] eq "pia_tile"} {
-        set box ""
-        foreach other [[[$inst findITerm A] getNet] getITerms] {
-          if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
-            set box [[$other getInst] getBBox]
-            set group [[$other getInst] getGroup]
-            if {$group ne "NULL"} {
-              $group addInst $inst
-            }
-          }
-        }
-        if {$box eq ""} {
-          error "[$inst getName] drives a tile pin from another macro, and has no place to go"
-        }
-        incr at_drivers
-      } else {
-        set box [$load getBBox]
-        incr at_pins
-      }
-      $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-      break
-    }
-  }
-}
-puts "$at_pins delay cells moved onto the SRAM pins that they drive, $at_drivers to the drivers of tile pins"
+place_delay_cells
 
 # setup misses that are left, faster flavour on the non-delay buffers
 set setup_ends [lmap end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target -group_path_count 1000] { $end pin }]
 eco_setup_flavour $setup_ends
 
-# The logic cells of a path that still misses the setup target take the faster flavour too,
-# from the endpoint back, each kept only while hold through it stays at the target. The
-# flavours share their footprints, so nothing moves. Global route of the rebuilt top read
-# -30 ps on a path from the halo port into the collector, which the buffers alone may not
-# make up.
-proc path_logic_cells {pin} {
-  set end [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
-  set cells {}
-  foreach path_pin [[$end path] pins] {
-    if {[$path_pin is_top_level_port] || [sta::pin_direction $path_pin] ne "output"} {
-      continue
-    }
-    set cell [$path_pin instance]
-    set master [[$cell liberty_cell] name]
-    if {[[$cell liberty_cell] is_buffer] || ![string match *_ASAP7_75t_L $master]
-        || [regexp {^(DFF|SDF|DHL|DLL|ICG|HB)} $master]} {
-      continue
-    }
-    set cells [linsert $cells 0 $cell]
-  }
-  return $cells
-}
-proc eco_setup_logic {setup_ends} {
-  set swapped 0
-  foreach pin $setup_ends {
-    foreach cell [path_logic_cells $pin] {
-      if {[endpoint_slack $pin max] >= $::setup_target} {
-        break
-      }
-      if {[flavour_swap $cell L SL]} {
-        if {[through_slack $cell min] < $::hold_target} {
-          flavour_swap $cell SL L
-        } else {
-          incr swapped
-        }
-      }
-    }
-  }
-  puts "setup: $swapped logic cells to slvt"
-}
 set setup_ends [lmap end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target -group_path_count 1000] { $end pin }]
 eco_setup_logic $setup_ends
 

@@ -1,6 +1,7 @@
-# The top's ECO, second session: pins still over the slew limit on the extracted wires of the
-# ECO's route get their drivers mended (flow/pia_top/eco_slew.tcl) and the changed nets are
-# routed again; then fill, extraction and the stage's outputs. It starts from the saved
+# The top's ECO, second session: endpoints under the routed timing targets and pins still over
+# the slew limit on the extracted wires of the ECO's route get their cells mended
+# (flow/pia_top/eco_move.tcl, eco_slew.tcl) and the changed nets are routed again; then fill,
+# extraction and the stage's outputs. It starts from the saved
 # database of the first session (flow/pia_top/eco.tcl), because a second detailed_route in
 # one session left the database with router markers over the whole top (runs/015).
 source flow/pia_top/corners.tcl
@@ -39,10 +40,24 @@ set file [open $build/7_eco_drc.rpt]
 set leftovers [regexp -all {violation type} [read $file]]
 close $file
 puts "$leftovers violations left by the first session's route"
-if {[llength [routed_slew_violators]] > 0 || $leftovers > 0} {
+
+# Timing on the extracted wires of the first session's route. That session repairs on the
+# final stage's extraction to 10 ps targets, and its own route then moves the figures: in
+# runs/020 an SRAM write-data pin went from +11.1 ps of hold on the final stage's wires to
+# -1.3 ps on the ECO route's (its launching flop's clock 16 ps earlier, its last wire 5 fF
+# lighter), and a collector path kept -4.1 ps of setup with every logic cell on it already
+# in the faster flavour. Endpoints under smaller targets on this extraction are mended here,
+# and this session's route changes only the nets of the cells that it touches.
+set routed_setup_target 5.0
+set routed_hold_target 5.0
+set routed_setup_ends [timing_ends max $routed_setup_target]
+set routed_hold_ends [timing_ends min $routed_hold_target]
+puts "routed timing: [llength $routed_setup_ends] endpoints under the setup target, [llength $routed_hold_ends] under the hold target"
+if {[llength [routed_slew_violators]] > 0 || $leftovers > 0 || [llength $routed_setup_ends] > 0 || [llength $routed_hold_ends] > 0} {
   eco_record_masters
   global_route -start_incremental
   reroute_leftover_nets $build/7_eco_drc.rpt
+  mend_routed_timing $routed_setup_target $routed_hold_target
   mend_routed_slew
   for {set pass 1} {1} {incr pass} {
     set off_macros [move_off_macros]
@@ -75,7 +90,7 @@ if {[llength [routed_slew_violators]] > 0 || $leftovers > 0} {
   }
   check_antennas
 } else {
-  puts "routed slew: no pin over the limit, no violation left by the first route"
+  puts "routed slew and timing: nothing to mend, no violation left by the first route"
 }
 
 # fillers of both flavours alone, as in the final stage
