@@ -132,12 +132,20 @@ set tile_pin_hold_target [expr {$hold_target + 5.0}]
 set tile_ends {}
 foreach end [find_timing_paths -path_delay min -corner fast -slack_max $tile_pin_hold_target -group_path_count 1000] {
   set pin [$end pin]
-  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] getName] ne "pia_tile"} {
+  # Ports, of the top or of a kept module, have no cell in the database and are passed
+  # over: in runs/021 the first session stopped here on one, after its hold repair had put
+  # 126 delay cells in the loads' modules.
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set end_cell [sta::sta_to_db_inst [$pin instance]]
+  if {$end_cell eq "NULL" || [[$end_cell getMaster] getName] ne "pia_tile"} {
     continue
   }
   set from_tile 0
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    if {[[[sta::sta_to_db_inst [$driver instance]] getMaster] getName] eq "pia_tile"} {
+    set driver_cell [sta::sta_to_db_inst [$driver instance]]
+    if {$driver_cell ne "NULL" && [[$driver_cell getMaster] getName] eq "pia_tile"} {
       set from_tile 1
     }
   }

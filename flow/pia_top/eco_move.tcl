@@ -203,6 +203,11 @@ proc mend_routed_timing {setup_target hold_target} {
   unset_dont_use [get_lib_cells $::delay_cells]
   set added 0
   foreach pin [timing_ends min $hold_target] {
+    # an output port has no capture pin to put a delay cell before
+    if {[$pin is_top_level_port]} {
+      puts "routed timing: [get_full_name $pin] is a port under the hold target, left to sign-off"
+      continue
+    }
     add_delay_cell $pin [regsub -all {[^A-Za-z0-9]+} [get_name [$pin instance]] _]
     incr added
   }
