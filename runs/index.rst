@@ -206,3 +206,13 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - tile 0, sign-off passes but ``record`` (power 13.381 against 13.107 mW); top main route 0 after a first pass of 11,912; flat timing in shift SS 0 unconstrained endpoints on the final-stage netlist
      - tile 5,690.9
+   * - ``021_top_rebuild_grid_routed_timing``
+     - top
+     - the top from synthesis at ``893425b`` with the end columns' M5 pairs (``4281a0d``) and the second ECO session's routed timing round (``3c71b1c``, ``036d801``); tile of ``runs/020`` signed off at the release bars with its power recorded
+     - tile +8.5 (sign-off); top +9.8 (flow, second ECO session), +9.8 flat func SS
+     - 0
+     - tile +7.7 (sign-off); top +5.3 (flow), +2.4 flat func FF
+     - 0
+     - tile SIGNOFF PASS (28 checks, record 15 of 15); top routes 0; top sign-off fails ``structure`` and ``rtl`` on the store's constant opcode bits again; ``check-floorplan`` fails (155.5 um against 150)
+     - tile 5,690.9
+

@@ -31,46 +31,39 @@ stage of that build still matched its inputs ("stamps: 46 of 46 targets match"),
 
 ## Release 1.0.1, in progress
 
-Release 1.0.1 takes three changes to the design and its checks, all committed: the halo
-port takes `READ` and `RPOS` one a cycle in any mix (`6a1cc4e`), the shift constraints
-clock every register with the kit's Liberty (`508a19c`), and the top's scan shift
-simulation runs in Icarus with the tiles as stand-ins of their chains (`45b72a2`); the ECO
-sessions also pick the port budgets' reference register on their SPEF (`46a6df1`).
-`runs/020` built both levels with them from an empty build folder, but at several commits
-and with the checks run by hand, so it is not the release run. Its state when this README was written:
+Release 1.0.1 takes these changes to the design and its checks, all committed: the halo
+port takes `READ` and `RPOS` one a cycle in any mix (`6a1cc4e`, the store as one register
+per entry at `893425b`), the shift constraints clock every register with the kit's Liberty
+(`508a19c`), the top's scan shift simulation runs in Icarus with the tiles as stand-ins of
+their chains (`45b72a2`), the ECO sessions pick the port budgets' reference register on
+their SPEF (`46a6df1`), each end column of the top's grid has two more M5 pairs
+(`4281a0d`), and the second ECO session mends endpoints under 5 ps of setup or hold on the
+first session's extracted wires (`3c71b1c`, `036d801`). No release run has been made. The
+state at commit `036d801` (`runs/020`, `runs/021`; stages at several commits, checks run
+by hand):
 
-* `pia_tile`: every sign-off check passes but `record`, whose power figure (13.381 mW) is
-  2.1% above the recorded 13.107 mW because the top's bench now reads at the full rate;
-  setup +8.5 ps (func SS), hold +7.7 ps (FF), and in shift with every flop clocked hold
-  +7.7 ps at FF. The tile's hand-off views, shift models included, pass the layout,
-  netlist and GDS read-back; the models' timing read-back needs the top's views and has
-  not run.
-* `pia_top`: built again from synthesis (40,119 standard cells) and routed to 0
-  violations. After both ECO sessions it misses setup by 4.1 ps at SS
-  (`u_collector/p3_index[7]` to `u_collector/r1_word[59]`, inside the collector, whose
-  RTL is unchanged) and hold by 1.1 ps at FF (write data of the first force bank's SRAM),
-  in the flow and in flat timing alike. Its sign-off failed `structure` and `rtl`: the
-  answer store was a memory array, whose constant opcode bits synthesis tied off, so four
-  `halo_out_data` bits and the port's hold logic no longer matched the RTL. Commit
-  `893425b` writes the store as one register per entry, which keeps every bit, so the top
-  must be built again.
-* The top's sign-off also failed `ir`: the static drop on VDD is 1.705% against the 1.7%
-  share (1.576% in release 1.0), at the east mesh port's registers, with the tiles' power up
-  from 13.107 to 13.381 mW each. Its `slack` check reads the same -4.1 ps of setup and
-  -1.1 ps of hold as the flow (33 of 36 items pass). Its clock and constraint checks had not
-  reported when this was written.
-* Own checks on this build: four-state, mesh latency, the tile's scan shift, the
-  stand-in's cross-check and the top's scan shift (Icarus, every chain, 0 wrong bits) pass.
-  Flat timing finds no unconstrained endpoint and no register without a clock arrival in
-  either mode at SS or FF, and every scan hop meets setup and hold; it passes in shift at
-  SS and fails on the two misses above in the other three runs. With the 1.0 shift SDC
-  it fails (20,160 unconstrained endpoints).
+* `pia_tile` (built in `runs/020`, unchanged since): **SIGNOFF PASS** at the release bars,
+  28 checks, `record` 15 of 15 with the power figure written again (13.381 mW, the top's
+  bench now reading at the full rate); setup +8.5 ps (func SS), hold +7.7 ps (FF).
+* `pia_top` (built again in `runs/021` from the synthesis of `893425b`, 40,172 standard
+  cells): routed to 0 violations, both ECO sessions routed to 0, and the flow reads
+  +9.8 ps setup and +5.3 ps hold after them; flat timing passes func SS (+9.8 / +3.6 ps)
+  and func FF (hold +2.4 ps). The grid change took the drop of `runs/020`'s layout from
+  1.70% to 1.15% in a redrawn trial; sign-off's own `ir` on this build had not reported.
+* The top's sign-off **fails `structure` and `rtl`** again: synthesis still removes the
+  answer store's opcode bits 127 and 125, which every answer holds at 1, so four
+  `halo_out_data` bits are constant and the port's hold logic (`blocked_q`, `ready_q`) no
+  longer matches the RTL. Writing the store as one register per entry did not keep them;
+  the cause inside the synthesis script is not found yet, and the top needs a synthesis that
+  keeps them and another build.
+* The project's own `check-floorplan` fails on this top's placement: the
+  read data of `g_bank[3].u_forces` travel 155.5 um to the injector, over its
+  150 um bound.
 
-Still to do for 1.0.1: a top build with the store kept, a repair of the two timing misses
-in the top's ECO stage and of the drop, the sign-off record of both levels for the new power and size, and
-one `make signoff` from an empty build folder at one commit, followed by `make handoff`
-and `make -k handoff-check`. Until then release
-1.0 below is the signed-off design, and its figures stand in the table.
+Still to do for 1.0.1: the store bits kept through synthesis, a top build and sign-off with
+its record, and one `make signoff` from an empty build folder at one commit, followed by
+`make handoff` and `make -k handoff-check`. Until then release 1.0 below is the signed-off
+design, and its figures stand in the table.
 
 ## Targets and results
 
