@@ -168,8 +168,22 @@ These are the failures of ``runs/020``, on the netlist of ``893425b``, whose sto
 register per entry. So that form did not keep the constant opcode bits through synthesis
 either: the store's bits 127 and 125, which every source writes as 1, are still removed,
 although ``flow/pia_top/synth_keep.tcl`` marks every register with ``keep`` after ``proc``.
-Where in the synthesis script they are lost was not found in this run. The top needs a
-synthesis that keeps them and a new build.
+A reduction in yosys (the machine's, outside the flow) shows where they go: a register
+``w`` written ``{1'b1, d}`` under two enables and never reset, with ``keep`` set on its
+``$dff`` after ``proc``, loses its constant bit in ``opt_dff``:
+
+.. code-block:: text
+
+   Adding SRST signal on $procdff$7 ($dff) from module t (D = $procmux$2_Y [1], Q = \w [1], rval = 1'1).
+   Adding EN signal on $auto$ff.cc:337:slice$8 ($sdff) from module t (D = 1'1, Q = \w [1]).
+   Setting constant 1-bit at position 0 on $auto$ff.cc:337:slice$13 ($sdffe) from module t.
+
+``opt_dff`` takes the undefined power-up value as free and ties the bit to the one value it
+can ever take; ``keep`` does not stop it. ``opt_dff -keepdc`` leaves the bit as a
+``$sdffe``, and so does ``synth`` after an ``init`` attribute of 0 on ``w``
+(``$_SDFFE_PP1P_`` kept beside the other bit's ``$_DFFE_PP_``). Neither was tried in the
+project's synthesis, whose ``synth`` passes the flow's script gives no ``-keepdc``. The top
+needs a synthesis, or an RTL form, that keeps these bits, and a new build.
 
 Own checks
 ----------

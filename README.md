@@ -54,8 +54,9 @@ by hand):
   answer store's opcode bits 127 and 125, which every answer holds at 1, so four
   `halo_out_data` bits are constant and the port's hold logic (`blocked_q`, `ready_q`) no
   longer matches the RTL. Writing the store as one register per entry did not keep them;
-  the cause inside the synthesis script is not found yet, and the top needs a synthesis that
-  keeps them and another build.
+  yosys's `opt_dff` ties a never-reset register bit that can only ever be written one value,
+  whatever its `keep` attribute (reduced case in `runs/021`), and the top needs a synthesis
+  or an RTL form that keeps them, and another build.
 * The project's own `check-floorplan` fails on this top's placement: the
   read data of `g_bank[3].u_forces` travel 155.5 um to the injector, over its
   150 um bound.
