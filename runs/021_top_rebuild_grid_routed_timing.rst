@@ -181,9 +181,13 @@ A reduction in yosys (the machine's, outside the flow) shows where they go: a re
 ``opt_dff`` takes the undefined power-up value as free and ties the bit to the one value it
 can ever take; ``keep`` does not stop it. ``opt_dff -keepdc`` leaves the bit as a
 ``$sdffe``, and so does ``synth`` after an ``init`` attribute of 0 on ``w``
-(``$_SDFFE_PP1P_`` kept beside the other bit's ``$_DFFE_PP_``). Neither was tried in the
-project's synthesis, whose ``synth`` passes the flow's script gives no ``-keepdc``. The top
-needs a synthesis, or an RTL form, that keeps these bits, and a new build.
+(``$_SDFFE_PP1P_`` kept beside the other bit's ``$_DFFE_PP_``). The flow's script gives its
+``synth`` passes no ``-keepdc``. One trial of the project's synthesis (outside the build
+folder) set an ``init`` of 0 on the store's ``entry[*].word`` wires in
+``flow/pia_top/synth_keep.tcl`` after ``proc``: bits 127, 125, 123 and 122 of every entry
+were still gone from the netlist, and the store's flops took the names ``entry[k].word[b]``
+in place of ``answer_store[k][b]``, so that form does not serve. The top needs a synthesis,
+or an RTL form, that keeps these bits, and a new build.
 
 Own checks
 ----------
