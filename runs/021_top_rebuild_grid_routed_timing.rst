@@ -219,3 +219,17 @@ CI
 The README's test command in a clean clone at ``3c71b1c`` with an empty ``HOME``
 (``.ci/run``) printed "ci: 5 passed, 0 failed" and exited 0 after 12 min 38 s, beside the
 top's first ECO session.
+
+Top sign-off, end of the run
+----------------------------
+
+.. code-block:: text
+
+   FAIL  clocks       9 of 10 items passed, 5556 s
+         fail port_skew/func/SS/core_clk: 0.061834 ns (at most 0.04444), u_mesh_port_east/out_data[49]$_DFF_P_/CLK at 0.4607, mean 0.5225; 133 of 538 port registers over
+   SIGNOFF FAIL pia_top: failed structure, rtl, clocks
+
+Passed: lock, size, design, bench, coverage, equiv, gatesim, mutants, grid, electrical,
+parasitics, slack (36 of 36), corners, exceptions, constrained, sdc, lvs, power,
+placement, macros, drc, ir, crossings, routing, levels, goals. The own checks passed but
+``check-floorplan``: flat timing in all four runs, and the scan shift of both levels.
