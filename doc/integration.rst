@@ -257,9 +257,12 @@ output data registers. The node may drive both from its own logic within its 400
 A two-entry buffer behind the input register lets the port take a flit in every cycle
 while commands keep draining. ``READ`` and ``RPOS`` are taken one a cycle in any mix,
 and their answers leave in command order, one a cycle. A ``READ`` is answered 8 cycles
-after its acceptance and an ``RPOS`` 6 cycles after, a ``READ`` later when a write to its
-bank is still under way. Each answering command reserves an entry of a seven-entry answer
-store when it is dispatched, so the block holds at most eight answers, seven in the store
+after its acceptance and an ``RPOS`` 6 cycles after, a ``READ`` later while an ``ADDRHO``,
+``ADDFORCE`` or ``WFPRIME`` taken before it is still under way. Commands dispatch in order,
+so a ``READ`` held by a write holds every command behind it, and an answer never leaves
+before the one ahead of it: an ``RPOS`` is answered 6 cycles after its acceptance or in
+the cycle after the answer before it, whichever is later. Each answering command reserves
+an entry of a seven-entry answer store when it is dispatched, so the block holds at most eight answers, seven in the store
 and one in the output register. While no answer is taken, the port still takes up to ten
 answering flits (eight dispatched and two in the input buffer) before ``halo_in_ready``
 falls. A ``PASS``, ``CLEAR`` or ``FEVAL`` holds ``halo_in_ready`` low from the cycle after

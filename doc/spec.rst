@@ -472,9 +472,9 @@ Throughput
 
 A batch of R ≥ 22 records takes 8·R cycles for 32·R pair slots, which is four pairs a
 cycle. Fill and drain are the same for every pass, so the rate between passes of B and of
-2·B batches with the same ranges is the sustained rate. A ``PASS`` starts once every
-earlier command has completed. Its ``DONE`` is then offered 306 + 8·Σ max(R\ :sub:`b`, 22)
-cycles after the ``PASS`` was taken.
+2·B batches with the same ranges is the sustained rate. When no earlier command is
+still running, a ``PASS`` offers its ``DONE`` 306 + 8·Σ max(R\ :sub:`b`, 22) cycles after
+it is taken. Behind writes it starts once they have completed, up to 17 cycles later.
 
 Top level
 =========
@@ -564,9 +564,10 @@ F′ values, and a ``WFTAB`` sent straight after ``FEVAL`` takes effect only in 
 in the halo port checks that no flit is taken while one of the three long commands runs.
 
 When no earlier command is still running, ``CLEAR`` offers its ``DONE`` 1,290 cycles after
-it is taken (up to 1,295 behind writes), and ``FEVAL`` between 14 + 3.5·``n_local`` and
-28 + 3.5·``n_local`` cycles after (137 cycles at 32 atoms, 3,612 at 1,024). ``READ`` and
-``RPOS`` are taken one a cycle in any mix and answered 8 and 6 cycles after they are taken.
+it is taken (up to 1,296 behind writes), and ``FEVAL`` between 14 + 3.5·``n_local`` and
+29 + 3.5·``n_local`` cycles after, and 5 cycles after at ``n_local`` 0 (137 cycles at 32
+atoms, 3,612 at 1,024). ``READ`` and ``RPOS`` are taken one a cycle in any mix, and their
+answers leave in command order; the integration notes (Halo port) give their latencies.
 ``ADDRHO``, ``ADDFORCE`` and ``WFPRIME`` each read and write one single-port bank, so they
 are taken about one every 1.2 cycles with the banks in turn and one every two cycles on one
 bank.
