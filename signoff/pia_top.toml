@@ -38,6 +38,12 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram_32x46"
 model = ["sim/fakeram_32x46.v"]
 
+# bits 123:122 of halo_out_data are zero in every answer the port sends (READ, RPOS and DONE)
+[[allow]]
+what = "constant_output"
+names = ["halo_out_data[122]", "halo_out_data[123]"]
+reason = "bits 123:122 are zero in every answer flit (READ, RPOS and DONE answer formats of the specification), so synthesis ties them to 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

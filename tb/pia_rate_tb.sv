@@ -278,6 +278,10 @@ module pia_rate_tb;
             if (halo_in_ready !== 1'b1) begin
               fail("halo_in_ready low in the first cycle after reset");
             end
+            // the answer header is defined from reset: no opcode until the first answer
+            if (halo_out_data[127:124] !== 4'd0) begin
+              fail($sformatf("halo_out_data opcode %h after reset, 0 expected", halo_out_data[127:124]));
+            end
             in_reset = 0;
           end
         end

@@ -150,8 +150,10 @@ module pia_halo_port #(
     end
 
     // One register per entry rather than a memory array, so that synthesis keeps every
-    // bit as a flop under its RTL name. The opcode bits are the same in every answer, and
-    // a memory's bits would be tied to them, which the RTL's unwritten entries are not.
+    // bit as a flop under its RTL name. Each entry's opcode and the output register's
+    // reset to 0, so the answer header is defined from reset before any answer is taken:
+    // an opcode bit that every answer sets is then a flop that holds two values, where
+    // an unreset one could only ever be written that one value and synthesis would tie it.
     genvar g;
 
     generate
@@ -159,10 +161,20 @@ module pia_halo_port #(
             reg [127:0] word;
 
             always @(posedge core_clk) begin
-                if (answer_select[g]) begin
-                    word <= answer_data;
+                if (!rst_n) begin
+                    word[127:124] <= 4'd0;
+                end else if (answer_select[g]) begin
+                    word[127:124] <= answer_data[127:124];
                 end else if (position_select[g]) begin
-                    word <= position_answer;
+                    word[127:124] <= position_answer[127:124];
+                end
+            end
+
+            always @(posedge core_clk) begin
+                if (answer_select[g]) begin
+                    word[123:0] <= answer_data[123:0];
+                end else if (position_select[g]) begin
+                    word[123:0] <= position_answer[123:0];
                 end
             end
 
@@ -171,8 +183,16 @@ module pia_halo_port #(
     endgenerate
 
     always @(posedge core_clk) begin
+        if (!rst_n) begin
+            out_data_q[127:124] <= 4'd0;
+        end else if (load_out) begin
+            out_data_q[127:124] <= answer_store[answer_head][127:124];
+        end
+    end
+
+    always @(posedge core_clk) begin
         if (load_out) begin
-            out_data_q <= answer_store[answer_head];
+            out_data_q[123:0] <= answer_store[answer_head][123:0];
         end
     end
 
