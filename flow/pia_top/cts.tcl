@@ -12,14 +12,22 @@ proc center_x {box} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
+# The nets of the buffers laid here keep three spacings from their neighbours on M4-M7.
+# Without it the H-tree's two 120 um M6 repeater branches, routed alike, extracted at
+# 25.7 and 13.2 fF from their neighbours, and the east tiles and end column were clocked
+# 30 to 60 ps ahead of the west after detailed routing.
+create_ndr -name clock_spacing -spacing {M4 *3 M5 *3 M6 *3 M7 *3}
+set clock_spacing [$block findNonDefaultRule clock_spacing]
+
 proc clock_buffer {name master x y input} {
-  global block
+  global block clock_spacing
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
+  $output setNonDefaultRule $clock_spacing
   [$inst findITerm Y] connect $output
   return $output
 }

@@ -26,7 +26,7 @@ set ram_y 4.32
 set ram_gap 0.048
 set north_band 4.0
 set ram_channel_width 20.0
-set force_pair_offset 85.0
+set force_pair_offset 75.0
 set macro_halo 1.0
 set cluster_width 300.0
 set feeder_spacing_limit 250.0
