@@ -10,8 +10,14 @@ set_propagated_clock [all_clocks]
 # hold repair may use the kit's delay cells, which the platform's *xp* pattern bars
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
+# Both full routes take the resistance of each layer into their layer assignment and give
+# the most critical nets first claim on the resources. Without it a collector net from
+# the west force pair to the east one (135 um, on the critical path) went round the SRAMs
+# on M2 along the south edge of the core, for 230 ps at SS (runs/022).
+set route_timing {-critical_nets_percentage 10 -resistance_aware}
+
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose {*}$route_timing
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
@@ -33,7 +39,7 @@ detailed_placement -max_displacement $detail_max_displacement
 # less derating and leaves what remains to the detailed router.
 set_global_routing_layer_adjustment M2-M7 0.15
 global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion_repair_timing.rpt -verbose \
-  -allow_congestion
+  -allow_congestion {*}$route_timing
 
 check_placement -verbose
 estimate_parasitics -global_routing
