@@ -58,6 +58,11 @@ proc reroute_reported_nets {report} {
 reroute_reported_nets $build/5_2_route_drc.rpt
 global_route -start_incremental
 
+# the end columns' mesh port registers brought to the mean clock arrival of the top's
+# registers (flow/pia_top/eco_clock.tcl), before any repair reads the skew
+source flow/pia_top/eco_clock.tcl
+balance_port_branches 4
+
 # Long nets whose slew the routed wires pushed over the library's limit, the tile pins included.
 # The resizer reads no SPEF: without an estimate it judged the nets on wire-load models, and
 # in runs/012 left a 65 um net into tile 0 at 431 ps of slew after the route, driven by a

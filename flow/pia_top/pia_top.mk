@@ -126,7 +126,7 @@ $(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/pia_top/final.tcl flow/pia_top/clo
 # over the slew limit on the extracted wires, and fill.
 TOP_TILE_TIMING := $(TOP_TILE_BUILD)/timing/pia_tile_slow.lib $(TOP_TILE_BUILD)/timing/pia_tile_fast.lib
 $(TOP)/7_eco_route.odb: $(TOP)/6_final.odb $(TOP)/5_2_route.odb flow/pia_top/eco.tcl flow/pia_top/eco_move.tcl \
-		flow/common/eco.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE) $(TOP_TILE_TIMING)
+		flow/pia_top/eco_clock.tcl flow/common/eco.tcl flow/pia_top/clock_report.tcl $(TOP_STAGE) $(TOP_TILE_TIMING)
 	$(TOP_OPENROAD) flow/pia_top/eco.tcl 2>&1 | tee $(TOP)/7_eco_route.log
 	$(call stage_done,$(TOP_THREADS),$(TOP)/7_eco_route.spef)
 
