@@ -97,10 +97,10 @@ a quarter.
      - stacked, east of the centre
      - R0
    * - force banks 0 and 1 (``fakeram_256x128``)
-     - pair centred 85 um west of the middle
+     - pair centred 75 um west of the middle
      - MY, R0
    * - force banks 2 and 3 (``fakeram_256x128``)
-     - pair centred 85 um east of the middle
+     - pair centred 75 um east of the middle
      - MY, R0
    * - F′ table (``fakeram_32x46``)
      - halfway between the position pair and the east force pair
@@ -113,11 +113,11 @@ stripes of the two macros are 0.096 um apart, against the 0.072 um wide-metal sp
 stack is then 84.048 um tall, and 4 um of rows above it leave room for the clock trunk,
 which makes S_min = 92.544 um.
 
-The macros span 223.2 um, from 379.728 um to 602.944 um. The logic between the pairs is
-placed by the global placer. After placement a position bank's read data reaches the
-farthest injector cell that takes it within 52.6 um of the bank's pins, and a force
-bank's within 111.8 um (floorplan check). With the force pairs 100 um from the middle, the
-farthest force bank's read data travelled 154 um.
+The macros span 203.3 um, from 389.664 um to 593.008 um. The logic between the pairs is
+placed by the global placer, which sets the injector west of the middle, near the feeder
+it drives. After placement a position bank's read data reaches the farthest injector
+cell that takes it within 47.3 um of the bank's pins, and a force bank's within 136.1 um
+(floorplan check of ``runs/022``).
 
 Feeders and end columns
 =======================
@@ -434,15 +434,15 @@ database with a force SRAM turned R90, tile 3 lowered by 5 um and tile 7 moved 6
    * - item
      - value
    * - utilization
-     - 51.86%, core 981.504 x 171.450 um
+     - 52.27%, core 981.504 x 171.450 um
    * - feeder hops, west
-     - 70.0, 161.1 and 201.6 um
+     - 60.5, 161.4 and 201.4 um
    * - feeder hops, east
-     - 199.9, 161.2 and 100.9 um
+     - 199.8, 161.4 and 73.0 um
    * - SRAM read data to the injector
-     - 46.3 to 52.6 um (position banks) and 85.2 to 111.8 um (force banks)
+     - 33.3 to 47.3 um (position banks) and 40.4 to 136.1 um (force banks)
    * - memory cluster
-     - 223.2 um wide
+     - 203.3 um wide
 
 Clock tree and scan
 ===================

@@ -33,38 +33,36 @@ stage of that build still matched its inputs ("stamps: 46 of 46 targets match"),
 
 Release 1.0.1 takes these changes to the design and its checks, all committed: the halo
 port takes `READ` and `RPOS` one a cycle in any mix (`6a1cc4e`, the store as one register
-per entry at `893425b`), the shift constraints clock every register with the kit's Liberty
-(`508a19c`), the top's scan shift simulation runs in Icarus with the tiles as stand-ins of
-their chains (`45b72a2`), the ECO sessions pick the port budgets' reference register on
-their SPEF (`46a6df1`), each end column of the top's grid has two more M5 pairs
-(`4281a0d`), and the second ECO session mends endpoints under 5 ps of setup or hold on the
-first session's extracted wires (`3c71b1c`, `036d801`). No release run has been made. The
-state at commit `036d801` (`runs/020`, `runs/021`; stages at several commits, checks run
-by hand):
+per entry at `893425b`, its opcode bits reset at `09700e4`), the shift constraints clock
+every register with the kit's Liberty (`508a19c`), the top's scan shift simulation runs in
+Icarus with the tiles as stand-ins of their chains (`45b72a2`), the ECO sessions pick the
+port budgets' reference register on their SPEF (`46a6df1`), each end column of the top's
+grid has two more M5 pairs (`4281a0d`), the second ECO session mends endpoints under 5 ps
+of setup or hold on the first session's extracted wires (`3c71b1c`, `036d801`), the force
+SRAM pairs stand 75 um from the middle (`f9f9245`), the scripted clock nets keep three
+spacings (`f9f9245`), the global route is resistance-aware (`56c6cf9`), and the first ECO
+session brings the end columns' clock to the mean arrival of the top's registers
+(`092a14f`). No release run has been made. The state at commit `092a14f` (`runs/020` to
+`runs/022`; stages at several commits, checks run by hand):
 
 * `pia_tile` (built in `runs/020`, unchanged since): **SIGNOFF PASS** at the release bars,
-  28 checks, `record` 15 of 15 with the power figure written again (13.381 mW, the top's
-  bench now reading at the full rate); setup +8.5 ps (func SS), hold +7.7 ps (FF).
-* `pia_top` (built again in `runs/021` from the synthesis of `893425b`, 40,172 standard
-  cells): routed to 0 violations, both ECO sessions routed to 0, and the flow reads
-  +9.8 ps setup and +5.3 ps hold after them; flat timing passes func SS (+9.8 / +3.6 ps)
-  and func FF (hold +2.4 ps). The grid change took the drop of `runs/020`'s layout from
-  1.70% to 1.15% in a redrawn trial; sign-off's own `ir` on this build had not reported.
-* The top's sign-off **fails `structure` and `rtl`** again: synthesis still removes the
-  answer store's opcode bits 127 and 125, which every answer holds at 1, so four
-  `halo_out_data` bits are constant and the port's hold logic (`blocked_q`, `ready_q`) no
-  longer matches the RTL. Writing the store as one register per entry did not keep them;
-  yosys's `opt_dff` ties a never-reset register bit that can only ever be written one value,
-  whatever its `keep` attribute (reduced case in `runs/021`), and the top needs a synthesis
-  or an RTL form that keeps them, and another build.
-* The project's own `check-floorplan` fails on this top's placement: the
-  read data of `g_bank[3].u_forces` travel 155.5 um to the injector, over its
-  150 um bound.
+  28 checks, `record` 15 of 15 (`runs/021`); setup +8.5 ps (func SS), hold +7.7 ps (FF).
+* `pia_top` (built again in `runs/022`): the answer store's opcode bits now reset, so
+  synthesis keeps them; sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` pass
+  on the new RTL. `check-floorplan` passes (136.1 um from the farthest force bank to the
+  injector). The main route ended at 0 violations, and the final stage reads -3.0 ps of
+  setup and -0.4 ps of hold in the flow; the ECO sessions and the top's sign-off had not
+  ended when this was written (`runs/022`).
+* `runs/021`'s top failed sign-off on `structure` and `rtl` (the tied opcode bits) and on
+  `clocks` (port register skew 61.8 ps at the east end column against 44.4 ps); these are
+  the causes that `runs/022` mends.
 
-Still to do for 1.0.1: the store bits kept through synthesis, a top build and sign-off with
-its record, and one `make signoff` from an empty build folder at one commit, followed by
-`make handoff` and `make -k handoff-check`. Until then release 1.0 below is the signed-off
-design, and its figures stand in the table.
+Still to do for 1.0.1: the top's sign-off with its record, and one `make signoff` from an
+empty build folder at one commit, followed by `make handoff` and `make -k handoff-check`.
+At this machine's present speed the stages of `runs/020` to `runs/022` add up to about
+2 h for the tile's flow, 3 h 30 min for the top's and 2 h 30 min for the top's sign-off,
+one after another, against 3 h 29 min for all of `runs/018`. Until then release 1.0 below
+is the signed-off design, and its figures stand in the table.
 
 ## Targets and results
 
