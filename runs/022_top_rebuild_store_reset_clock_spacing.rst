@@ -187,3 +187,60 @@ session of this run was stopped after 4 minutes and ran again with it:
    port balance: 2 buffers ahead of clock_end_column_east, -12.3 ps (SS) and +5.2 ps (FF)
 
 The same step on a copy of the final stage, outside the flow, gave the same figures.
+
+ECO sessions
+============
+
+The first session put the four clock buffers above, 106 delay cells for hold (39 of them
+moved onto the SRAM pins that they drive) and changed 190 cells in all. Its route stopped
+once at a pin without an access point (``u_fprime_table/write_data_q[32]``, routed again)
+and then ended its 20 passes at 43 violations, in 1 h 20 min. The second session found no
+endpoint under 5 ps of setup and 3 under 5 ps of hold, put 3 delay cells, mended 62 pins
+over the slew limit on 10 nets, and routed from 635 violations to 0 in 45 min. The stage
+holds 48,181 cells, 16.9% SLVT.
+
+.. list-table:: ECO stages (the flow's own report)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS at SS (ps)
+     - hold WNS at FF (ps)
+   * - final
+     - -3.0 / -5.7
+     - -0.4
+   * - ECO, first session
+     - +7.2 / 0
+     - -0.9 (``g_bank[2].u_forces/u_macro/wd_in[115]``)
+   * - ECO, second session
+     - +7.3 / 0
+     - +5.5
+
+.. code-block:: text
+
+   u_collector/queue[2][107]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1384.76 1377.45    7.31 (MET)
+   g_bank[2].u_forces/u_macro/wd_in[3] (fakeram_256x128)  371.40  376.89    5.49 (MET)
+
+The clock after the ECO, at SS:
+
+.. code-block:: text
+
+   slow tile pin skew 10.3 ps, tile insertion 181.8 to 218.9 ps
+   slow tile registers 444.9 to 492.4 ps, mean 469.3 ps
+   slow top registers 463.0 to 548.1 ps, mean 519.0 ps, 7026 registers
+   slow end_column_east registers 504.9 to 509.2 ps, mean 507.5 ps
+   slow end_column_west registers 506.5 to 508.3 ps, mean 507.4 ps
+   slow skew across tile and top registers 103.2 ps
+
+The routed top after its ECO is ``doc/images/pia_top_routed_022.png``.
+
+Wall time of the stages, 10 threads each (``build/stage_times.tsv``): global route 14 min
+(the second one), main route 1 h 10 min, final stage 5 min, first ECO session 1 h 20 min,
+second 45 min, GDS 2 min.
+
+Top sign-off
+------------
+
+``make top-signoff TOP_THREADS=13 TOP_RECORD=--record`` at ``86be45d`` started at 20:35 UTC
+on the database above, beside the own checks at 2 threads (``make -k check-four_state
+check-slvt_share check-mesh_latency check-flat_timing check-scan_shift
+CHECK_THREADS=2``). Their results follow below when they have reported.

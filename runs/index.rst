@@ -219,9 +219,9 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
    * - ``022_top_rebuild_store_reset_clock_spacing``
      - top
      - the top from synthesis with the answer header reset (``09700e4``), the force pairs at 75 um and the scripted clock nets spaced (``f9f9245``), a resistance-aware global route (``56c6cf9``) and the end columns' clock balanced in the first ECO session (``092a14f``)
-     - top -3.0 (flow, final stage)
-     - -5.7
-     - top -0.4 (flow, final stage)
+     - top +7.3 (flow, second ECO session)
      - 0
-     - top main route 0 after a first pass of 10,640; ``check-floorplan`` passes
-     - see the record
+     - top +5.5 (flow, second ECO session)
+     - 0
+     - top main route 0 after a first pass of 10,640, both ECO sessions end at 0; ``check-floorplan`` passes
+     - top: 48,181 cells after the ECO

@@ -50,9 +50,11 @@ session brings the end columns' clock to the mean arrival of the top's registers
 * `pia_top` (built again in `runs/022`): the answer store's opcode bits now reset, so
   synthesis keeps them; sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` pass
   on the new RTL. `check-floorplan` passes (136.1 um from the farthest force bank to the
-  injector). The main route ended at 0 violations, and the final stage reads -3.0 ps of
-  setup and -0.4 ps of hold in the flow; the ECO sessions and the top's sign-off had not
-  ended when this was written (`runs/022`).
+  injector). The main route and the second ECO session routed to 0 violations, and the flow
+  reads +7.3 ps of setup and +5.5 ps of hold after the ECO, with the end columns' registers
+  11.5 ps ahead of the mean arrival of the top's registers at SS (57 to 59 ps before the
+  ECO's port balance). The top's sign-off and own checks on this build had not reported
+  when this was written (`runs/022`).
 * `runs/021`'s top failed sign-off on `structure` and `rtl` (the tied opcode bits) and on
   `clocks` (port register skew 61.8 ps at the east end column against 44.4 ps); these are
   the causes that `runs/022` mends.
