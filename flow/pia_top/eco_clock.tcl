@@ -35,7 +35,8 @@ proc port_balance_buffer {target name} {
   if {[$target getGroup] ne "NULL"} {
     [$target getGroup] addInst $inst
   }
-  set output [odb::dbNet_create $block $name]
+  # a Verilog reader refuses a cell and a wire of one name (flow/pia_top/final.tcl)
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$target findITerm A] disconnect
   [$inst findITerm A] connect $input
