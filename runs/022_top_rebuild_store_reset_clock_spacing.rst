@@ -244,3 +244,36 @@ Top sign-off
 on the database above, beside the own checks at 2 threads (``make -k check-four_state
 check-slvt_share check-mesh_latency check-flat_timing check-scan_shift
 CHECK_THREADS=2``). Their results follow below when they have reported.
+
+Own checks
+----------
+
+``four_state``, ``slvt_share`` (both levels) and ``mesh_latency`` pass. Flat timing passes
+in all four runs, with no unconstrained endpoint and no register without a clock arrival
+(func SS: 46,075 registers):
+
+.. code-block:: text
+
+   flat_timing: func SS setup WNS 7.3 ps TNS 0.0 ps
+   flat_timing: func SS hold WNS 22.2 ps TNS 0.0 ps
+   flat_timing: func FF setup WNS 171.2 ps TNS 0.0 ps
+   flat_timing: func FF hold WNS 5.5 ps TNS 0.0 ps
+   flat_timing: shift SS setup WNS 4668.4 ps TNS 0.0 ps
+   flat_timing: shift SS hold WNS 22.2 ps TNS 0.0 ps
+   flat_timing: shift FF setup WNS 4809.9 ps TNS 0.0 ps
+   flat_timing: shift FF hold WNS 5.5 ps TNS 0.0 ps
+   flat_timing: tile flops 39008, clock arrival 461.8 to 500.9 ps, skew 39.1 ps (limit 100)
+
+The tile's scan shift passes. **The top's scan shift fails**: Icarus refuses the ECO
+netlist, in which each of the four port balance buffers and the net it drives have one
+name:
+
+.. code-block:: text
+
+   build/pia_top/7_eco.v:2633990: error: 'clock_port_balance_east_0' has already been declared in this scope.
+   scan_shift: FAIL: iverilog failed, see /work/main/build/checks/scan_shift/pia_top/netlist_compile.log
+
+The nets now take a ``_net`` suffix (``489afa0``), as the final stage's renaming
+does for the scripted clock nets; the ECO stages have not run again with it, so this
+build's netlist keeps the clash, and any sign-off check that reads the netlist in a
+Verilog reader may stop on it too.

@@ -42,7 +42,7 @@ of setup or hold on the first session's extracted wires (`3c71b1c`, `036d801`), 
 SRAM pairs stand 75 um from the middle (`f9f9245`), the scripted clock nets keep three
 spacings (`f9f9245`), the global route is resistance-aware (`56c6cf9`), and the first ECO
 session brings the end columns' clock to the mean arrival of the top's registers
-(`092a14f`). No release run has been made. The state at commit `092a14f` (`runs/020` to
+(`092a14f`, `489afa0`). No release run has been made. The state at commit `489afa0` (`runs/020` to
 `runs/022`; stages at several commits, checks run by hand):
 
 * `pia_tile` (built in `runs/020`, unchanged since): **SIGNOFF PASS** at the release bars,
@@ -53,13 +53,16 @@ session brings the end columns' clock to the mean arrival of the top's registers
   injector). The main route and the second ECO session routed to 0 violations, and the flow
   reads +7.3 ps of setup and +5.5 ps of hold after the ECO, with the end columns' registers
   11.5 ps ahead of the mean arrival of the top's registers at SS (57 to 59 ps before the
-  ECO's port balance). The top's sign-off and own checks on this build had not reported
-  when this was written (`runs/022`).
+  ECO's port balance). Flat timing passes in func and shift at SS and FF (func SS +7.3 ps setup,
+  func FF +5.5 ps hold), but the top's scan shift check fails: the four clock buffers of
+  the ECO's port balance drive nets of their own names, which Icarus refuses in the
+  netlist. `489afa0` mends the names; the ECO stages have not run again with it. The top's
+  sign-off on this build had not reported when this was written (`runs/022`).
 * `runs/021`'s top failed sign-off on `structure` and `rtl` (the tied opcode bits) and on
   `clocks` (port register skew 61.8 ps at the east end column against 44.4 ps); these are
   the causes that `runs/022` mends.
 
-Still to do for 1.0.1: the top's sign-off with its record, and one `make signoff` from an
+Still to do for 1.0.1: the top's ECO stages run again with `489afa0`, its sign-off with its record, and one `make signoff` from an
 empty build folder at one commit, followed by `make handoff` and `make -k handoff-check`.
 At this machine's present speed the stages of `runs/020` to `runs/022` add up to about
 2 h for the tile's flow, 3 h 30 min for the top's and 2 h 30 min for the top's sign-off,
