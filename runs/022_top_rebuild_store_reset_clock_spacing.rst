@@ -277,3 +277,14 @@ The nets now take a ``_net`` suffix (``489afa0``), as the final stage's renaming
 does for the scripted clock nets; the ECO stages have not run again with it, so this
 build's netlist keeps the clash, and any sign-off check that reads the netlist in a
 Verilog reader may stop on it too.
+
+Sign-off's own netlist reading stops on the same clash (``netlist/final.log`` of the
+run):
+
+.. code-block:: text
+
+   layout/final.v:75441: ERROR: Cannot add cell `\clock_port_balance_east_0' because a signal with the same name was already created at layout/final.v:51373.7-51373.32!
+
+so the checks that read the final netlist cannot pass on this build, and this sign-off
+run cannot end in SIGNOFF PASS. It was left running for the checks that read the layout
+and its parasitics.
