@@ -288,3 +288,23 @@ run):
 so the checks that read the final netlist cannot pass on this build, and this sign-off
 run cannot end in SIGNOFF PASS. It was left running for the checks that read the layout
 and its parasitics.
+
+Sign-off results so far (13 jobs):
+
+.. code-block:: text
+
+   PASS  lock, size, design, bench, coverage, mutants, placement, grid, lvs, drc, slack (36 of 36), corners
+   FAIL  electrical   7 of 13 items passed, 5205 s
+         fail slew/func/SS: 67 pins over; worst u_config/_08915_/B 0.3914 ns (at most 0.32), u_config/_09635_/B 0.3911 ns (at most 0.32)
+   FAIL  parasitics   0 of 3 items passed, 5214 s
+         fail SS: 4 of 52245 loaded nets have no or partial parasitics (unrouted or open?): clock_port_balance_west_0, clock_port_balance_west_1, clock_port_balance_east_0, clock_port_balance_east_1
+
+``parasitics`` fails on the clashing names above. ``electrical`` fails on a real miss of the
+flow, which its second ECO session reports and does not stop on: after its route the
+``max slew`` table of ``7_eco.log`` lists 67 pins over 320 ps, all in ``u_config``, worst
+399.5 ps at FF. Many of them (``u_config/_08915_/B`` among them) hang on
+``net12899_slew16525``, a net of about 70 loads behind a buffer that the session's own
+slew round had put in; one round of slew repair and its route leave the net over the
+limit. ``runs/021``'s second session mended 11 pins on 4 nets and passed ``electrical``.
+The slew round needs to split such a net, or to run again on its own route's extraction,
+before the next build.
