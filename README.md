@@ -57,12 +57,16 @@ session brings the end columns' clock to the mean arrival of the top's registers
   func FF +5.5 ps hold), but the top's scan shift check fails: the four clock buffers of
   the ECO's port balance drive nets of their own names, which Icarus refuses in the
   netlist. `489afa0` mends the names; the ECO stages have not run again with it. The top's
-  sign-off on this build had not reported when this was written (`runs/022`).
+  sign-off on this build cannot pass for that reason (sign-off's netlist reading stops on
+  it), and it also fails `electrical`: 67 pins of `u_config` over the 320 ps slew limit
+  (worst 391 ps at SS) behind a buffer that the second ECO session's slew round put in and
+  left over the limit after its route. `lvs`, `drc`, `slack` (36 of 36) and the function
+  checks pass (`runs/022`).
 * `runs/021`'s top failed sign-off on `structure` and `rtl` (the tied opcode bits) and on
   `clocks` (port register skew 61.8 ps at the east end column against 44.4 ps); these are
   the causes that `runs/022` mends.
 
-Still to do for 1.0.1: the top's ECO stages run again with `489afa0`, its sign-off with its record, and one `make signoff` from an
+Still to do for 1.0.1: a slew round that leaves no net over the limit, the top's ECO stages run again with it and `489afa0`, its sign-off with its record, and one `make signoff` from an
 empty build folder at one commit, followed by `make handoff` and `make -k handoff-check`.
 At this machine's present speed the stages of `runs/020` to `runs/022` add up to about
 2 h for the tile's flow, 3 h 30 min for the top's and 2 h 30 min for the top's sign-off,
