@@ -308,3 +308,17 @@ slew round had put in; one round of slew repair and its route leave the net over
 limit. ``runs/021``'s second session mended 11 pins on 4 nets and passed ``electrical``.
 The slew round needs to split such a net, or to run again on its own route's extraction,
 before the next build.
+
+Later in the same run:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 6674 s
+   PASS  clocks       10 of 10 items passed, 6675 s
+   PASS  constrained  19 of 19 items passed, 6675 s
+   PASS  sdc          20 of 20 items passed, 6676 s
+   PASS  macros       19 of 19 items passed, 7027 s
+
+``clocks`` passes every item, port register skew included, which failed in ``runs/021``.
+The four short nets of the port balance buffers were timed there without parasitics (the
+``parasitics`` failure above), so this pass is not yet on a complete extraction.
