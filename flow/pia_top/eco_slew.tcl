@@ -8,11 +8,17 @@
 # Instead, the pins still over the limit on the extraction are read from the timer, and
 # each net is mended at its driver: a buffer or inverter takes the next size of its kind
 # until the extracted wire's slew is under the limit less a margin, since the wires stay
-# as extracted; any other driver, and a tile or SRAM output, gets a buffer beside it that
-# drives the whole net. The changed nets are then routed again.
+# as extracted. Any other net has its loads split by place into groups of at most
+# slew_group_loads pins within slew_group_span um: a net of one group gets a buffer beside
+# its driver that drives the whole net (a tile or SRAM output behind a long wire), a net of
+# several groups a buffer at the middle of each group. The changed nets are then routed
+# again. In runs/022 one buffer beside a BUFx10 took all 69 loads of a configuration decode
+# net in a 24 by 16 um patch, and the routed net still reached 399 ps at FF.
 
 set routed_slew_margin 0.9
 set slew_buffer BUFx6f_ASAP7_75t_L
+set slew_group_loads 12
+set slew_group_span 20.0
 set upsizes {
   {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
   {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
@@ -43,6 +49,35 @@ proc routed_slew_violators {} {
     lappend pins [list $pin $slew $limit]
   }
   return $pins
+}
+
+# The loads of a net split by place: a set of more than slew_group_loads pins, or wider or
+# taller than slew_group_span um, is cut in two at the median of its longer side. Each group
+# is returned as {x y pins}, x and y the middle of its pins' extent in um.
+proc slew_groups {loads} {
+  set points {}
+  foreach pin $loads {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend points [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $pin]
+  }
+  return [slew_split $points]
+}
+
+proc slew_split {points} {
+  set xs [lsort -real [lmap point $points { lindex $point 0 }]]
+  set ys [lsort -real [lmap point $points { lindex $point 1 }]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $points] <= $::slew_group_loads && $width <= $::slew_group_span && $height <= $::slew_group_span} {
+    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]
+    return [list [list $x $y [lmap point $points { lindex $point 2 }]]]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [slew_split [lrange $sorted 0 [expr {$half - 1}]]] [slew_split [lrange $sorted $half end]]]
 }
 
 proc mend_routed_slew {} {
@@ -101,18 +136,31 @@ proc mend_routed_slew {} {
     if {$family ne {}} {
       replace_cell $cell $master
     }
-    # a buffer beside the driving pin takes every load of the net
-    set box [[$db_cell findITerm [get_property $driver lib_pin_name]] getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set loads [get_pins -of_objects $net -filter "direction == input"]
     set base [regsub -all {[^A-Za-z0-9]+} $name _]
-    insert_buffer -buffer_cell $::slew_buffer -load_pins $loads -location [list $x $y] \
-      -buffer_name ${base}_slew -net_name ${base}_slew
-    puts "$name: $::slew_buffer beside [get_full_name $driver]"
-    incr buffered
+    set groups [slew_groups $loads]
+    if {[llength $groups] == 1} {
+      # a buffer beside the driving pin takes every load of the net
+      set box [[$db_cell findITerm [get_property $driver lib_pin_name]] getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      insert_buffer -buffer_cell $::slew_buffer -load_pins $loads -location [list $x $y] \
+        -buffer_name ${base}_slew_buf -net_name ${base}_slew_net
+      puts "$name: $::slew_buffer beside [get_full_name $driver]"
+      incr buffered
+      continue
+    }
+    set index 0
+    foreach group $groups {
+      lassign $group x y members
+      insert_buffer -buffer_cell $::slew_buffer -load_pins $members -location [list $x $y] \
+        -buffer_name ${base}_slew_buf$index -net_name ${base}_slew_net$index
+      incr index
+      incr buffered
+    }
+    puts "$name: [llength $loads] loads split among $index ${::slew_buffer}s at their groups"
   }
-  puts "routed slew: $resized drivers resized, $buffered buffers beside drivers"
+  puts "routed slew: $resized drivers resized, $buffered buffers inserted"
   return [dict size $nets]
 }
 

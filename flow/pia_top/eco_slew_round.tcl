@@ -107,3 +107,11 @@ eco_extract
 report_tree $build/7_clock.rpt
 report_stage 7_eco
 report_check_types -max_slew -max_capacitance -violators
+
+# Sign-off judges slew on this extraction, so a pin still over the limit stops the stage here
+# (its database and outputs are written above) rather than hours later in sign-off.
+set left [routed_slew_violators]
+if {[llength $left] > 0} {
+  error "[llength $left] pins over the slew limit on the extraction of this session's route, worst [get_full_name [lindex [lindex $left 0] 0]]"
+}
+puts "routed slew after the route: no pin over the limit"
