@@ -322,3 +322,10 @@ Later in the same run:
 ``clocks`` passes every item, port register skew included, which failed in ``runs/021``.
 The four short nets of the port balance buffers were timed there without parasitics (the
 ``parasitics`` failure above), so this pass is not yet on a complete extraction.
+
+The run ended before ``routing`` reported: the session's stop ended it after ``macros``.
+``rtl``, ``structure``, ``crossings``, ``equiv``, ``power`` and ``ir`` ended in ERROR and
+``gatesim`` at 11 of 12 items, each on the netlist clash above (``yosys exited with 1:
+... Cannot add cell `\clock_port_balance_east_0'``). No figure of this run went to
+``runs/signoff.csv``. ``runs/023`` builds the ECO stages again with the mended names and
+slew round.
