@@ -8,12 +8,13 @@
 # Instead, the pins still over the limit on the extraction are read from the timer, and
 # each net is mended at its driver: a buffer or inverter takes the next size of its kind
 # until the extracted wire's slew is under the limit less a margin, since the wires stay
-# as extracted. Any other net has its loads split by place into groups of at most
-# slew_group_loads pins within slew_group_span um: a net of one group gets a buffer beside
-# its driver that drives the whole net (a tile or SRAM output behind a long wire), a net of
-# several groups a buffer at the middle of each group. The changed nets are then routed
-# again. In runs/022 one buffer beside a BUFx10 took all 69 loads of a configuration decode
-# net in a 24 by 16 um patch, and the routed net still reached 399 ps at FF.
+# as extracted. Any other net of at most slew_group_loads loads gets a buffer beside its
+# driver that drives the whole net (a flop, tile or SRAM output behind a long wire); a net
+# of more loads has them split by place into groups of at most slew_group_loads pins
+# within slew_group_span um, with a buffer at the middle of each group. The changed nets
+# are then routed again. In runs/022 one buffer beside a BUFx10 took all 69 loads of a
+# configuration decode net in a 24 by 16 um patch, and the routed net still reached 399 ps
+# at FF.
 
 set routed_slew_margin 0.9
 set slew_buffer BUFx6f_ASAP7_75t_L
@@ -51,10 +52,15 @@ proc routed_slew_violators {} {
   return $pins
 }
 
-# The loads of a net split by place: a set of more than slew_group_loads pins, or wider or
-# taller than slew_group_span um, is cut in two at the median of its longer side. Each group
-# is returned as {x y pins}, x and y the middle of its pins' extent in um.
+# The loads of a net split by place: up to slew_group_loads pins stay one group, so that a
+# long wire keeps its buffer beside the driver. A larger set, and within it a set of more
+# than slew_group_loads pins or wider or taller than slew_group_span um, is cut in two at the
+# median of its longer side. Each group is returned as {x y pins}, x and y the middle of
+# its pins' extent in um.
 proc slew_groups {loads} {
+  if {[llength $loads] <= $::slew_group_loads} {
+    return [list [list 0 0 $loads]]
+  }
   set points {}
   foreach pin $loads {
     set box [[sta::sta_to_db_pin $pin] getBBox]
