@@ -13,15 +13,15 @@ pia_tile,synth_cells,40452
 pia_tile,timed_endpoints,20404
 pia_tile,wire_length_um,209267
 pia_top,bench_pairs_per_kcycle,4000
-pia_top,cell_area_um2,6062.63
+pia_top,cell_area_um2,6608.69
 pia_top,core_area_um2,168279
 pia_top,die_area_um2,169488
 pia_top,excepted_endpoints,0
 pia_top,exceptions,2
-pia_top,hold_slack_ns,0.005616
+pia_top,hold_slack_ns,0.005492
 pia_top,period_ns,0.8888
-pia_top,power_mw,177.695
-pia_top,setup_slack_ns,0.012053
-pia_top,synth_cells,36105
-pia_top,timed_endpoints,34564
-pia_top,wire_length_um,451181
+pia_top,power_mw,181.875
+pia_top,setup_slack_ns,0.007286
+pia_top,synth_cells,39631
+pia_top,timed_endpoints,37680
+pia_top,wire_length_um,477089

@@ -161,9 +161,10 @@ signoff/pia_top.bumps.toml: $(TOP)/2_3_pdn.odb flow/pia_top/bumps.tcl
 # TOP_STAGE_SIGNOFF=6_final judges the final stage before the ECO
 TOP_STAGE_SIGNOFF ?= 7_eco
 # While runs/signoff.csv has no row of the top, a whole run writes the top's figures there
-# (--record), and runs/signoff.csv is committed only from a run that passes; once the row is
-# committed, each run compares its figures with it. A release compares them too, so the run
-# that records applies the working bars.
+# (--record). The rows are committed only from a whole run in which every check of the
+# top's own build passes; levels, which judges the tile's own sign-off report, may fail on
+# that report's age alone. Once the rows are committed, each run compares its figures with
+# them. A release compares them too, so the run that records applies the working bars.
 TOP_RECORD := $(if $(shell grep -q '^pia_top,' runs/signoff.csv && echo recorded),,--record)
 top-signoff: signoff/pia_top.bumps.toml
 	signoff run signoff/pia_top.toml -D top_stage=$(TOP_STAGE_SIGNOFF) --out $(TOP)/signoff/$(TOP_STAGE_SIGNOFF) \
