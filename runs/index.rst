@@ -225,3 +225,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - top main route 0 after a first pass of 10,640, both ECO sessions end at 0; ``check-floorplan`` passes
      - top: 48,181 cells after the ECO
+   * - ``023_top_eco_split_slew``
+     - top
+     - the top's ECO sessions again on ``runs/022``'s final stage, with the balance nets' names mended (``489afa0``) and the slew round's split nets (``05892d1``, ``9c35adf``); top sign-off with ``--record``
+     - top +7.3 (sign-off)
+     - 0
+     - top +5.5 (sign-off)
+     - 0
+     - top ECO routes 43, then 0; sign-off passes 28 checks and fails ``levels`` (the tile's report predates ``09700e4``)
+     - top 6,608.7 (standard cells)

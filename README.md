@@ -40,38 +40,38 @@ port budgets' reference register on their SPEF (`46a6df1`), each end column of t
 grid has two more M5 pairs (`4281a0d`), the second ECO session mends endpoints under 5 ps
 of setup or hold on the first session's extracted wires (`3c71b1c`, `036d801`), the force
 SRAM pairs stand 75 um from the middle (`f9f9245`), the scripted clock nets keep three
-spacings (`f9f9245`), the global route is resistance-aware (`56c6cf9`), and the first ECO
+spacings (`f9f9245`), the global route is resistance-aware (`56c6cf9`), the first ECO
 session brings the end columns' clock to the mean arrival of the top's registers
-(`092a14f`, `489afa0`). No release run has been made. The state at commit `489afa0` (`runs/020` to
-`runs/022`; stages at several commits, checks run by hand):
+(`092a14f`, `489afa0`), and the second ECO session splits a slew net of more than 12 loads
+among buffers by place and stops on any pin left over the limit (`05892d1`, `9c35adf`). No
+release run has been made. The state at commit `9c35adf` (`runs/020` to `runs/023`; stages
+at several commits, checks run by hand):
 
 * `pia_tile` (built in `runs/020`, unchanged since): **SIGNOFF PASS** at the release bars,
   28 checks, `record` 15 of 15 (`runs/021`); setup +8.5 ps (func SS), hold +7.7 ps (FF).
-* `pia_top` (built again in `runs/022`): the answer store's opcode bits now reset, so
-  synthesis keeps them; sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` pass
-  on the new RTL. `check-floorplan` passes (136.1 um from the farthest force bank to the
-  injector). The main route and the second ECO session routed to 0 violations, and the flow
-  reads +7.3 ps of setup and +5.5 ps of hold after the ECO, with the end columns' registers
-  11.5 ps ahead of the mean arrival of the top's registers at SS (57 to 59 ps before the
-  ECO's port balance). Flat timing passes in func and shift at SS and FF (func SS +7.3 ps setup,
-  func FF +5.5 ps hold), but the top's scan shift check fails: the four clock buffers of
-  the ECO's port balance drive nets of their own names, which Icarus refuses in the
-  netlist. `489afa0` mends the names; the ECO stages have not run again with it. The top's
-  sign-off on this build cannot pass for that reason (sign-off's netlist reading stops on
-  it), and it also fails `electrical`: 67 pins of `u_config` over the 320 ps slew limit
-  (worst 391 ps at SS) behind a buffer that the second ECO session's slew round put in and
-  left over the limit after its route. `lvs`, `drc`, `slack` (36 of 36) and the function
-  checks pass (`runs/022`).
-* `runs/021`'s top failed sign-off on `structure` and `rtl` (the tied opcode bits) and on
-  `clocks` (port register skew 61.8 ps at the east end column against 44.4 ps); these are
-  the causes that `runs/022` mends.
+* `pia_top` (synthesis to the final stage in `runs/022`, ECO sessions in `runs/023`):
+  sign-off with `--record` (working bars) passes 28 checks, among them `slack` (36 of 36;
+  +7.3 ps setup at func SS, +5.5 ps hold at FF), `electrical` (worst slew 318.6 ps against
+  320), `clocks` (port register skew 24.2 ps against 44.4), `ir` (1.44% on VSS against
+  1.7%), `power` (181.9 mW), `lvs`, `drc` and `routing`, and ends in **SIGNOFF FAIL** on
+  `levels` alone: the tile's sign-off report is older than `09700e4`, whose halo port RTL
+  is an input of the tile's run, so the tile's sign-off must run again first. Its figures
+  are in `runs/signoff.csv` (`5f4dbe5`). The flow reads +7.3 ps of setup and +5.5 ps of
+  hold after the ECO, with no pin over the slew limit on its extraction. Flat timing passes in func and shift at SS and FF (func SS
+  +7.3 ps setup, func FF +5.5 ps hold, 46,075 registers, none without a clock arrival, no
+  unconstrained endpoint), and the scan shift simulation, `four_state`, `slvt_share` and
+  `mesh_latency` pass (`runs/023`).
+* `runs/021` and `runs/022` failed the top's sign-off on causes that the commits above
+  mend: the tied opcode bits and the port register skew (`runs/021`), and a netlist name
+  clash and a slew net left over the limit (`runs/022`).
 
-Still to do for 1.0.1: a slew round that leaves no net over the limit, the top's ECO stages run again with it and `489afa0`, its sign-off with its record, and one `make signoff` from an
-empty build folder at one commit, followed by `make handoff` and `make -k handoff-check`.
-At this machine's present speed the stages of `runs/020` to `runs/022` add up to about
-2 h for the tile's flow, 3 h 30 min for the top's and 2 h 30 min for the top's sign-off,
-one after another, against 3 h 29 min for all of `runs/018`. Until then release 1.0 below
-is the signed-off design, and its figures stand in the table.
+Still to do for 1.0.1: one `make signoff` from an empty build folder at one commit (it
+runs the tile's sign-off again), followed by `make handoff` and `make -k handoff-check`.
+At this machine's present speed its stages add up to about 2 h for the tile's flow,
+3 h 30 min for the top's and 2 h 30 min for the top's sign-off, one after another, against
+3 h 29 min for all of `runs/018`. One such run was started at `5f4dbe5` at 04:03 UTC on
+2026-12-25 in a clean clone; it has no result yet. Until a release run passes, release 1.0
+below is the signed-off design, and its figures stand in the table.
 
 ## Targets and results
 
