@@ -653,9 +653,18 @@ worst path (``u_fprime/read_offset[2][6]`` to ``u_fprime/product_1[14]``) was la
    * - fill, netlist, parasitics
      - ``flow/pia_top/final.tcl``
      - ``6_final.odb``, ``6_final.v``, ``6_final.spef``
-   * - ECO on the routed top: slew repair, delay cells on setup misses made smaller, hold
-       fixes, incremental routing, fill, netlist, parasitics
-     - ``flow/pia_top/eco.tcl`` with ``flow/common/eco.tcl``
+   * - ECO on the routed top, first session: the end columns' clock balanced, slew repair,
+       delay cells on setup misses made smaller, hold fixes, incremental routing, parasitics
+     - ``flow/pia_top/eco.tcl`` with ``flow/pia_top/eco_clock.tcl`` and
+       ``flow/common/eco.tcl``
+     - ``7_eco_route.odb``, ``7_eco_route.spef``
+   * - ECO, second session, on the first session's extracted wires: endpoints under 5 ps
+       of setup or hold mended, pins over the slew limit mended (a driver resized, a buffer
+       beside it, or a net of more than 12 loads split among buffers by place), the
+       changed nets routed again, fill, netlist, parasitics; the stage stops if any pin is
+       still over the slew limit on its own extraction
+     - ``flow/pia_top/eco_slew_round.tcl`` with ``flow/pia_top/eco_slew.tcl`` and
+       ``flow/pia_top/eco_move.tcl``
      - ``7_eco.odb``, ``7_eco.v``, ``7_eco.spef``
    * - GDS, the tile's GDS merged, the SRAMs empty
      - KLayout ``def2stream.py``
