@@ -74,8 +74,8 @@ the test or run that covers the finding, and its state in this checkout.
      - tile sign-off timing in func (``runs/004``: the tile's chains end in lockup latches
        and its scan_out paths meet their budget); at the top, each array chain ends in a
        rising-edge flop ``scan_end_k`` in the east end column, and sign-off meets
-       ``scan_out`` with output hold +36.9 ps at FF (``scan_end_3`` to ``scan_out[3]``) in
-       both modes (``runs/018``)
+       ``scan_out`` with output hold +41.6 ps at FF (``scan_end_1`` to ``scan_out[1]``) in
+       both modes (``runs/024``)
    * - DR-09
      - A registered ``halo_in_ready`` is still high for one cycle after ``rst_n`` is
        sampled low, and the flit taken then is lost.
@@ -116,10 +116,10 @@ the test or run that covers the finding, and its state in this checkout.
      - medium
      - Every capturing edge keeps hold margin in the tile's port budgets.
      - ``checks/flat_timing.tcl`` at FF over every hop, on the routed top's ECO stage
-       with parasitics and the tiles' port coupling grounded: worst hop hold +82.5 ps at
-       FF (``rec``, tile 3 to 4), worst hop setup +104.1 ps at SS (``scan``, tile 3 to
-       4), flat timing PASS in func and shift at SS and FF (``runs/018``; +82.4 and
-       +104.2 ps in ``runs/015``, +66.5 and +105.2 ps in ``runs/010``)
+       with parasitics and the tiles' port coupling grounded: worst hop hold +84.4 ps at
+       FF (``rec``, tile 5 to 6), worst hop setup +112.8 ps at SS (``scan``, tile 3 to
+       4), flat timing PASS in func and shift at SS and FF (``runs/024``; +82.5 and
+       +104.1 ps in ``runs/018``, +66.5 and +105.2 ps in ``runs/010``)
    * - DR-15
      - At 0.16 um² a cell a tile is about 7,700 um², and the top is then 865 x 160 um
        at 52% (5.4:1), not 6:1.
@@ -140,7 +140,7 @@ the test or run that covers the finding, and its state in this checkout.
      - the top floorplan places the upper macro one M4 pitch above abutment
        (``floorplan_top.rst``); the top's ECO stage routes with no router violation and
        sign-off's ``routing`` and ``drc`` pass, the deck on 357 of its 1,782 windows
-       (``runs/018``)
+       (``runs/024``)
    * - DR-17
      - The SRAMs' 21 mW on a cluster 150 um wide read 2.7% drop with single-point bumps.
      - medium
@@ -148,8 +148,8 @@ the test or run that covers the finding, and its state in this checkout.
        drop is split 0.3% for the tile and 1.7% for the top.
      - sign-off ``ir``: the tile reads 0.227% against its 0.3% share with the denser grid
        of ``runs/006`` (0.63% in ``runs/004``); the top, with the bumps as points on the
-       M9 straps under each 16 um pad (``signoff/pia_top.bumps.toml``), reads 1.576% on
-       VDD and 1.559% on VSS against its 1.7% share (``runs/018``)
+       M9 straps under each 16 um pad (``signoff/pia_top.bumps.toml``), reads 1.226% on
+       VDD and 1.438% on VSS against its 1.7% share (``runs/024``)
    * - DR-18
      - Node A has 500 local atoms and streams node B's border atoms, which B also evaluates
        among its own. A pair of A's local atom and B's atom is counted on both nodes when
@@ -167,5 +167,5 @@ the test or run that covers the finding, and its state in this checkout.
      - high
      - The top's IR analysis counts each hardened tile with the power of the tile's own
        sign-off run.
-     - sign-off ``ir`` at the top counts each tile at the 13.11 mW of its own run
-       (its note says so) and passes (``runs/018``)
+     - sign-off ``ir`` at the top counts each tile at the 13.38 mW of its own run
+       (its note says so) and passes (``runs/024``)

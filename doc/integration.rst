@@ -4,12 +4,11 @@ Integration notes
 
 ``pia_top`` is a hardened block with one clock, one reset, the halo port to the node, both
 directions of the node's east-west mesh channel and six scan chains. Each node chip
-carries four copies. These notes describe release 1.0: the design of commit ``2fbb1e8``,
-built by one ``make signoff`` from an empty build folder and signed off at the release
-bars at both levels (``runs/018``, SIGNOFF PASS ``pia_tile`` and ``pia_top``), with the
-hand-off views of ``make handoff`` from that build and their read-back (``runs/019``).
-Figures without a run name come from those two runs; a figure from an earlier run names
-it.
+carries four copies. These notes describe release 1.0.1: the design of commit
+``5f4dbe5``, built by one ``make signoff`` from an empty build folder and signed off at the
+release bars at both levels (``runs/024``, SIGNOFF PASS ``pia_tile`` and ``pia_top``), with
+the hand-off views of ``make handoff`` from that build and their read-back (``runs/024``).
+Figures without a run name come from that run; a figure from an earlier run names it.
 
 Outline and orientation
 =======================
@@ -128,57 +127,56 @@ The minimum delays of 0 mean that an input must not change before the block's me
 arrival, and that an output does not change before it. The functional figures are the
 specification's halo and mesh budgets, and the other ports take the mesh budget.
 
-.. list-table:: Port results, worst bit of each bus (functional mode, flat netlist with parasitics and the handed-off SDC, ``runs/019``)
+.. list-table:: Port results, worst bit of each bus (functional mode, flat netlist with parasitics and the handed-off SDC, ``runs/024``)
    :header-rows: 1
 
    * - ports
      - setup slack at SS (ps)
      - hold slack at FF (ps)
    * - ``halo_in_data``
-     - +54.4 (bit 126)
-     - +5.6 (bit 125)
+     - +56.4 (bit 126)
+     - +12.9 (bit 126)
    * - ``halo_in_valid``
-     - +114.9
-     - +22.4
+     - +60.3
+     - +12.3
    * - ``halo_out_ready``
-     - +76.8 (into the output data registers' enable)
-     - +28.1
+     - +22.3 (into the output data registers' enable)
+     - +27.3
    * - ``halo_in_ready``
-     - +246.5
-     - +53.0
+     - +229.5
+     - +62.6
    * - ``halo_out_valid``
-     - +153.7
-     - +100.4
+     - +172.1
+     - +98.4
    * - ``halo_out_data``
-     - +270.1
-     - +40.1
+     - +285.4
+     - +45.2
    * - ``mesh_eb_in_data``, ``mesh_eb_in_valid``
-     - +23.8 (bit 65, into tile 0), +97.2
-     - +18.6, +18.6
+     - +41.9 (bit 102, into tile 0), +63.3
+     - +46.6, +56.6
    * - ``mesh_wb_in_data``, ``mesh_wb_in_valid``
-     - +84.7 (into tile 7), +120.1
-     - +15.8, +16.9
+     - +43.7 (into tile 7), +79.7
+     - +49.0, +49.5
    * - ``mesh_eb_out_data``, ``mesh_eb_out_valid``
-     - +274.5, +327.6
-     - +44.6, +46.5
+     - +262.2, +312.3
+     - +49.9, +50.7
    * - ``mesh_wb_out_data``, ``mesh_wb_out_valid``
-     - +223.2, +289.3
-     - +70.5, +72.9
+     - +242.2, +305.0
+     - +51.6, +54.3
    * - ``rst_n``
-     - +155.5
-     - +21.1
+     - +165.5
+     - +16.7
    * - ``scan_in``
-     - +80.8 (into tile 0)
-     - +17.2
+     - +35.0 (into tile 0)
+     - +15.0
    * - ``scan_out``
-     - +164.7 (``scan_out[4]``)
-     - +36.6 (``scan_out[3]``)
+     - +150.7 (``scan_out[4]``)
+     - +41.5 (``scan_out[1]``)
 
-Sign-off (``runs/018``) met every path from or to a port at SS, TT and FF in both modes;
-its worst port figures are the same as above (hold +5.6 ps at ``halo_in_data[125]``,
-output hold +36.9 ps at ``scan_out[3]``). The registers on port paths lie within 29.1 ps
-of the mean arrival at SS, 21.9 ps at TT and 29.7 ps at FF, against 44.4 ps (5% of the
-period).
+Sign-off (``runs/024``) met every path from or to a port at SS, TT and FF in both modes;
+its worst output hold is +41.6 ps at ``scan_out[1]`` at FF, against +41.5 ps above. The
+registers on port paths lie within 24.2 ps of the mean arrival at SS, 17.9 ps at TT and
+13.9 ps at FF, against 44.4 ps (5% of the period).
 
 Clock
 =====
@@ -190,7 +188,7 @@ It enters on M5 at the middle of the south edge, where the pin drives exactly on
 the H-tree to the eight tile clock pins and the tree of the south strip, and the block
 balances both, so the chip delivers the clock to this one pin.
 
-.. list-table:: Clock latency and skew (``runs/018``)
+.. list-table:: Clock latency and skew (``runs/024``)
    :header-rows: 1
 
    * - corner
@@ -199,25 +197,25 @@ balances both, so the chip delivers the clock to this one pin.
      - skew across tile and top registers (ps)
      - skew across all tile registers, flat (ps)
    * - SS
-     - 518.2
-     - 29.1
-     - 64.0
-     - 57.5
+     - 519.0
+     - 24.2
+     - 103.2
+     - 39.1
    * - TT
-     - 387.6
-     - 21.9
+     - 386.7
+     - 17.9
      -
      -
    * - FF
-     - 311.2
-     - 29.7
-     - 56.9
-     - 43.6
+     - 309.2
+     - 13.9
+     - 52.3
+     - 28.2
 
 The mean arrivals and the port registers' spread come from sign-off's clock check (limit
 44.4 ps), the skew across tile and top registers from the ECO stage's own clock report, and
 the flat skew from ``checks/flat_timing.tcl`` with parasitics. The worst clock pin slew is
-31.8 ps at TT (limit 60 ps). The specification allows 100 ps of skew across all tiles.
+22.6 ps at TT (limit 60 ps). The specification allows 100 ps of skew across all tiles.
 
 The array expects the chip's registers at its ports to be clocked at its mean arrival, so
 the chip's tree must reach the block's clock pin earlier than those registers by the
@@ -235,9 +233,9 @@ for each mode and for SS, TT and FF) give the port budgets against the clock pin
 register, the top's register nearest the mean arrival of the top's own registers at that
 corner, as sign-off picks it with the tiles timed by their Liberty. A timer reads the file
 of the corner it analyses. With these budgets every port path is met with the tile's
-hand-off Liberty and with its netlist (table above); the worst hold, +5.6 ps at
-``halo_in_data[125]`` at FF, is all the margin that the chip's skew against the block's
-mean arrival may take from an input's minimum delay of zero.
+hand-off Liberty and with its netlist (table above); the worst input hold, +12.3 ps at
+``halo_in_valid`` at FF, is all the margin that the chip's skew against the block's mean
+arrival may take from an input's minimum delay of zero.
 
 Halo port
 =========
@@ -345,7 +343,7 @@ chain passes one rising-edge flop in the east end column (``scan_end_0`` to
 Chains 4 and 5 have no lockup latch. The scan flops' outputs invert, and a chain whose
 length is odd returns its input inverted.
 
-.. list-table:: Chains (``build/handoff/pia_top/pia_top_scan_chains.tsv``, ``runs/019``)
+.. list-table:: Chains (``build/handoff/pia_top/pia_top_scan_chains.tsv``, ``runs/024``)
    :header-rows: 1
 
    * - chain
@@ -359,12 +357,12 @@ length is odd returns its input inverted.
      - yes
    * - 4
      - ``scan_in[4]``, ``scan_out[4]`` (south)
-     - 3,122
-     - no
+     - 3,511
+     - yes
    * - 5
      - ``scan_in[5]``, ``scan_out[5]`` (south)
-     - 3,122
-     - no
+     - 3,511
+     - yes
 
 ``make handoff`` writes the chains to ``build/handoff/pia_top/pia_top_scan_chains.tsv``
 and their order, cell by cell, to ``pia_top_scan_order.tsv``.
@@ -378,15 +376,15 @@ its flops would go untimed. The gates' test enable keeps its clock-gating check.
 functional mode ``scan_en`` is held at 0.
 
 The transitions of ``scan_en`` are timed in neither mode, so it must be switched while
-``core_clk`` is stopped. At SS it reaches the scan-select pins 0.14 to 2.93 ns after its
-port, and the clock gates by 2.51 ns, while ``core_clk`` reaches the tile flops 0.49 to
-0.55 ns after its own port (flat timing of ``runs/020``). ``core_clk`` must therefore stay stopped
+``core_clk`` is stopped. At SS it reaches the scan-select pins 0.12 to 2.90 ns after its
+port, and the clock gates by 2.49 ns, while ``core_clk`` reaches the tile flops 0.46 to
+0.50 ns after its own port (flat timing of ``runs/024``). ``core_clk`` must therefore stay stopped
 for at least 1 ns before a change of ``scan_en`` and at least 3.5 ns after it.
 
 Shift timing covers every register: flat timing in shift at SS and FF finds no
 unconstrained endpoint and no register without a clock arrival, and times every scan hop.
 
-.. list-table:: Scan hops in shift (flat timing of the ECO netlist, ``runs/020``)
+.. list-table:: Scan hops in shift (flat timing of the ECO netlist, ``runs/024``)
    :header-rows: 1
 
    * - kind
@@ -395,24 +393,24 @@ unconstrained endpoint and no register without a clock arrival, and times every 
      - worst hold at FF (ps)
    * - inside a tile
      - 39,008
-     - +4,852.1
-     - +5.9
+     - +4,851.8
+     - +7.5
    * - tile to tile
      - 28
-     - +4,676.0
-     - +5,023.4
+     - +4,668.4
+     - +5,050.0
    * - top to tile 0
      - 4
-     - +7,127.8
-     - +30.8
+     - +7,106.5
+     - +72.1
    * - tile 7 to top
      - 4
-     - +4,765.6
-     - +5,048.8
+     - +4,826.3
+     - +5,006.8
    * - inside the top
-     - 7,006
-     - +7,164.1
-     - +6.4
+     - 7,022
+     - +7,237.1
+     - +9.0
 
 The hops from a tile's lockup latch hold half a shift period. The scan shift simulation
 flushes every chain of the top with the tiles as stand-ins of their chains and every chain
@@ -429,7 +427,7 @@ three rows at 36.265, 86.265 and 136.265 um. Each bump is a 16 um pad over a gro
 rail's M9 straps. ``flow/pia_top/bumps.tcl`` writes the bumps from the grid to
 ``signoff/pia_top.bumps.toml``, with each pad as feed points every 2 um along every M9
 strap under it. Sign-off fed the block at 1,566 ``VDD`` and 1,620 ``VSS`` such points
-(``runs/018``).
+(``runs/024``).
 
 .. list-table:: Layers
    :header-rows: 1
@@ -471,14 +469,14 @@ estimate.
      - run
    * - ``pia_tile``
      - 0.3%
-     - 0.227% (1.59 mV) on ``VDD``
-     - ``runs/018``
+     - 0.227% (1.59 mV) on ``VDD``, 0.222% (1.55 mV) on ``VSS``
+     - ``runs/024``
    * - ``pia_top``
      - 1.7%
-     - 1.576% (11.0 mV) on ``VDD`` at ``u_mesh_port_east/out_data[47]`` and 1.559%
-       (10.9 mV) on ``VSS`` at ``u_mesh_port_east/out_data[11]``, both at (973.8, 164.4 to
-       164.7) um in the east end column, each tile at its own run's 13.11 mW
-     - ``runs/018``
+     - 1.226% (8.58 mV) on ``VDD`` at ``clkbuf_6_35__f_clock_strip`` (527.6, 7.3) um and
+       1.438% (10.1 mV) on ``VSS`` at ``clkbuf_5_16_0_clock_strip`` (519.9, 13.5) um, both
+       in the strip's clock tree under the SRAM cluster, each tile at its own run's 13.38 mW
+     - ``runs/024``
 
 .. list-table:: Power on the workload (bench ``+test=workload``, functional mode, TT)
    :header-rows: 1
@@ -487,21 +485,21 @@ estimate.
      - power
      - run
    * - ``pia_tile``
-     - 13.1 mW, of which 3.7 mW in the clock
-     - ``runs/018``
+     - 13.4 mW, of which 3.7 mW in the clock
+     - ``runs/024``
    * - ``pia_top`` in all
-     - 177.7 mW
-     - ``runs/018``
+     - 181.9 mW
+     - ``runs/024``
    * - the top's own cells
-     - 23.4 mW, of which 9.3 mW in the clock (the total less the blocks' 154.3 mW)
-     - ``runs/018``
+     - 25.4 mW, of which 10.2 mW in the clock (the total less the blocks' 156.5 mW)
+     - ``runs/024``
    * - eight tiles
-     - 104.9 mW, each at the 13.11 mW of its own run
-     - ``runs/018``
+     - 107.0 mW, each at the 13.38 mW of its own run
+     - ``runs/024``
    * - nine SRAMs
-     - 49.5 mW, estimate (the blocks' 154.3 mW less the tiles; their typical-only
+     - 49.5 mW, estimate (the blocks' 156.5 mW less the tiles; their typical-only
        Liberty views and the specification's 21 mW)
-     - ``runs/018``
+     - ``runs/024``
 
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -532,7 +530,9 @@ shift, the functional libraries give hold on the scan hops between tiles about 1
 setup at ``scan_in`` 19 ps pessimistic against flat timing of the same database
 (``runs/019``). A timer that analyses the shift mode reads the shift libraries. The
 read-back compares every ``scan_in`` check and ``scan_out`` arc of each tile instance in
-shift with flat timing's path.
+shift with flat timing's path: in ``runs/024`` none of the 220 paths of each shift corner
+and none of the 90 of each functional corner differed by more than its 5 ps tolerance, the
+models reading at most 2.4 ps optimistic and 0.3 ps pessimistic.
 
 The arcs of ``write_timing_model`` are replaced by tables measured on the routed tile
 (``flow/handoff/input_checks.tcl``, ``flow/handoff/output_arcs.tcl``,

@@ -800,17 +800,16 @@ The specification estimates 28,000 cells a tile and 13,000 for the top's own log
      - 44,600 (64.1% utilization)
    * - ``pia_top``, own logic
      - 13,000
-     - 40,119 standard cells, with nine SRAMs and eight tile instances besides
-     - 49,094 (``runs/020``, not yet signed off)
+     - 39,631 standard cells, with nine SRAMs and eight tile instances besides
+     - 48,178 (52.5% utilization)
    * - array
      - about 237,000
-     - 8 · 40,452 + 40,119 = 363,735
-     - 8 · 44,600 + 49,094 = 405,894
+     - 8 · 40,452 + 39,631 = 363,247
+     - 8 · 44,600 + 48,178 = 404,978
 
-The tile's figures are those of release 1.0 (``runs/018``), which ``runs/020`` built again
-with the same result. The top's come from ``runs/020``, the first build with the answer
-store; release 1.0 had 36,105 standard cells at synthesis and 44,758 placed cells at 52.2%
-utilization (``runs/018``). The top's netlist keeps every register apart and under its RTL
+The figures are those of release 1.0.1 (``runs/024``); the tile's are also those of release
+1.0 (``runs/018``). Release 1.0's top, without the answer store, had 36,105 standard cells at
+synthesis and 44,758 placed cells at 52.2% utilization (``runs/018``). The top's netlist keeps every register apart and under its RTL
 name (``flow/pia_top/synth_keep.tcl``). The placed figures are the count of placed cells
 after the ECO, which adds the clock trees and the repair and hold cells to the synthesized
 ones.
@@ -877,9 +876,9 @@ The row's other 31,296 cells are logic, which the report does not divide further
      - 40,452
 
 In the top, the collector, the configuration decoder and the F′ evaluator alone take 24,117
-cells, more than the whole estimate of 13,000, and the whole top exceeds it by 27,119 cells. The
+cells, more than the whole estimate of 13,000, and the whole top exceeds it by 26,631 cells. The
 configuration decoder holds the 64-entry range table in flops (1,344 of its 1,443). The
-``pia_top`` row counts the eight tiles and 8,500 standard cells: the halo port with its
+``pia_top`` row counts the eight tiles and 8,012 standard cells: the halo port with its
 answer store and the sequencer, which this netlist does not keep as modules, the port and
 reset registers, and the glue between modules. The feeder with ``STAGES`` = 2 in its name is the
 west feeder (179 bits a stage), and the one with hashed parameters is the east feeder
@@ -902,18 +901,18 @@ west feeder (179 bits a stage), and the one with hashed parameters is the east f
      - 1,474
      - 0
      - 9,229
-   * - ``pia_top``
-     - 1
-     - 8,508
-     - 1,544
-     - 8
-     - 8,508
    * - ``pia_config``
      - 1
      - 8,140
      - 1,443
      - 0
      - 8,140
+   * - ``pia_top``
+     - 1
+     - 8,020
+     - 1,560
+     - 8
+     - 8,020
    * - ``pia_fprime``
      - 1
      - 6,748
@@ -965,15 +964,15 @@ west feeder (179 bits a stage), and the one with hashed parameters is the east f
    * - total
      -
      -
-     - 7,006
+     - 7,022
      - 17
-     - 40,136
+     - 39,648
    * - standard cells
      -
      -
      -
      -
-     - 40,119
+     - 39,631
 
 Outlines
 --------

@@ -234,3 +234,12 @@ ideal clocks before the clock tree. Area is standard-cell area after the last st
      - 0
      - top ECO routes 43, then 0; sign-off passes 28 checks and fails ``levels`` (the tile's report predates ``09700e4``)
      - top 6,608.7 (standard cells)
+   * - ``024_release_run``
+     - tile, top
+     - release 1.0.1: one ``make signoff`` from an empty build folder in a clean clone at ``5f4dbe5``, in two parts across a session stop, 7 h 52 min 09 s of stages on the critical path; ``make handoff`` and ``make -k handoff-check`` on that build
+     - tile +8.5 (sign-off); top +7.3 (sign-off)
+     - 0
+     - tile +7.7 (sign-off); top +5.5 (sign-off, func and shift FF)
+     - 0
+     - tile 0, top 0 (main route 0; ECO routes 43 at the cap, then 0); SIGNOFF PASS at the release bars at both levels (28 and 30 checks); every own check passes; hand-off read-back passes
+     - tile 5,690.9; top 6,608.7 (the top's own standard cells)
