@@ -1,6 +1,6 @@
-==================================================================
+====================================================================
 024: release run of 1.0.1, one ``make signoff`` from an empty folder
-==================================================================
+====================================================================
 
 ``make signoff`` in a clean clone of the repository at commit ``5f4dbe5``, with ``build/`` a
 link to a new, empty cache folder, on this machine (15 cores, 47 GB). Both sign-off runs
@@ -371,6 +371,10 @@ After ``make signoff`` had ended, ``make handoff`` in the same clone printed "st
 ``make -k handoff-check`` ran every read-back step again from 12:33:54 to 12:40:30 and
 ended with status 0: ``layout_check``, ``netlist_check`` and ``gds_check`` pass at both
 levels, and ``compare_timing`` passes with the figures above.
+
+In the same clone at commit ``42f4480``, ``make -n tile-routed tile-timing
+top-synth top-final`` printed "stamps: 46 of 46 targets match their inputs" and nothing to
+be done for each target.
 
 Release 1.0.1 against the issues of release 1.0
 ================================================
